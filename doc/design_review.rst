@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before the RTL was
+written. Each finding below gives the failing case, its severity, the fix
+(or the reason for none) and the testbench run or flow run that covers it.
+Run names are those of :doc:`verification`.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - Bin 0's coefficient read was issued while bin 0 was still in the top's
+       station, and the SRAM's read data lasts one cycle, so bins 0 and 1 of
+       every symbol took X or stale coefficients.
+     - high
+     - The read address comes from the partition's input register, the
+       bank output register follows at edge 3, and latency is 8 cycles.
+     - every vector run checks bins 0 and 1 of every burst, including the
+       first after reset
+   * - O2
+     - With the power filter starting from zero after the sweep, the step
+       shift was three bits short and the first updates diverged.
+     - medium
+     - Fast attack on the reference level, and the per-bin exponent in the
+       shift, so the effective step is below 1.25 times 2^-mu_shift.
+     - converge; model convergence study
+   * - O3
+     - The norm readout met block 127's statistics write on the single port.
+     - medium
+     - ``norm_req`` rises only after block 127's write, the burst's own
+       accesses win the port, and the selector counts valid beats.
+     - late (four channels ending together, one alone)
+   * - E1
+     - A burst one idle cycle after the previous one shared the statistics
+       port with the norm readout.
+     - high
+     - As O3. The readout skips the burst's cycles with ``norm_valid`` low.
+     - gaps
+   * - E2
+     - A short burst followed at once by another gave stale reads and lost
+       updates on word 0 and block 0.
+     - medium
+     - A short burst drops its own coefficient and statistics writes that
+       would land after its end is seen.
+     - short
+   * - E3
+     - In test modes the PLL, lock and soft reset still drove the core reset,
+       so capture tested almost nothing.
+     - high
+     - With ``test_mode`` high the PLL reset is held, lock is taken as high,
+       the soft reset is masked and both domains take ``rst_n`` through the
+       synchronizers' bypass.
+     - scan shift simulation, capture simulation, PLL model assertion in
+       every run
+   * - E4
+     - A lone ring reset cleared one toggle of the configuration handshake
+       and repeated the last write.
+     - medium
+     - Toggles, their synchronizers, held data and the configuration
+       registers take ``rst_n`` only.
+     - resets (ring reset and soft reset at every cycle of a transfer)
+   * - E5
+     - A burst could start while its selection was still arriving and adapt
+       on a partial mask.
+     - medium
+     - ``sel_last`` completes the next mask, and a burst start swaps only a
+       complete one. A late selection is counted.
+     - late (idle gap swept across the service time)
+   * - B1
+     - Static IR at the top could not meet its share with one feed point per
+       50 um bump.
+     - high
+     - Feed points on the straps under each bump pad at about 30 um per
+       rail, and the budget split 0.5% in a partition, 1.5% at the top.
+     - sign-off ir at both levels
+   * - B2
+     - The partition's growth from scan, tree and repair was underestimated,
+       so 56% utilization would be missed.
+     - medium
+     - Free area sized from synthesized area times 1.3, with utilization
+       defined on the routed partition.
+     - floorplan check in CI on the placed partition, and on the routed one
+   * - B3
+     - The limit key ``cells`` is twice the estimate, so the sign-off size
+       bar does not hold the estimate itself.
+     - medium
+     - None. The key stays at twice the estimate because synthesis settings
+       alone move the count by half. Our own count at the first synthesis
+       holds the estimate.
+     - cell count at the first synthesis, in the README
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A block's stored level lags a rise in reference power by one symbol,
+       so a jump from ``|r| = 16`` to ``|r| = 1024`` made one symbol's step 512
+       times the error and wrecked the coefficients.
+     - high
+     - The shift uses the larger of the block exponent and the bin's own
+       exponent, so the step stays below one in the symbol of the rise.
+     - converge (power step); model self-test
+   * - R2
+     - The stream ports had no clock at the boundary, so a neighbour could
+       not launch or capture them at a defined phase.
+     - high
+     - Forwarded clocks ``core_clk_south`` and ``core_clk_north`` from the
+       balanced tree, which the neighbours use.
+     - sign-off timing of the forwarded clocks (after the clock tree)
+   * - R3
+     - A partition had no core-only reset, so soft reset or loss of lock
+       either cleared its configuration and stopped its ring node, or left it
+       running on an unlocked clock.
+     - high
+     - Partition input ``core_rst_n`` from the top, resetting only the
+       datapath and starting the sweep.
+     - resets (soft reset and loss of lock with configuration read back)
+   * - R4
+     - The bound follows the uncanceled echo, so a block waiting for
+       rotation could raise its own bound above its error and never adapt.
+     - medium
+     - Configured ``bound_ceiling``.
+     - config (echo change in an unselected block)
+   * - R5
+     - At an idle gap of 12 cycles, block 127's statistics write met the
+       next burst's block 0 read on the single port.
+     - high
+     - A one-word holding register on the statistics memory. The read takes
+       the cycle and the write follows.
+     - gaps (every gap from 1 to 32)
+   * - R6
+     - After a late selection, the next selection merged into the old next
+       mask, and a burst could swap in a half-filled mix.
+     - medium
+     - The first beat of each selection clears the next mask and its
+       complete flag. The order against a burst start is specified.
+     - late
