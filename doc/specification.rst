@@ -107,14 +107,14 @@ with ``mu_eff = |r|^2 / 2^(shift + 12)``. The magnitude estimate is at most
 11.8% below the true magnitude, so ``|r|^2 < 1.25 * mag(r)^2 < 1.25 *
 2^(2 * k_bin)``. With ``shift = 2k + mu_shift - 12`` this gives ``mu_eff <
 1.25 * 2^-mu_shift``, and where the shift is clamped at zero ``2k <
-12 - mu_shift`` gives the same bound. With the default ``mu_shift = 2`` the
-step is at most 0.31 of the error, for the largest bin of a block as much as
+12 - mu_shift`` gives the same bound. With the default ``mu_shift = 1`` the
+step is at most 0.62 of the error, for the largest bin of a block as much as
 for the smallest, whatever the stored level says. A ``mu_shift`` of 0 is
 allowed but gives up this guarantee.
 
 The example of a block whose reference rises from ``|r| = 16`` to
 ``|r| = 1024`` in one symbol: the stored level still gives ``k_block = 5``,
-but ``k_bin = 11``, so the shift is 12 and ``mu_eff`` is at most 0.31 in that
+but ``k_bin = 11``, so the shift is 11 and ``mu_eff`` is at most 0.62 in that
 symbol too.
 
 Block statistics
@@ -151,7 +151,11 @@ time constant of eight symbols. The floor follows the error with the same
 constant. ``bound_gain`` is in quarters, so the default of 6 puts the bound
 at 1.5 times the floor. ``bound_ceiling`` stops a block whose echo was never
 canceled from raising its own bound above the residual it should remove,
-so such a block still adapts when rotation selects it.
+so such a block still adapts when rotation selects it. It should be set
+from the expected upstream level. Its reset value of 256 suits a mean
+upstream magnitude of about 100. With no ceiling at all (0xFFFF) the floor
+follows the uncanceled echo within a few symbols and adaptation from
+cleared memories stalls, which the model's convergence study shows.
 
 Every block of every accepted burst is rewritten this way, selected or not.
 The floor and level arithmetic is done at 18 bits and the results fit 16.
@@ -345,10 +349,10 @@ address  name              reset   function
 =======  ================  ======  =====================================
 0x00     id                0xEC01  read only
 0x01     control           0x0001  bit 0 adapt_enable
-0x02     mu_shift          0x0002  bits 3:0, step is 2^-mu_shift
+0x02     mu_shift          0x0001  bits 3:0, step is 2^-mu_shift
 0x03     bound_gain        0x0006  bits 3:0, in quarters
 0x04     bound_floor       0x0010  lower limit of the bound
-0x05     bound_ceiling     0xFFFF  upper limit of the bound
+0x05     bound_ceiling     0x0100  upper limit of the bound
 0x10     status            0x0000  bit 0 ready (sweep done), bit 1 write_overrun
 0x11     symbols           0       full bursts
 0x12     short_bursts      0       bursts under 2,048 beats

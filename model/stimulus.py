@@ -1,0 +1,65 @@
+"""Receive and reference bins of one channel from its echo model."""
+
+import numpy as np
+
+from ec_model import BINS, BLOCK_BINS
+
+QAM16_LEVELS = np.array([-3, -1, 1, 3])
+
+
+class Channel:
+    """Per-bin echo path, reference constellation and upstream noise of one channel.
+
+    Block changes take effect from a given burst of the channel on and can
+    scale or turn the echo, or replace the reference level or modulation.
+    """
+
+    def __init__(self, spec, seed):
+        self.rng = np.random.default_rng(seed)
+        self.ref_level = spec.get("ref_level", 1200)
+        self.modulation = spec.get("modulation", "qam16")
+        self.noise = spec.get("noise", 60.0)
+
+        gain = spec.get("echo_gain", 3.0)
+        ripple = spec.get("echo_ripple", 0.3)
+        delay = spec.get("echo_delay", 24.0)
+        bins = np.arange(BINS)
+        phase0, phase1 = self.rng.uniform(0, 2 * np.pi, 2)
+        amplitude = gain * (1 + ripple * np.cos(2 * np.pi * bins / 640 + phase1))
+        self.echo = amplitude * np.exp(1j * (phase0 - 2 * np.pi * bins * delay / BINS))
+        self.changes = sorted(spec.get("change", []), key=lambda change: change["burst"])
+
+    def burst_model(self, burst):
+        echo = self.echo.copy()
+        level = np.full(BINS, float(self.ref_level))
+        qpsk = np.full(BINS, self.modulation == "qpsk")
+        for change in self.changes:
+            if change["burst"] > burst:
+                continue
+            blocks = np.arange(BINS // BLOCK_BINS) if change["blocks"] == "all" else np.asarray(change["blocks"])
+            bins = (blocks[:, None] * BLOCK_BINS + np.arange(BLOCK_BINS)).ravel()
+            if "echo_scale" in change or "echo_turn" in change:
+                turn = np.deg2rad(change.get("echo_turn", 0.0))
+                echo[bins] = self.echo[bins] * change.get("echo_scale", 1.0) * np.exp(1j * turn)
+            if "ref_level" in change:
+                level[bins] = change["ref_level"]
+            if "modulation" in change:
+                qpsk[bins] = change["modulation"] == "qpsk"
+        return echo, level, qpsk
+
+    def burst(self, burst, beats):
+        """Bins of one burst: rx and ref pairs, the echo and the upstream noise."""
+        echo, level, qpsk = self.burst_model(burst)
+        bins = np.arange(beats) % BINS
+
+        symbols = self.rng.choice(QAM16_LEVELS, size=(2, beats))
+        quadrant = np.sign(symbols)
+        points = np.where(qpsk[bins], quadrant, symbols / 3.0) * level[bins]
+        r_i, r_q = np.clip(np.rint(points), -2047, 2047).astype(np.int64)
+
+        echo_bins = echo[bins] * (r_i + 1j * r_q)
+        noise = self.rng.normal(0.0, self.noise, size=(2, beats))
+        x_i = np.clip(np.rint(echo_bins.real + noise[0]), -32768, 32767).astype(np.int64)
+        x_q = np.clip(np.rint(echo_bins.imag + noise[1]), -32768, 32767).astype(np.int64)
+        return {"x_i": x_i, "x_q": x_q, "r_i": r_i, "r_q": r_q,
+                "echo": echo_bins, "noise": noise[0] + 1j * noise[1]}

@@ -1,0 +1,26 @@
+// Two-flop synchronizer
+
+module ec_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  // The first stage is kept as its own register so that scan insertion
+  // can find it by name and leave it out of the chains.
+  logic [WIDTH-1:0] first_stage;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_stage <= '0;
+      q <= '0;
+    end else begin
+      first_stage <= d;
+      q <= first_stage;
+    end
+  end
+
+endmodule
