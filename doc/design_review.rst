@@ -60,15 +60,15 @@ First review
      - With ``test_mode`` high the PLL reset is held, lock is taken as high,
        the soft reset is masked and both domains take ``rst_n`` through the
        synchronizers' bypass.
-     - scan shift simulation, capture simulation, PLL model assertion in
-       every run
+     - scan_mode, PLL model assertion in every run; scan shift and capture
+       simulations on the netlist
    * - E4
      - A lone ring reset cleared one toggle of the configuration handshake
        and repeated the last write.
      - medium
      - Toggles, their synchronizers, held data and the configuration
        registers take ``rst_n`` only.
-     - resets (ring reset and soft reset at every cycle of a transfer)
+     - config_transfer (ring reset and soft reset at every cycle of a transfer)
    * - E5
      - A burst could start while its selection was still arriving and adapt
        on a partial mask.
@@ -133,7 +133,8 @@ Second review
      - high
      - Partition input ``core_rst_n`` from the top, resetting only the
        datapath and starting the sweep.
-     - resets (soft reset and loss of lock with configuration read back)
+     - reset_traffic, pll_lock and resets (soft reset and loss of lock with
+       configuration read back)
    * - R4
      - The bound follows the uncanceled echo, so a block waiting for
        rotation could raise its own bound above its error and never adapt.

@@ -1,0 +1,101 @@
+# ec_cluster timing constraints, common to all modes
+
+# Mode
+# Sign-off names the mode in SIGNOFF_MODE. The flow leaves it unset and is
+# timed in func. Paths are relative to the project root, where both run.
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+source constraints/ec_cluster_$mode.sdc
+
+# Forwarded core clocks
+# The stream neighbours launch and capture on these. They leave the same
+# tree level as the stations beside them.
+create_generated_clock -name core_clk_south -source $core_clock_source -divide_by 1 [get_ports core_clk_south]
+create_generated_clock -name core_clk_north -source $core_clock_source -divide_by 1 [get_ports core_clk_north]
+
+# Clock uncertainty
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# PLL configuration
+# u_pll's reset, multiplier and bandwidth pins have no checks in its Liberty.
+# They are written from the ring only while the PLL reset pin is asserted,
+# which the PLL model asserts in simulation, so no constraint is needed here.
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_load 4 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Port budgets
+# Each delay is the share of the cycle outside the cluster, counted from the
+# mean clock arrival at its registers.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival $core_domain_clock]
+set ring [at_mean_arrival ring_clk]
+
+# Receive streams
+set_input_delay {*}$core -max 400 [get_ports rx*]
+set_input_delay {*}$core -min 0 [get_ports rx*]
+
+# Reference streams
+set_input_delay {*}$core -max 500 [get_ports ref*]
+set_input_delay {*}$core -min 0 [get_ports ref*]
+
+# Canceled streams
+set_output_delay {*}$core -max 450 [get_ports out*]
+set_output_delay {*}$core -min 0 [get_ports out*]
+
+# Register ring
+set_input_delay {*}$ring -max 4000 [get_ports ring_in*]
+set_input_delay {*}$ring -min 0 [get_ports ring_in*]
+set_output_delay {*}$ring -max 4000 [get_ports ring_out*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out*]
+
+# Scan chains
+# Partition k has core chains on bits 3k and 3k+1 and its ring chain on 3k+2.
+# The top's own core chain is bit 12 and its ring chain bit 13.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[3] scan_in[4] scan_in[6] scan_in[7] scan_in[9] scan_in[10] scan_in[12]}]
+set ring_scan_in [get_ports {scan_in[2] scan_in[5] scan_in[8] scan_in[11] scan_in[13]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[3] scan_out[4] scan_out[6] scan_out[7] scan_out[9] scan_out[10] scan_out[12]}]
+set ring_scan_out [get_ports {scan_out[2] scan_out[5] scan_out[8] scan_out[11] scan_out[13]}]
+set_input_delay {*}$core -max 4000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_input_delay {*}$ring -max 4000 $ring_scan_in
+set_input_delay {*}$ring -min 0 $ring_scan_in
+set_output_delay {*}$core -max 4000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_output_delay {*}$ring -max 4000 $ring_scan_out
+set_output_delay {*}$ring -min 0 $ring_scan_out
+if {$mode eq "func"} {
+  # With scan_en held low no scan input reaches a flop, and no scan output
+  # carries data, so the chain ends are not timed at the core clock.
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
+}
+
+# Resets
+# rst_n and ring_rst_n assert asynchronously into ec_reset_sync and, in test
+# modes, pass its bypass to every flop. Their delay is bounded to one core
+# cycle and their hold is not checked.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Ring to core domain
+# The ring-domain soft_reset and pll_reset bits reach the core domain only
+# through reset synchronizers, here and in the partitions, so their delay
+# is bounded and their hold is not checked. The handshakes between the two
+# domains lie inside the partitions and are constrained there.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks $core_domain_clock]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks $core_domain_clock]
+
+# PLL lock
+# lock leaves the PLL on its reference clock and enters an ec_sync in each
+# of the core and ring domains.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pll_ref_clk] -to [get_clocks [list $core_domain_clock ring_clk]]
+set_false_path -hold -from [get_clocks pll_ref_clk] -to [get_clocks [list $core_domain_clock ring_clk]]

@@ -1,0 +1,13 @@
+# ec_partition, scan capture
+
+# Clocks
+# In test modes the top drives core_clk from the test clock through its bypass mux.
+create_clock -name test_clk -period 10000 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set core_domain_clock test_clk
+
+# Test controls
+# test_mode is a static strap, high for the whole test session.
+set_case_analysis 1 [get_ports test_mode]
+# Capture is timed with every scan mux on its functional input.
+set_case_analysis 0 [get_ports scan_en]

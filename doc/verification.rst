@@ -1,0 +1,324 @@
+Verification
+============
+
+The cluster is checked at its ports by one self-checking testbench,
+``tb/ec_cluster_tb.sv`` (module ``ec_cluster_tb``). It was written from
+:doc:`specification` and :doc:`interface`, not from the RTL. It instantiates
+``ec_cluster`` once as ``dut`` with its default parameters and drives it only
+through its ports. Bit-exact expected outputs come from the reference model
+in ``model/``, which turns each case file in ``tests/cases/`` into vectors
+under ``build/vectors/<case>/``. The runs that need no vectors check the
+resets, the ring and the PLL control against rules that follow from the
+specification alone.
+
+A run is chosen with ``+test=NAME``. It passes when its last line is
+``BENCH PASS``. Any mismatch prints a line starting with ``error:`` and the
+run ends with ``BENCH FAIL``. Lines starting with ``note:`` mark the phases
+of the longer runs. Every run has a watchdog of 400 us of
+simulated time, and every wait for lock or ready has its own limit.
+
+How the testbench drives the cluster
+------------------------------------
+
+The bench drives ``pll_ref_clk`` and ``ring_clk`` at 10 ns. The ring clock
+starts 3.7 ns after the reference, so its edges never line up with the
+reference or with the core clock. ``test_clk`` runs only in the test-mode
+run and is held low otherwise. The ``+period_ns`` argument that the sign-off
+tool appends sets the ring clock period.
+
+The core clock is made by the PLL inside the cluster, so the streams are
+timed on ``core_clk_south``, as a receive FFT would time them. Inputs change
+0.1 ns after its rising edge. Outputs are sampled half a cycle after the
+edge that launched them, which is the value the next block captures at the
+following rising edge. Core cycle c is the cycle that begins with the c-th
+rising edge. A bin at the receive pins in cycle c must be at the output pins
+in cycle c + 8. Ring bytes change 1 ns after a ``ring_clk`` edge and are
+sampled the same way, and a packet whose byte 0 is at ``ring_in`` in ring
+cycle r must have byte 0 at ``ring_out`` in ring cycle r + 11.
+
+Reset inputs change 2 ns after a ``ring_clk`` edge. If a ring-domain reset
+rises in ring cycle R, the first ring cycle after it ends is R + 2, because
+the synchronizer releases two edges after its input rises. A core reset
+that ends is followed by at least the 256-cycle sweep. The bench polls
+``status.ready`` of hops 1 to 4 only 40 ring cycles after it releases a core
+reset, so that a ready bit copied before the reset cannot be taken for the
+new one.
+
+Checks in every run
+-------------------
+
+Every beat that the bench drives is recorded with its cycle, its burst and
+its bin, and is classed from what the bench knows about the resets:
+
+===================  ======================================================
+class                when
+===================  ======================================================
+must leave           the partitions were seen ready and no reset is under way
+may be dropped       a reset is starting, or a core reset has ended and ready
+                     has not been read back yet
+must be dropped      the core domain is known to be in reset, or the sweep
+                     cannot be over yet
+===================  ======================================================
+
+A burst keeps the worst class of any of its beats, so a burst that started
+before ready stays dropped to its end. The rules below then hold in every
+run.
+
+* Every out beat has a receive beat exactly 8 cycles before it, and that
+  beat is not one that must be dropped.
+* In the vector runs every out beat equals the next word of its channel's
+  ``expectN.hex``, and the count of out beats equals the header's count.
+* In the other runs the coefficient memories are cleared and adaptation is
+  off (or the reference data is zero), so every canceled bin must equal its
+  receive bin.
+* A burst leaves from bin 0 on, without holes.
+* No beat that must leave is missing. ``out*_valid`` is low while the core
+  domain is in reset and during the sweep.
+* Every ring packet comes back with the hop counted down by five, the done
+  bit set for hops 0 to 4, the address unchanged and, for a write, the data
+  unchanged. No packet appears that was not sent, none is cut short except
+  by a ring-domain reset, and ``ring_out_valid`` stays low while the ring
+  domain is in reset.
+* ``core_clk_north`` is high with every rising edge of ``core_clk_south``.
+* The PLL model's own assertion, that its configuration pins change only
+  while its reset pin is asserted, is active in every run.
+
+Runs
+----
+
+There are twelve runs. The first seven play the model's cases, and the
+other five are the bench's own.
+
+The vector runs start with a full reset, wait for every partition to be
+ready and then 16 more core cycles, and play ``drive.hex`` from cycle 0.
+Ring operations start at their drive cycle or later, one at a time. A full
+or soft reset event pauses the drive until the partitions are ready again,
+and the drive resumes at the cycle of the following resume event.
+
+================  ==========================================================  ==================
+run               what it does                                                covers
+================  ==========================================================  ==================
+workload          sustained staggered full bursts on all four channels,       O1, throughput and
+                  prints ``FIGURE latency_cycles`` and                        latency figures,
+                  ``FIGURE burst_cycles``                                     power activity
+converge          convergence from cleared memories, and a reference step     O1, O2, R1
+                  from ``|r| = 16`` to 1024 in two blocks and in a channel
+gaps              back-to-back full bursts with one idle cycle, then every    O1, E1, R5
+                  gap from 1 to 32 cycles, including 4 and 12
+short             short bursts of 1 to 30 beats each followed by one idle     O1, E2
+                  cycle, a long burst, and valid mismatches
+late              idle gap swept across the service time of the partition     O1, O3, E5, R6
+                  served last, then one channel alone
+config            register reset values, writes between symbols, counters,    R4
+                  and a block that only rotation selects
+resets            a ring reset in mid-burst, a soft reset and a full reset    O1 after each
+                  between bursts, each followed by traffic                    reset, O2, R3
+reset_traffic     each reset alone in mid-traffic, with a beat and a ring     R3, resets at the
+                  packet in the first cycle after it ends                     ports
+reset_minimum     30 ns resets alone, together and overlapping from a random  resets at their
+                  state, the shortest soft reset, register reset values,      minimum length
+                  burst and mismatch counters
+config_transfer   a ring reset at every ring cycle of a configuration         E4
+                  transfer, and a soft reset set or released at every ring
+                  cycle of one
+pll_lock          PLL configuration written with ``pll_reset`` 0 and 1, loss  E3 (pin rule), R3
+                  of lock in mid-traffic, relock and sweep, a write refused
+                  during a stalled handshake
+scan_mode         the core on ``test_clk`` with ``test_mode`` high, soft      E3
+                  reset and PLL reset written without effect, random scan
+                  shifting, then a reset and traffic again
+================  ==========================================================  ==================
+
+The bench's own runs in more detail:
+
+* **reset_traffic** writes its own values to every partition register and
+  runs random bursts on all channels. A 30 ns ring reset is applied with one
+  packet entering during it, which must be lost, and one in the first cycle
+  after it, which must read back the held value. The streams must not lose
+  a beat and the burst counters must count every burst. A soft reset is
+  then held for a few hundred cycles while bursts keep arriving. They must
+  be dropped and ring reads must return the held configuration. Across the
+  release, channels 0 and 1 carry one long burst, which must be dropped
+  whole, and channels 2 and 3 a train of 3-beat bursts, so that a burst
+  starts every five cycles while the sweep runs and none of them may be
+  accepted before it can be over. Last, ``rst_n`` is pulsed for 30 ns with
+  the same pattern on the channels. The core clock stops, a read of the
+  top's id in the first ring cycle after the reset must pass, and the beats
+  that arrive when the clock restarts must be dropped.
+* **reset_minimum** reads every register of every node after power-on,
+  including an address that no node holds, a write to a read-only register
+  and packets for hops 5 to 7. It then checks the counters against a burst
+  of 2,148 beats (one full burst, one long burst and a short remainder),
+  a 5-beat burst, a full burst, reference beats missing inside a burst and
+  present outside one. Between random phases of traffic and configuration
+  writes it applies ``rst_n`` alone, ``ring_rst_n`` alone with traffic
+  running, both together, both overlapping by 20 ns, and a soft reset set
+  and cleared at once. After each it checks the registers against their
+  reset values or against the values written, and that the counters read 0
+  after the soft reset.
+* **config_transfer** clears ``short_bursts`` of partition 0 while that
+  channel carries a single-beat burst every second cycle, and pulses
+  ``ring_rst_n`` with its fall at each ring cycle from the packet's entry
+  to 20 cycles later. A lost write leaves the count too high, and a repeated
+  write makes it restart late and read too low. It then writes ``mu_shift``
+  of partition 3 with the same sweep and reads it back, followed by a
+  second write that must be accepted, so no handshake is left hanging. The
+  soft reset is swept the same way, once set after the write and once
+  released after it, at every ring cycle from 5 to 18 after the write. In
+  every case ``write_overrun`` must stay clear.
+* **pll_lock** first lets every partition adapt, unchecked, for nine
+  symbols, so that the rotation reaches the upper blocks and both memories
+  and the masks hold data. It writes ``pll_config`` while the PLL runs,
+  which must be ignored, then sets ``pll_reset`` while traffic runs. The
+  core clock must stop and lock must read 0. With the clock stopped, a first configuration
+  write to a partition is accepted and hangs in its handshake, so a second
+  one must be refused and set ``write_overrun``. ``pll_config`` is then
+  written and read back twice. After ``pll_reset`` is cleared, lock must
+  return, the partitions must sweep and come back ready, and the pending
+  write must have been kept. With adaptation on, the first two full bursts
+  after relock must leave unchanged, since the first adapts nothing and the
+  second reads only cleared coefficients. This shows that the sweep cleared
+  every coefficient and that the masks were cleared. A soft reset then
+  clears the coefficients adapted by the second burst, checked the same way
+  with adaptation off, and a ring reset must clear ``write_overrun``.
+* **scan_mode** runs with ``test_mode`` high from the start, so the core
+  runs on ``test_clk`` at 10 ns. A soft reset and a PLL reset written
+  through the ring must not drop a beat. Every scan input is then shifted
+  with random data for 400 cycles, which moves the PLL control flops once
+  scan is inserted. After a reset the partitions must sweep, come back
+  ready, read their reset values and cancel again.
+
+Vector format
+-------------
+
+``make vectors`` runs ``python3 model/vectors.py``, which reads every case
+file ``tests/cases/<case>.toml`` and writes ``build/vectors/<case>/``. Each
+file is read with ``$readmemh``, starts with the line
+``// generated by model/vectors.py from tests/cases/<case>.toml`` and holds
+one hex word per line.
+
+``header.hex`` holds 16 words of 32 bits:
+
+=======  ====================================================================
+word     contents
+=======  ====================================================================
+0        number of drive cycles N
+1 to 4   number of expected out beats of channels 0 to 3
+5        number of ring operations
+6        number of events
+7        latency in cycles that the model assumes (8)
+8 to 15  zero
+=======  ====================================================================
+
+``drive.hex`` holds N words of 256 bits. Word c is put on the stream inputs
+during core cycle c of the case. Channel ch occupies bits
+``[64*ch+63 : 64*ch]``:
+
+=====================  ===================
+bits of the channel    signal
+=====================  ===================
+63:58                  zero
+57                     ``ref_valid``
+56                     ``rx_valid``
+55:24                  ``rx_data[31:0]``
+23:0                   ``ref_data[23:0]``
+=====================  ===================
+
+``expect0.hex`` to ``expect3.hex`` hold the expected ``out_data[31:0]`` of
+each channel, one word per out beat, in order.
+
+``ring.hex`` holds one 128-bit word per ring operation:
+
+=======  ====================================================================
+bits     contents
+=======  ====================================================================
+127:96   drive cycle at or after which the packet is sent. The bench sends
+         one packet at a time and waits for the previous one to return.
+95:64    the four packet bytes, byte 0 in bits 95:88
+63:32    the expected returned bytes, in the same order
+31:4     reserved, zero
+3:0      compare mask, bit 3 for byte 0 down to bit 0 for byte 3
+=======  ====================================================================
+
+``events.hex`` holds one 64-bit word per event, the drive cycle in bits
+63:32 and the kind in bits 31:0:
+
+====  =======================================================================
+kind  event
+====  =======================================================================
+1     ``ring_rst_n`` pulsed low for 30 ns
+2     ``rst_n`` pulsed low for 30 ns. The drive pauses until lock and ready.
+3     core soft reset through the ring (``pll_control.soft_reset`` written
+      1 and then 0). The drive pauses until ready.
+16    resume point. After kind 2 or 3 the drive continues from this cycle.
+====  =======================================================================
+
+Cycle 0 of a case is the first rising edge of ``core_clk_south`` after the
+bench has seen every partition ready and then waited 16 more core cycles.
+The model assumes that every partition is idle and ready at cycle 0, with
+cleared memories or with the state left by earlier parts of the same case.
+It treats a core reset as clearing the coefficient and statistics
+memories, the masks, the counters and the selector's rotation pointers, but
+keeping the configuration registers. A full reset also restores the
+configuration to its reset values. A ring reset has no effect on the
+datapath.
+
+Results
+-------
+
+All twelve runs pass on the current RTL with the model's current vectors.
+Together they take about 15 s of CPU time in Verilator, between 0.2 s
+(scan_mode) and 2.5 s (reset_minimum) each, and the build takes about
+1.5 minutes. The workload run prints ``FIGURE latency_cycles 8`` and
+``FIGURE burst_cycles 2048``, against limits of 10 and 2,048.
+
+The bench was also run against copies of the RTL with one fault each, built
+without the RTL's own assertions. Every fault below made at least one run
+fail through the bench's own checks:
+
+==================================================  ===========================
+fault                                               runs that fail
+==================================================  ===========================
+ring reset clears the request toggle (E4)           config_transfer
+``pll_config`` written with ``pll_reset`` clear     pll_lock
+prediction rounded with 2,047 instead of 2,048      all seven vector runs
+a burst accepted before ready                       reset_traffic, pll_lock
+sweep ends after 128 words                          reset_traffic, pll_lock
+ring reset clears the configuration copies          resets, reset_traffic,
+                                                    reset_minimum,
+                                                    config_transfer, pll_lock
+==================================================  ===========================
+
+Readings of the specification
+-----------------------------
+
+A few points were settled by the bench where the specification leaves room.
+
+* A burst that is dropped because it started before ready may or may not
+  count in ``symbols`` or ``short_bursts``. The bench compares counter
+  changes only over stretches in which every burst was surely accepted.
+* A burst of 2,048 beats followed at once by beat 2,049 is counted as one
+  full burst and one long burst, and the remainder as a new burst.
+* ``rtl/ec_pll.sv`` is the synthesis black box of the PLL. Simulation uses
+  ``views/ec_pll_model.sv`` in its place.
+
+What is not covered
+-------------------
+
+* ``late_selections`` is checked only where a case of the model reads it.
+* Verilator is two-state, so no run can see an X. The bench tests the
+  outputs for unknown values, which only a four-state simulator can trip,
+  and otherwise checks that they take their specified values after each
+  reset. The four-state check of control outputs is left to the Icarus
+  simulation.
+* Scan chains are inserted after placement, so at RTL the scan inputs do
+  nothing, and ``scan_mode`` checks only the mode's clocking and reset. The
+  chains themselves are checked by the scan shift simulation.
+* The ring and soft resets of ``config_transfer`` move in whole ring cycles
+  (10 core cycles), so not every core cycle of the core side of a transfer
+  is hit. A repeated write is seen only when the ring reset falls at least
+  about 10 ring cycles after the write enters the ring, since an earlier
+  repeat cannot be told from the write itself.
+* The selector ports between the partitions and the top are not visible at
+  the cluster's ports, and are checked only through the bit-exact outputs
+  of the vector runs.

@@ -1,0 +1,135 @@
+# Implementation side of the cluster's sign-off
+include = "signoff/ec_cluster.limits.toml"
+
+[files]
+synth = "build/ec_cluster/1_synth.v"
+odb = "build/ec_cluster/final.odb"
+gds = "build/ec_cluster/final.gds"
+
+# Modes
+# Every mode reads the level's common SDC, which sources the mode's own
+# file by SIGNOFF_MODE.
+[[mode]]
+name = "func"
+sdc = ["constraints/ec_cluster.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ec_cluster.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ec_cluster.sdc"]
+
+# The tester keeps the PLL reference running in test modes, so the lock
+# synchronizers stay clocked there too.
+[[timing.clock]]
+name = "pll_ref_clk"
+modes = ["shift", "capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# Port budgets in test modes
+# The functional budgets stand, timed on the test clock.
+[[timing.port]]
+name = "rx*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "ref*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "out*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "ring_in*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in"
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["shift", "capture"]
+output_ns = [0.0, 4.0]
+
+# Macros
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["views/fakeram7_128x64_model.v"]
+
+[[macro]]
+name = "ec_pll"
+lef = "views/ec_pll.lef"
+lib = { slow = "views/ec_pll_ss.lib", typical = "views/ec_pll_tt.lib", fast = "views/ec_pll_ff.lib" }
+model = ["views/ec_pll_model.sv"]
+
+[[macro]]
+name = "ec_partition"
+lef = "build/ec_partition/abstract/ec_partition.lef"
+gds = "build/ec_partition/final.gds"
+lib = { slow = "build/ec_partition/abstract/ec_partition_ss.lib", typical = "build/ec_partition/abstract/ec_partition_tt.lib", fast = "build/ec_partition/abstract/ec_partition_ff.lib" }
+
+# Crossings
+# The handshakes between the ring and core domains lie inside the
+# partitions and are listed in their own configuration.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pll.lock"]
+reason = "PLL lock, into one ec_sync in the core domain and one in the ring domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n", "u_ring_node.soft_reset"]
+to = ["u_part*.rst_n", "u_part*.ring_rst_n", "u_part*.core_rst_n"]
+reason = "resets into the partitions, each synchronized there by ec_reset_sync and checked in the partition's own crossings"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "ring_rst_n", "u_ring_node.soft_reset", "u_ring_node.pll_reset"]
+reason = "asynchronous resets and the ring's reset bits, each released through ec_reset_sync"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["rst_n", "ring_rst_n"]
+reason = "with test_mode high the reset synchronizers are bypassed, the soft reset is masked, and the tester changes the resets only between test clock edges"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+reason = "with scan_en held low the partitions' scan inputs reach no flop's data, and the chains shift only in the test modes"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the chains are stitched after global placement, and the RTL ties scan_out low"
+
+# Power
+# The feed points are still to be filled in. VDD and VSS need one point on
+# the M7 straps under each core bump, and VDD_PLL and VSS_PLL one point each
+# on the PLL's own straps at its dedicated bumps. Both follow the bump pitch
+# that the first grid analysis sets.
+[power]
+mode = "func"

@@ -1,0 +1,1648 @@
+// Top-level testbench of ec_cluster
+
+`timescale 1ns/1ps
+
+module ec_cluster_tb;
+
+  localparam int LATENCY = 8;
+  localparam int RING_LATENCY = 11;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int MAX_DRIVE = 262144;
+  localparam int MAX_RING_OPS = 4096;
+  localparam int MAX_EVENTS = 1024;
+  localparam int MAX_SENDS = 16384;
+  localparam int MAX_ERRORS = 10;
+
+  // Register map
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CONTROL = 8'h01;
+  localparam logic [7:0] ADDR_MU_SHIFT = 8'h02;
+  localparam logic [7:0] ADDR_BOUND_GAIN = 8'h03;
+  localparam logic [7:0] ADDR_BOUND_FLOOR = 8'h04;
+  localparam logic [7:0] ADDR_BOUND_CEILING = 8'h05;
+  localparam logic [7:0] ADDR_STATUS = 8'h10;
+  localparam logic [7:0] ADDR_SYMBOLS = 8'h11;
+  localparam logic [7:0] ADDR_SHORT_BURSTS = 8'h12;
+  localparam logic [7:0] ADDR_LONG_BURSTS = 8'h13;
+  localparam logic [7:0] ADDR_VALID_MISMATCH = 8'h14;
+  localparam logic [7:0] ADDR_LATE_SELECTIONS = 8'h15;
+  localparam logic [7:0] ADDR_PLL_CONTROL = 8'h01;
+  localparam logic [7:0] ADDR_PLL_CONFIG = 8'h02;
+  localparam logic [7:0] ADDR_TOP_STATUS = 8'h03;
+
+  localparam logic [15:0] ID_TOP = 16'hEC00;
+  localparam logic [15:0] ID_PARTITION = 16'hEC01;
+  localparam logic [15:0] PLL_CONFIG_RESET = 16'h004A;
+  localparam logic [15:0] CONTROL_RESET = 16'h0001;
+  localparam logic [15:0] MU_SHIFT_RESET = 16'h0001;
+  localparam logic [15:0] BOUND_GAIN_RESET = 16'h0006;
+  localparam logic [15:0] BOUND_FLOOR_RESET = 16'h0010;
+  localparam logic [15:0] BOUND_CEILING_RESET = 16'h0100;
+
+  // Beat classes
+  localparam logic [1:0] MUST_OUT = 2'd0;
+  localparam logic [1:0] MAY_DROP = 2'd1;
+  localparam logic [1:0] MUST_DROP = 2'd2;
+
+  // Ports
+  logic pll_ref_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic test_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [13:0] scan_in = '0;
+  wire [13:0] scan_out;
+  wire core_clk_south;
+  wire core_clk_north;
+
+  logic [3:0] rx_valid = '0;
+  logic [3:0][31:0] rx_data = '0;
+  logic [3:0] ref_valid = '0;
+  logic [3:0][23:0] ref_data = '0;
+  wire [3:0] out_valid;
+  wire [3:0][31:0] out_data;
+
+  logic ring_in_valid = 1'b0;
+  logic [7:0] ring_in_data = '0;
+  wire ring_out_valid;
+  wire [7:0] ring_out_data;
+
+  ec_cluster dut (
+    .pll_ref_clk    (pll_ref_clk),
+    .test_clk       (test_clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .core_clk_south (core_clk_south),
+    .core_clk_north (core_clk_north),
+    .rx0_valid      (rx_valid[0]),
+    .rx0_data       (rx_data[0]),
+    .ref0_valid     (ref_valid[0]),
+    .ref0_data      (ref_data[0]),
+    .out0_valid     (out_valid[0]),
+    .out0_data      (out_data[0]),
+    .rx1_valid      (rx_valid[1]),
+    .rx1_data       (rx_data[1]),
+    .ref1_valid     (ref_valid[1]),
+    .ref1_data      (ref_data[1]),
+    .out1_valid     (out_valid[1]),
+    .out1_data      (out_data[1]),
+    .rx2_valid      (rx_valid[2]),
+    .rx2_data       (rx_data[2]),
+    .ref2_valid     (ref_valid[2]),
+    .ref2_data      (ref_data[2]),
+    .out2_valid     (out_valid[2]),
+    .out2_data      (out_data[2]),
+    .rx3_valid      (rx_valid[3]),
+    .rx3_data       (rx_data[3]),
+    .ref3_valid     (ref_valid[3]),
+    .ref3_data      (ref_data[3]),
+    .out3_valid     (out_valid[3]),
+    .out3_data      (out_data[3]),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Clocks
+  real ring_half_ns = 5.0;
+  bit test_clock_on = 1'b0;
+
+  always #5 pll_ref_clk = ~pll_ref_clk;
+
+  // The ring clock keeps the reference period but starts 3.7 ns late, so its
+  // edges never line up with the reference or with the core clock.
+  initial begin
+    real period_ns;
+    period_ns = 10.0;
+    if ($value$plusargs("period_ns=%f", period_ns) && period_ns > 0.0) ring_half_ns = period_ns / 2.0;
+    #3.7;
+    forever #(ring_half_ns) ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    wait (test_clock_on);
+    #1.3;
+    forever #5 test_clk = ~test_clk;
+  end
+
+  // Cycle counts
+  longint core_cycle = 0;
+  longint ring_cycle = 0;
+  bit core_fresh = 1'b0;
+
+  always @(posedge core_clk_south) begin
+    core_cycle = core_cycle + 1;
+    core_fresh = 1'b1;
+  end
+
+  always @(posedge ring_clk) ring_cycle = ring_cycle + 1;
+
+  // Errors
+  int errors = 0;
+  string test_name = "";
+
+  task automatic report_error(input string text);
+    errors = errors + 1;
+    $display("error: %0.3f ns, core cycle %0d: %s", $realtime, core_cycle, text);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL (%0d errors, stopped early)", errors);
+      $finish;
+    end
+  endtask
+
+  task automatic note(input string text);
+    $display("note: %0.3f ns, core cycle %0d: %s", $realtime, core_cycle, text);
+  endtask
+
+  // Stream state
+  bit in_reset = 1'b0;
+  longint in_reset_cycle = 0;
+  longint must_drop_until = 0;
+  bit unsure = 1'b0;
+  bit stream_check_on = 1'b1;
+  bit data_check_on = 1'b1;
+
+  function automatic logic [1:0] stream_class();
+    if (in_reset || core_cycle < must_drop_until) return MUST_DROP;
+    if (unsure) return MAY_DROP;
+    return MUST_OUT;
+  endfunction
+
+  function automatic bit out_forbidden();
+    if (in_reset && core_cycle >= in_reset_cycle + 12) return 1'b1;
+    return core_cycle < must_drop_until;
+  endfunction
+
+  task automatic enter_core_reset();
+    unsure = 1'b1;
+    in_reset = 1'b1;
+    in_reset_cycle = core_cycle;
+  endtask
+
+  // The sweep cannot end earlier than SWEEP_CYCLES after this call, so beats
+  // until then must be dropped. Ready is confirmed later through the ring.
+  task automatic leave_core_reset();
+    in_reset = 1'b0;
+    must_drop_until = core_cycle + SWEEP_CYCLES;
+    unsure = 1'b1;
+  endtask
+
+  // Beat records
+  typedef struct packed {
+    logic [63:0] cycle;
+    logic [31:0] rx;
+    logic [23:0] ref_word;
+    logic [1:0]  klass;
+    logic        check;
+    logic [31:0] burst;
+    logic [31:0] bin;
+  } beat_t;
+
+  beat_t beat_queue [4][$];
+
+  bit [3:0] previous_valid = '0;
+  int bin_count [4] = '{0, 0, 0, 0};
+  int burst_count [4] = '{0, 0, 0, 0};
+  logic [1:0] burst_class [4] = '{MUST_OUT, MUST_OUT, MUST_OUT, MUST_OUT};
+
+  // Expected counter increments, kept while every burst is certain to be accepted
+  int count_symbols [4] = '{0, 0, 0, 0};
+  int count_short [4] = '{0, 0, 0, 0};
+  int count_long [4] = '{0, 0, 0, 0};
+  int count_mismatch [4] = '{0, 0, 0, 0};
+  bit [3:0] counts_exact = '1;
+
+  task automatic close_burst(input int channel);
+    if (burst_class[channel] != MUST_OUT) counts_exact[channel] = 1'b0;
+    else if (bin_count[channel] == 2048) count_symbols[channel]++;
+    else count_short[channel]++;
+  endtask
+
+  // Put one channel's inputs for the current cycle and record the beat.
+  task automatic put_beat(input int channel, input bit valid, input logic [31:0] rx,
+                          input bit reference_valid, input logic [23:0] ref_word);
+    logic [1:0] klass;
+    beat_t beat;
+
+    rx_valid[channel] = valid;
+    rx_data[channel] = rx;
+    ref_valid[channel] = reference_valid;
+    ref_data[channel] = ref_word;
+
+    klass = stream_class();
+    if (valid != reference_valid) begin
+      if (klass == MUST_OUT) count_mismatch[channel]++;
+      else counts_exact[channel] = 1'b0;
+    end
+
+    if (valid) begin
+      if (!previous_valid[channel] || bin_count[channel] == 2048) begin
+        if (previous_valid[channel]) begin
+          close_burst(channel);
+          if (klass == MUST_OUT && burst_class[channel] == MUST_OUT) count_long[channel]++;
+        end
+        burst_count[channel]++;
+        bin_count[channel] = 0;
+        burst_class[channel] = klass;
+      end else if (klass > burst_class[channel]) begin
+        burst_class[channel] = klass;
+      end
+      beat.cycle = core_cycle;
+      beat.rx = rx;
+      beat.ref_word = ref_word;
+      beat.klass = burst_class[channel];
+      beat.check = data_check_on;
+      beat.burst = burst_count[channel];
+      beat.bin = bin_count[channel];
+      beat_queue[channel].push_back(beat);
+      bin_count[channel]++;
+    end else if (previous_valid[channel]) begin
+      close_burst(channel);
+    end
+    previous_valid[channel] = valid;
+  endtask
+
+  task automatic clear_counts();
+    for (int channel = 0; channel < 4; channel++) begin
+      count_symbols[channel] = 0;
+      count_short[channel] = 0;
+      count_long[channel] = 0;
+      count_mismatch[channel] = 0;
+    end
+    counts_exact = '1;
+  endtask
+
+  // Output checks
+  bit vector_mode = 1'b0;
+  logic [31:0] expect0_mem [MAX_DRIVE];
+  logic [31:0] expect1_mem [MAX_DRIVE];
+  logic [31:0] expect2_mem [MAX_DRIVE];
+  logic [31:0] expect3_mem [MAX_DRIVE];
+
+  function automatic logic [31:0] expected_word(input int channel, input int index);
+    case (channel)
+      0: return expect0_mem[index];
+      1: return expect1_mem[index];
+      2: return expect2_mem[index];
+      default: return expect3_mem[index];
+    endcase
+  endfunction
+  int expect_count [4] = '{0, 0, 0, 0};
+  int out_count [4] = '{0, 0, 0, 0};
+  int last_out_burst [4] = '{-1, -1, -1, -1};
+  int last_out_bin [4] = '{-1, -1, -1, -1};
+  longint burst_first_cycle [4] = '{0, 0, 0, 0};
+  longint max_latency = 0;
+  longint max_burst_cycles = 0;
+
+  task automatic check_channel(input int channel);
+    beat_t beat;
+    longint latency;
+    logic [31:0] expected;
+
+    if ($isunknown(out_valid[channel]) || (out_valid[channel] && $isunknown(out_data[channel])))
+      report_error($sformatf("channel %0d: unknown value on out%0d_valid or out%0d_data", channel, channel, channel));
+    if (out_valid[channel] && out_forbidden())
+      report_error($sformatf("out%0d_valid high while the core domain is in reset", channel));
+
+    // Beats that should have left by now
+    while (beat_queue[channel].size() > 0 && beat_queue[channel][0].cycle + LATENCY + 2 < core_cycle) begin
+      beat = beat_queue[channel].pop_front();
+      if (beat.klass == MUST_OUT)
+        report_error($sformatf("channel %0d: beat of cycle %0d (burst %0d, bin %0d) never left",
+                               channel, beat.cycle, beat.burst, beat.bin));
+    end
+
+    if (!out_valid[channel]) return;
+
+    while (beat_queue[channel].size() > 0 && beat_queue[channel][0].cycle + LATENCY < core_cycle
+           && beat_queue[channel][0].klass != MUST_OUT)
+      void'(beat_queue[channel].pop_front());
+
+    if (beat_queue[channel].size() == 0) begin
+      report_error($sformatf("channel %0d: out beat with no receive beat behind it", channel));
+      return;
+    end
+
+    beat = beat_queue[channel].pop_front();
+    latency = core_cycle - beat.cycle;
+    if (latency > max_latency) max_latency = latency;
+    if (latency != LATENCY)
+      report_error($sformatf("channel %0d: beat of cycle %0d (burst %0d, bin %0d) left after %0d cycles",
+                             channel, beat.cycle, beat.burst, beat.bin, latency));
+    if (beat.klass == MUST_DROP)
+      report_error($sformatf("channel %0d: beat of cycle %0d (burst %0d, bin %0d) accepted during reset or sweep",
+                             channel, beat.cycle, beat.burst, beat.bin));
+
+    // A burst leaves from its first bin on, without holes
+    if (beat.bin != 0 && !(last_out_burst[channel] == int'(beat.burst) && last_out_bin[channel] == int'(beat.bin) - 1))
+      report_error($sformatf("channel %0d: burst %0d left from bin %0d without its earlier bins",
+                             channel, beat.burst, beat.bin));
+    if (beat.bin == 0) burst_first_cycle[channel] = core_cycle;
+    else if (core_cycle - burst_first_cycle[channel] + 1 > max_burst_cycles)
+      max_burst_cycles = core_cycle - burst_first_cycle[channel] + 1;
+    last_out_burst[channel] = beat.burst;
+    last_out_bin[channel] = beat.bin;
+
+    if (vector_mode) begin
+      if (out_count[channel] >= expect_count[channel]) begin
+        report_error($sformatf("channel %0d: out beat %0d beyond the %0d expected, data %h",
+                               channel, out_count[channel], expect_count[channel], out_data[channel]));
+      end else begin
+        expected = expected_word(channel, out_count[channel]);
+        if (out_data[channel] !== expected)
+          report_error($sformatf("channel %0d: out beat %0d (burst %0d, bin %0d) is %h, expected %h",
+                                 channel, out_count[channel], beat.burst, beat.bin, out_data[channel], expected));
+      end
+    end else if (beat.check && out_data[channel] !== beat.rx) begin
+      report_error($sformatf("channel %0d: burst %0d, bin %0d left as %h, expected %h (zero coefficients)",
+                             channel, beat.burst, beat.bin, out_data[channel], beat.rx));
+    end
+    out_count[channel]++;
+  endtask
+
+  // Outputs are sampled half a cycle after the launching edge, which is the
+  // value a neighbour captures at the next rising edge. A negative edge with
+  // no rising edge before it (a clock restarting high) is not a cycle.
+  always @(negedge core_clk_south) begin
+    if (core_fresh) begin
+      core_fresh = 1'b0;
+      if (stream_check_on)
+        for (int channel = 0; channel < 4; channel++) check_channel(channel);
+    end
+  end
+
+  // Both forwarded clocks come from one tree
+  always @(posedge core_clk_south) begin
+    #0.05;
+    if (core_clk_north !== 1'b1) report_error("core_clk_north is not high with core_clk_south");
+  end
+
+  // Own traffic
+  typedef struct packed {
+    logic [31:0] length;
+    logic [31:0] gap;
+  } segment_t;
+
+  segment_t segments [4][$];
+  bit random_traffic = 1'b0;
+  bit ref_random = 1'b0;
+  bit [3:0] channel_enable = '1;
+  int beats_left [4] = '{0, 0, 0, 0};
+  int gap_left [4] = '{0, 0, 0, 0};
+  int ref_invalid_beats [4] = '{0, 0, 0, 0};
+  int ref_extra_cycles [4] = '{0, 0, 0, 0};
+  int short_lengths [8] = '{1, 2, 3, 7, 8, 9, 16, 24};
+
+  function automatic segment_t random_segment();
+    segment_t segment;
+    int pick;
+    pick = $urandom_range(99);
+    if (pick < 35) segment.length = short_lengths[$urandom_range(7)];
+    else if (pick < 70) segment.length = $urandom_range(25, 120);
+    else if (pick < 95) segment.length = $urandom_range(121, 600);
+    else segment.length = 2048;
+    pick = $urandom_range(99);
+    if (pick < 40) segment.gap = 1;
+    else if (pick < 80) segment.gap = $urandom_range(2, 16);
+    else segment.gap = $urandom_range(17, 200);
+    return segment;
+  endfunction
+
+  task automatic own_drive_cycle();
+    segment_t segment;
+    bit valid;
+    bit reference_valid;
+    for (int channel = 0; channel < 4; channel++) begin
+      if (beats_left[channel] == 0 && gap_left[channel] == 0 && channel_enable[channel]) begin
+        if (segments[channel].size() > 0) begin
+          segment = segments[channel].pop_front();
+          beats_left[channel] = segment.length;
+          gap_left[channel] = segment.gap;
+        end else if (random_traffic) begin
+          segment = random_segment();
+          beats_left[channel] = segment.length;
+          gap_left[channel] = segment.gap;
+        end
+      end
+      valid = beats_left[channel] > 0;
+      reference_valid = valid;
+      if (valid && ref_invalid_beats[channel] > 0) begin
+        reference_valid = 1'b0;
+        ref_invalid_beats[channel]--;
+      end else if (!valid && ref_extra_cycles[channel] > 0) begin
+        reference_valid = 1'b1;
+        ref_extra_cycles[channel]--;
+      end
+      put_beat(channel, valid, valid ? $urandom : 32'd0, reference_valid,
+               (valid && ref_random) ? 24'($urandom) : 24'd0);
+      if (beats_left[channel] > 0) beats_left[channel]--;
+      else if (gap_left[channel] > 0) gap_left[channel]--;
+    end
+  endtask
+
+  task automatic stop_traffic();
+    random_traffic = 1'b0;
+    for (int channel = 0; channel < 4; channel++) segments[channel].delete();
+    wait (beats_left[0] == 0 && beats_left[1] == 0 && beats_left[2] == 0 && beats_left[3] == 0);
+  endtask
+
+  task automatic wait_streams_drained();
+    stop_traffic();
+    repeat (LATENCY + 4) @(posedge core_clk_south);
+  endtask
+
+  task automatic push_segment(input int channel, input int length, input int gap);
+    segment_t segment;
+    segment.length = length;
+    segment.gap = gap;
+    segments[channel].push_back(segment);
+  endtask
+
+  task automatic wait_segments_done();
+    wait (segments[0].size() == 0 && segments[1].size() == 0 && segments[2].size() == 0 && segments[3].size() == 0
+          && beats_left[0] == 0 && beats_left[1] == 0 && beats_left[2] == 0 && beats_left[3] == 0
+          && gap_left[0] == 0 && gap_left[1] == 0 && gap_left[2] == 0 && gap_left[3] == 0);
+  endtask
+
+  task automatic wait_core_cycles(input int count);
+    repeat (count) @(posedge core_clk_south);
+  endtask
+
+  // Ring driver
+  bit ring_in_busy = 1'b0;
+  bit ring_lock = 1'b0;
+  int send_total = 0;
+  longint send_entry [MAX_SENDS];
+  logic [31:0] send_packet [MAX_SENDS];
+  logic [31:0] send_reply [MAX_SENDS];
+  int send_state [MAX_SENDS];
+  int outstanding [$];
+
+  localparam int SEND_PENDING = 0;
+  localparam int SEND_RETURNED = 1;
+  localparam int SEND_LOST = 2;
+
+  // Ring-domain reset windows: fall cycle and rise cycle
+  longint window_fall [$];
+  longint window_rise [$];
+  localparam longint OPEN = 64'h0100_0000_0000_0000;
+
+  // Send a packet with byte 0 in ring cycle start or later, one idle cycle
+  // after the previous packet. A packet is not started while a ring-domain
+  // reset is on, nor before the first cycle after it.
+  longint ring_open_cycle = 0;
+
+  task automatic ring_send(input logic [31:0] packet, input longint start, output int id);
+    wait (!ring_in_busy);
+    ring_in_busy = 1'b1;
+    do begin
+      @(posedge ring_clk);
+      #1;
+    end while (ring_cycle < start || ring_cycle < ring_open_cycle);
+    if (send_total >= MAX_SENDS) begin
+      report_error("too many ring packets");
+      $finish;
+    end
+    id = send_total;
+    send_total++;
+    send_entry[id] = ring_cycle;
+    send_packet[id] = packet;
+    send_state[id] = SEND_PENDING;
+    outstanding.push_back(id);
+    for (int index = 3; index >= 0; index--) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = packet[8*index +: 8];
+      @(posedge ring_clk);
+      #1;
+    end
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    ring_in_busy = 1'b0;
+  endtask
+
+  task automatic ring_wait(input int id, output bit returned, output logic [31:0] reply);
+    wait (send_state[id] != SEND_PENDING);
+    returned = send_state[id] == SEND_RETURNED;
+    reply = send_reply[id];
+  endtask
+
+  // A packet may be lost when a ring-domain reset touches it on its way, and
+  // must be lost when every byte entered during the reset.
+  function automatic bit may_lose(input longint entry);
+    for (int index = 0; index < window_fall.size(); index++)
+      if (entry + 3 + RING_LATENCY >= window_fall[index] && entry <= window_rise[index] + 1) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit must_lose(input longint entry);
+    for (int index = 0; index < window_fall.size(); index++)
+      if (entry >= window_fall[index] && entry + 3 <= window_rise[index] + 1) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit ring_quiet();
+    for (int index = 0; index < window_fall.size(); index++)
+      if (ring_cycle >= window_fall[index] + 1 && ring_cycle <= window_rise[index] + 2) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit ring_near_reset();
+    for (int index = 0; index < window_fall.size(); index++)
+      if (ring_cycle >= window_fall[index] && ring_cycle <= window_rise[index] + 3) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Ring monitor
+  bit ring_check_on = 1'b1;
+  int ring_byte_count = 0;
+  longint ring_first_cycle = 0;
+  longint ring_last_packet_cycle = -10;
+  logic [31:0] ring_bytes = '0;
+
+  task automatic resolve_lost(input longint limit);
+    int id;
+    while (outstanding.size() > 0 && send_entry[outstanding[0]] < limit) begin
+      id = outstanding.pop_front();
+      send_state[id] = SEND_LOST;
+      if (!may_lose(send_entry[id]))
+        report_error($sformatf("ring packet %h sent in ring cycle %0d never came back", send_packet[id], send_entry[id]));
+    end
+  endtask
+
+  task automatic ring_packet_done();
+    int id;
+    longint entry;
+    entry = ring_first_cycle - RING_LATENCY;
+    resolve_lost(entry);
+    if (outstanding.size() > 0 && send_entry[outstanding[0]] == entry) begin
+      id = outstanding.pop_front();
+      send_reply[id] = ring_bytes;
+      send_state[id] = SEND_RETURNED;
+      if (must_lose(entry))
+        report_error($sformatf("ring packet %h sent during a ring-domain reset came back", send_packet[id]));
+    end else begin
+      report_error($sformatf("ring packet %h left ring_out in ring cycle %0d with no packet sent %0d cycles before",
+                             ring_bytes, ring_first_cycle, RING_LATENCY));
+    end
+  endtask
+
+  always @(negedge ring_clk) begin
+    if (ring_check_on) begin
+      if (!ring_quiet() && ($isunknown(ring_out_valid) || (ring_out_valid && $isunknown(ring_out_data))))
+        report_error("unknown value on ring_out_valid or ring_out_data");
+      if (ring_out_valid && ring_quiet())
+        report_error("ring_out_valid high while the ring domain is in reset");
+      if (ring_out_valid) begin
+        if (ring_byte_count == 0) begin
+          ring_first_cycle = ring_cycle;
+          if (ring_cycle == ring_last_packet_cycle + 1)
+            report_error("ring packets left ring_out with no idle cycle between them");
+        end
+        ring_bytes = {ring_bytes[23:0], ring_out_data};
+        ring_byte_count++;
+        if (ring_byte_count == 4) begin
+          ring_packet_done();
+          ring_byte_count = 0;
+          ring_last_packet_cycle = ring_cycle;
+        end
+      end else begin
+        if (ring_byte_count != 0 && !ring_near_reset())
+          report_error($sformatf("ring packet cut after %0d bytes in ring cycle %0d", ring_byte_count, ring_cycle));
+        ring_byte_count = 0;
+        resolve_lost(ring_cycle - RING_LATENCY - 4);
+      end
+    end
+  end
+
+  // Register access
+  function automatic logic [31:0] make_packet(input bit write, input int hop, input logic [7:0] address,
+                                              input logic [15:0] data);
+    return {write, 1'b0, 3'b000, 3'(hop), address, data};
+  endfunction
+
+  task automatic acquire_ring();
+    wait (!ring_lock);
+    ring_lock = 1'b1;
+  endtask
+
+  task automatic release_ring();
+    ring_lock = 1'b0;
+  endtask
+
+  task automatic ring_op_unlocked(input logic [31:0] packet, output logic [31:0] reply);
+    int id;
+    bit returned;
+    ring_send(packet, 0, id);
+    ring_wait(id, returned, reply);
+    if (!returned) report_error($sformatf("ring packet %h was lost", packet));
+  endtask
+
+  task automatic check_reply(input logic [31:0] packet, input logic [31:0] reply, input bit read_reply);
+    logic [7:0] header;
+    int hop;
+    hop = packet[26:24];
+    header = {packet[31], hop <= 4, 3'b000, 3'(hop - 5)};
+    if (reply[31:24] !== header || reply[23:16] !== packet[23:16])
+      report_error($sformatf("ring packet %h came back as %h, expected header %h", packet, reply, header));
+    if (!read_reply && reply[15:0] !== packet[15:0])
+      report_error($sformatf("ring write %h came back as %h", packet, reply));
+  endtask
+
+  task automatic reg_read(input int hop, input logic [7:0] address, output logic [15:0] value);
+    logic [31:0] packet;
+    logic [31:0] reply;
+    packet = make_packet(1'b0, hop, address, 16'h0000);
+    acquire_ring();
+    ring_op_unlocked(packet, reply);
+    release_ring();
+    check_reply(packet, reply, 1'b1);
+    value = reply[15:0];
+  endtask
+
+  task automatic reg_write(input int hop, input logic [7:0] address, input logic [15:0] value);
+    logic [31:0] packet;
+    logic [31:0] reply;
+    packet = make_packet(1'b1, hop, address, value);
+    acquire_ring();
+    ring_op_unlocked(packet, reply);
+    release_ring();
+    check_reply(packet, reply, 1'b0);
+  endtask
+
+  task automatic reg_expect(input int hop, input logic [7:0] address, input logic [15:0] expected,
+                            input string what);
+    logic [15:0] value;
+    reg_read(hop, address, value);
+    if (value !== expected)
+      report_error($sformatf("%s: hop %0d register %h reads %h, expected %h", what, hop, address, value, expected));
+  endtask
+
+  // Resets
+  logic [15:0] pll_control = '0;
+
+  // Reset inputs change 2 ns after a ring edge. The returned cycle is the ring
+  // cycle in which the input rose.
+  task automatic pulse_resets(input bit full, input bit ring, input int length_ns, output longint rise);
+    int window;
+    @(posedge ring_clk);
+    #2;
+    window = window_fall.size();
+    window_fall.push_back(ring_cycle);
+    window_rise.push_back(OPEN);
+    ring_open_cycle = OPEN;
+    if (full) begin
+      enter_core_reset();
+      rst_n = 1'b0;
+      ref_random = 1'b0;
+      pll_control = '0;
+    end
+    if (ring) ring_rst_n = 1'b0;
+    #(length_ns);
+    if (full) rst_n = 1'b1;
+    if (ring) ring_rst_n = 1'b1;
+    rise = ring_cycle;
+    window_rise[window] = rise;
+    if (!rst_n || !ring_rst_n) ring_open_cycle = OPEN;
+    else ring_open_cycle = rise + 2;
+    if (full) leave_core_reset();
+  endtask
+
+  task automatic full_reset(input int length_ns, output longint rise);
+    unsure = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    pulse_resets(1'b1, 1'b0, length_ns, rise);
+  endtask
+
+  task automatic ring_reset(input int length_ns, output longint rise);
+    pulse_resets(1'b0, 1'b1, length_ns, rise);
+  endtask
+
+  task automatic write_pll_control(input logic [15:0] value);
+    pll_control = value;
+    reg_write(0, ADDR_PLL_CONTROL, value);
+  endtask
+
+  // Soft reset through the ring. Beats are uncertain from the first write on,
+  // and must be dropped from its return until the sweep can be over.
+  task automatic soft_reset(input int hold_core_cycles);
+    unsure = 1'b1;
+    write_pll_control(pll_control | 16'h0002);
+    enter_core_reset();
+    wait_core_cycles(hold_core_cycles);
+    leave_core_reset();
+    write_pll_control(pll_control & ~16'h0002);
+  endtask
+
+  // Ready is polled only after the status copy has had time to follow the
+  // reset, so a stale ready bit from before the reset cannot be taken.
+  task automatic wait_ready(input int timeout_us);
+    logic [15:0] value;
+    realtime limit;
+    limit = $realtime + timeout_us * 1000.0;
+    repeat (40) @(posedge ring_clk);
+    for (int hop = 1; hop <= 4; hop++) begin
+      do begin
+        reg_read(hop, ADDR_STATUS, value);
+        if ($realtime > limit) begin
+          report_error($sformatf("partition at hop %0d not ready after %0d us", hop, timeout_us));
+          $display("BENCH FAIL");
+          $finish;
+        end
+      end while (!value[0]);
+    end
+    unsure = 1'b0;
+  endtask
+
+  task automatic wait_lock(input int timeout_us);
+    logic [15:0] value;
+    realtime limit;
+    limit = $realtime + timeout_us * 1000.0;
+    do begin
+      reg_read(0, ADDR_TOP_STATUS, value);
+      if ($realtime > limit) begin
+        report_error($sformatf("PLL not locked after %0d us", timeout_us));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end while (!value[0]);
+  endtask
+
+  task automatic adaptation_off();
+    for (int hop = 1; hop <= 4; hop++) reg_write(hop, ADDR_CONTROL, 16'h0000);
+    ref_random = 1'b1;
+  endtask
+
+  // Both resets are low from time zero, so nothing at the ports is judged
+  // before they have acted.
+  task automatic start_up(input bit adapt_off);
+    window_fall.push_back(0);
+    window_rise.push_back(OPEN);
+    ring_open_cycle = OPEN;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    enter_core_reset();
+    repeat (10) @(posedge ring_clk);
+    #2;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    window_rise[window_rise.size() - 1] = ring_cycle;
+    ring_open_cycle = ring_cycle + 2;
+    leave_core_reset();
+    wait_ready(100);
+    if (adapt_off) adaptation_off();
+    wait_core_cycles(16);
+  endtask
+
+  // Every register of every node at its reset value
+  task automatic check_reset_values(input string what);
+    reg_expect(0, ADDR_ID, ID_TOP, what);
+    reg_expect(0, ADDR_PLL_CONTROL, 16'h0000, what);
+    reg_expect(0, ADDR_PLL_CONFIG, PLL_CONFIG_RESET, what);
+    reg_expect(0, ADDR_TOP_STATUS, 16'h0001, what);
+    for (int hop = 1; hop <= 4; hop++) begin
+      reg_expect(hop, ADDR_ID, ID_PARTITION, what);
+      reg_expect(hop, ADDR_CONTROL, CONTROL_RESET, what);
+      reg_expect(hop, ADDR_MU_SHIFT, MU_SHIFT_RESET, what);
+      reg_expect(hop, ADDR_BOUND_GAIN, BOUND_GAIN_RESET, what);
+      reg_expect(hop, ADDR_BOUND_FLOOR, BOUND_FLOOR_RESET, what);
+      reg_expect(hop, ADDR_BOUND_CEILING, BOUND_CEILING_RESET, what);
+      reg_expect(hop, ADDR_STATUS, 16'h0001, what);
+      for (logic [7:0] address = ADDR_SYMBOLS; address <= ADDR_LATE_SELECTIONS; address++)
+        reg_expect(hop, address, 16'h0000, what);
+    end
+  endtask
+
+  // Configuration shadow of the four partitions
+  logic [15:0] shadow [1:4][ADDR_CONTROL:ADDR_BOUND_CEILING];
+
+  function automatic logic [15:0] config_mask(input logic [7:0] address);
+    case (address)
+      ADDR_CONTROL: return 16'h0001;
+      ADDR_MU_SHIFT: return 16'h000F;
+      ADDR_BOUND_GAIN: return 16'h000F;
+      default: return 16'hFFFF;
+    endcase
+  endfunction
+
+  task automatic reset_shadow();
+    for (int hop = 1; hop <= 4; hop++) begin
+      shadow[hop][ADDR_CONTROL] = CONTROL_RESET;
+      shadow[hop][ADDR_MU_SHIFT] = MU_SHIFT_RESET;
+      shadow[hop][ADDR_BOUND_GAIN] = BOUND_GAIN_RESET;
+      shadow[hop][ADDR_BOUND_FLOOR] = BOUND_FLOOR_RESET;
+      shadow[hop][ADDR_BOUND_CEILING] = BOUND_CEILING_RESET;
+    end
+  endtask
+
+  task automatic write_config(input int hop, input logic [7:0] address, input logic [15:0] value);
+    reg_write(hop, address, value);
+    shadow[hop][address] = value & config_mask(address);
+  endtask
+
+  task automatic check_shadow(input string what);
+    for (int hop = 1; hop <= 4; hop++)
+      for (logic [7:0] address = ADDR_CONTROL; address <= ADDR_BOUND_CEILING; address++)
+        reg_expect(hop, address, shadow[hop][address], what);
+  endtask
+
+  // Random configuration writes that leave adaptation off
+  task automatic random_config_writes(input int count);
+    int hop;
+    logic [7:0] address;
+    for (int index = 0; index < count; index++) begin
+      hop = $urandom_range(1, 4);
+      address = 8'($urandom_range(ADDR_MU_SHIFT, ADDR_BOUND_CEILING));
+      write_config(hop, address, 16'($urandom));
+      if ($urandom_range(2) == 0) reg_expect(hop, address, shadow[hop][address], "random configuration");
+    end
+  endtask
+
+  // Read the four burst counters of every partition and compare the change
+  // since the last snapshot with the bursts driven.
+  logic [15:0] counter_base [1:4][4];
+
+  task automatic read_counters(output logic [15:0] value [1:4][4]);
+    for (int hop = 1; hop <= 4; hop++) begin
+      reg_read(hop, ADDR_SYMBOLS, value[hop][0]);
+      reg_read(hop, ADDR_SHORT_BURSTS, value[hop][1]);
+      reg_read(hop, ADDR_LONG_BURSTS, value[hop][2]);
+      reg_read(hop, ADDR_VALID_MISMATCH, value[hop][3]);
+    end
+  endtask
+
+  task automatic snapshot_counters();
+    repeat (20) @(posedge ring_clk);
+    read_counters(counter_base);
+    clear_counts();
+  endtask
+
+  task automatic check_counter_changes(input string what);
+    logic [15:0] value [1:4][4];
+    int expected [4];
+    repeat (20) @(posedge ring_clk);
+    read_counters(value);
+    for (int hop = 1; hop <= 4; hop++) begin
+      if (!counts_exact[hop - 1]) continue;
+      expected[0] = count_symbols[hop - 1];
+      expected[1] = count_short[hop - 1];
+      expected[2] = count_long[hop - 1];
+      expected[3] = count_mismatch[hop - 1];
+      for (int index = 0; index < 4; index++)
+        if (16'(value[hop][index] - counter_base[hop][index]) != 16'(expected[index]))
+          report_error($sformatf("%s: counter %h of hop %0d went from %0d to %0d, expected a change of %0d",
+                                 what, ADDR_SYMBOLS + index, hop, counter_base[hop][index], value[hop][index],
+                                 expected[index]));
+    end
+  endtask
+
+  // Channels 0 and 1 carry one long burst and channels 2 and 3 a train of
+  // 3-beat bursts, so that beats and burst starts cover the end of a reset.
+  task automatic short_burst_train(input int length);
+    push_segment(0, length, 5);
+    push_segment(1, length + 40, 5);
+    for (int index = 0; index < (length + 400) / 5; index++) begin
+      push_segment(2, 3, 2);
+      push_segment(3, 3, 2);
+    end
+  endtask
+
+  // Run: each reset alone in mid-traffic, with an access right after it
+  task automatic run_reset_traffic();
+    longint rise;
+    int lost_id;
+    int first_id;
+    bit returned;
+    logic [31:0] reply;
+
+    start_up(1'b1);
+    reset_shadow();
+    for (int hop = 1; hop <= 4; hop++) shadow[hop][ADDR_CONTROL] = 16'h0000;
+    for (int hop = 1; hop <= 4; hop++) begin
+      write_config(hop, ADDR_MU_SHIFT, 16'(hop + 3));
+      write_config(hop, ADDR_BOUND_GAIN, 16'(hop + 7));
+      write_config(hop, ADDR_BOUND_FLOOR, 16'(16'h0020 + hop));
+      write_config(hop, ADDR_BOUND_CEILING, 16'(16'h4000 + hop));
+    end
+    snapshot_counters();
+    random_traffic = 1'b1;
+    wait_core_cycles(1500);
+
+    // Ring reset alone: a packet that enters during it is lost, one in the
+    // first cycle after it passes, and the streams go on untouched. Both
+    // packets are sent back to back with the one idle cycle between them.
+    acquire_ring();
+    fork
+      ring_reset(30, rise);
+      ring_send(make_packet(1'b0, 1, ADDR_MU_SHIFT, 16'h0000), 0, lost_id);
+    join
+    ring_send(make_packet(1'b0, 2, ADDR_MU_SHIFT, 16'h0000), rise + 2, first_id);
+    if (send_entry[first_id] != rise + 2) report_error("packet after the ring reset not sent in its first cycle");
+    ring_wait(lost_id, returned, reply);
+    if (returned) report_error("packet sent during the ring reset came back");
+    ring_wait(first_id, returned, reply);
+    release_ring();
+    if (!returned) report_error("packet in the first cycle after the ring reset was lost");
+    else if (reply[15:0] !== shadow[2][ADDR_MU_SHIFT])
+      report_error($sformatf("mu_shift read right after the ring reset is %h, expected %h", reply[15:0],
+                             shadow[2][ADDR_MU_SHIFT]));
+    check_shadow("after the ring reset");
+    for (int hop = 1; hop <= 4; hop++) reg_expect(hop, ADDR_STATUS, 16'h0001, "after the ring reset");
+    wait_core_cycles(500);
+    stop_traffic();
+    check_counter_changes("streams across the ring reset");
+
+    // Soft reset alone, held while bursts keep arriving
+    random_traffic = 1'b1;
+    wait_core_cycles(700);
+    unsure = 1'b1;
+    write_pll_control(16'h0002);
+    enter_core_reset();
+    reg_expect(3, ADDR_ID, ID_PARTITION, "during the soft reset");
+    reg_expect(2, ADDR_MU_SHIFT, shadow[2][ADDR_MU_SHIFT], "during the soft reset");
+    wait_core_cycles(300);
+    stop_traffic();
+    short_burst_train(500);
+    wait_core_cycles(100);
+    acquire_ring();
+    leave_core_reset();
+    pll_control = 16'h0000;
+    ring_send(make_packet(1'b1, 0, ADDR_PLL_CONTROL, 16'h0000), 0, first_id);
+    ring_send(make_packet(1'b0, 4, ADDR_BOUND_GAIN, 16'h0000), 0, lost_id);
+    ring_wait(first_id, returned, reply);
+    if (!returned) report_error("soft reset release was lost");
+    ring_wait(lost_id, returned, reply);
+    release_ring();
+    if (!returned || reply[15:0] !== shadow[4][ADDR_BOUND_GAIN])
+      report_error($sformatf("bound_gain read right after the soft reset is %h, expected %h", reply[15:0],
+                             shadow[4][ADDR_BOUND_GAIN]));
+    random_traffic = 1'b1;
+    wait_ready(20);
+    check_shadow("after the soft reset");
+    wait_core_cycles(1500);
+
+    // Full reset alone. The core clock stops, and channels 0 and 1 carry a
+    // beat in the first cycle after it restarts, which must be dropped.
+    stop_traffic();
+    short_burst_train(1000);
+    wait_core_cycles(50);
+    fork
+      full_reset(30, rise);
+      begin
+        repeat (2) @(posedge ring_clk);
+        ring_send(make_packet(1'b0, 1, ADDR_ID, 16'h0000), 0, lost_id);
+      end
+    join
+    reset_shadow();
+    ring_send(make_packet(1'b0, 0, ADDR_ID, 16'h0000), rise + 2, first_id);
+    ring_wait(first_id, returned, reply);
+    if (!returned || reply !== {8'b0100_0011, ADDR_ID, ID_TOP})
+      report_error($sformatf("top id read in the first cycle after the full reset came back as %h", reply));
+    ring_wait(lost_id, returned, reply);
+    if (returned) report_error("packet sent during the full reset came back");
+    reg_expect(0, ADDR_PLL_CONFIG, PLL_CONFIG_RESET, "after the full reset");
+    check_shadow("after the full reset");
+    wait_ready(100);
+    adaptation_off();
+    for (int hop = 1; hop <= 4; hop++) shadow[hop][ADDR_CONTROL] = 16'h0000;
+    random_traffic = 1'b1;
+    wait_core_cycles(1500);
+    wait_streams_drained();
+  endtask
+
+  // Run: minimum-length resets, alone and together, from a random state
+  task automatic random_phase(input int cycles);
+    random_traffic = 1'b1;
+    fork
+      wait_core_cycles(cycles);
+      random_config_writes(6);
+    join
+  endtask
+
+  task automatic run_reset_minimum();
+    longint rise;
+    logic [15:0] value;
+
+    start_up(1'b0);
+    check_reset_values("after power-on reset");
+    reg_expect(1, 8'h07, 16'h0000, "unused address");
+    reg_expect(0, 8'h10, 16'h0000, "unused top address");
+    reg_write(2, ADDR_ID, 16'h1234);
+    reg_expect(2, ADDR_ID, ID_PARTITION, "write to id");
+    reg_read(5, ADDR_ID, value);
+    reg_read(7, ADDR_ID, value);
+    adaptation_off();
+    reset_shadow();
+    for (int hop = 1; hop <= 4; hop++) shadow[hop][ADDR_CONTROL] = 16'h0000;
+
+    // Counters against a burst of 2,148 beats with three reference gaps, a
+    // short burst, a full one, and two reference beats with no receive beat
+    snapshot_counters();
+    for (int channel = 0; channel < 4; channel++) begin
+      ref_invalid_beats[channel] = 3;
+      push_segment(channel, 2148 + channel, 20);
+      push_segment(channel, 5, 1500);
+      push_segment(channel, 2048, 40);
+      ref_extra_cycles[channel] = 0;
+    end
+    wait_segments_done();
+    for (int channel = 0; channel < 4; channel++) ref_extra_cycles[channel] = 2;
+    wait_core_cycles(20);
+    check_counter_changes("known bursts");
+    reg_write(3, ADDR_SYMBOLS, 16'h5555);
+    reg_write(3, ADDR_VALID_MISMATCH, 16'h0000);
+    repeat (20) @(posedge ring_clk);
+    reg_expect(3, ADDR_SYMBOLS, 16'h0000, "counter cleared by a write");
+    reg_expect(3, ADDR_VALID_MISMATCH, 16'h0000, "counter cleared by a write");
+
+    // Full reset alone
+    random_phase(2500);
+    stop_traffic();
+    full_reset(30, rise);
+    reset_shadow();
+    wait_ready(100);
+    check_reset_values("after a 30 ns full reset");
+    adaptation_off();
+    for (int hop = 1; hop <= 4; hop++) shadow[hop][ADDR_CONTROL] = 16'h0000;
+
+    // Ring reset alone, with traffic running on
+    random_phase(2500);
+    wait_streams_drained();
+    snapshot_counters();
+    random_traffic = 1'b1;
+    wait_core_cycles(300);
+    ring_reset(30, rise);
+    wait_core_cycles(300);
+    wait_streams_drained();
+    check_shadow("after a 30 ns ring reset");
+    for (int hop = 1; hop <= 4; hop++) reg_expect(hop, ADDR_STATUS, 16'h0001, "after a 30 ns ring reset");
+    check_counter_changes("across a 30 ns ring reset");
+
+    // Both together
+    random_phase(2500);
+    stop_traffic();
+    acquire_ring();
+    pulse_resets(1'b1, 1'b1, 30, rise);
+    release_ring();
+    reset_shadow();
+    wait_ready(100);
+    check_reset_values("after 30 ns full and ring resets together");
+    adaptation_off();
+    for (int hop = 1; hop <= 4; hop++) shadow[hop][ADDR_CONTROL] = 16'h0000;
+
+    // Ring reset leading the full reset by 10 ns
+    random_phase(2500);
+    stop_traffic();
+    unsure = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    fork
+      ring_reset(30, rise);
+      begin
+        @(posedge ring_clk);
+        pulse_resets(1'b1, 1'b0, 30, rise);
+      end
+    join
+    reset_shadow();
+    wait_ready(100);
+    check_reset_values("after overlapping 30 ns resets");
+    adaptation_off();
+    for (int hop = 1; hop <= 4; hop++) shadow[hop][ADDR_CONTROL] = 16'h0000;
+
+    // Soft reset of the shortest kind: set and cleared at once, with no
+    // traffic, so every counter must read zero afterwards.
+    random_phase(2500);
+    stop_traffic();
+    wait_core_cycles(40);
+    soft_reset(0);
+    wait_ready(20);
+    check_shadow("after the shortest soft reset");
+    repeat (20) @(posedge ring_clk);
+    for (int hop = 1; hop <= 4; hop++)
+      for (logic [7:0] address = ADDR_SYMBOLS; address <= ADDR_LATE_SELECTIONS; address++)
+        reg_expect(hop, address, 16'h0000, "counters after the soft reset");
+    random_phase(1500);
+    wait_streams_drained();
+  endtask
+
+  // Run: ring and soft resets at every ring cycle of a configuration transfer.
+  // A write to a counter clears it, so a repeated write shows up as a count
+  // that restarted late, and a lost one as a count that never restarted.
+  task automatic run_config_transfer();
+    longint rise;
+    int id;
+    int soft_id;
+    bit returned;
+    logic [31:0] reply;
+    logic [15:0] value;
+    logic [15:0] previous;
+    longint bursts_at_send;
+    longint bursts_at_return;
+    longint bursts_at_end;
+    longint low;
+    longint high;
+
+    start_up(1'b1);
+    reset_shadow();
+    for (int hop = 1; hop <= 4; hop++) shadow[hop][ADDR_CONTROL] = 16'h0000;
+
+    // Counter clears on partition 0, single-beat bursts every second cycle
+    channel_enable = 4'b0001;
+    for (int offset = -1; offset <= 20; offset++) begin
+      for (int index = 0; index < 400; index++) push_segment(0, 1, 1);
+      wait_core_cycles(100);
+      acquire_ring();
+      @(posedge ring_clk);
+      #0.5;
+      bursts_at_send = burst_count[0];
+      fork
+        begin
+          ring_send(make_packet(1'b1, 1, ADDR_SHORT_BURSTS, 16'h0000), 0, id);
+          #60;
+          bursts_at_return = burst_count[0];
+          ring_wait(id, returned, reply);
+        end
+        begin
+          repeat (offset + 1) @(posedge ring_clk);
+          ring_reset(30, rise);
+        end
+      join
+      release_ring();
+      wait_segments_done();
+      bursts_at_end = burst_count[0];
+      repeat (20) @(posedge ring_clk);
+      reg_read(1, ADDR_SHORT_BURSTS, value);
+      low = bursts_at_end - bursts_at_return - 2;
+      high = bursts_at_end - bursts_at_send + 40;
+      if (value < low || (returned && value > high))
+        report_error($sformatf("ring reset at offset %0d: short_bursts is %0d after the clear, expected %0d to %0d (packet %s)",
+                               offset, value, low, high, returned ? "returned" : "lost, so any higher count too"));
+      reg_expect(1, ADDR_STATUS, 16'h0001, $sformatf("ring reset at offset %0d", offset));
+    end
+    channel_enable = '1;
+
+    // Configuration writes to partition 3, checked by reading back, and by a
+    // second write that must be accepted, so no handshake is left hanging.
+    previous = shadow[4][ADDR_MU_SHIFT];
+    for (int offset = -2; offset <= 20; offset++) begin
+      acquire_ring();
+      fork
+        ring_send(make_packet(1'b1, 4, ADDR_MU_SHIFT, 16'(offset & 15)), 0, id);
+        begin
+          @(posedge ring_clk);
+          #0.5;
+          repeat (offset + 1) @(posedge ring_clk);
+          ring_reset(30, rise);
+        end
+      join
+      ring_wait(id, returned, reply);
+      release_ring();
+      reg_read(4, ADDR_MU_SHIFT, value);
+      if (returned ? value !== 16'(offset & 15) : (value !== 16'(offset & 15) && value !== previous))
+        report_error($sformatf("ring reset at offset %0d: mu_shift reads %h after writing %h", offset, value,
+                               offset & 15));
+      previous = value;
+      write_config(4, ADDR_BOUND_FLOOR, 16'(16'h0100 + offset));
+      reg_expect(4, ADDR_BOUND_FLOOR, 16'(16'h0100 + offset), $sformatf("write after ring reset at offset %0d", offset));
+      reg_expect(4, ADDR_STATUS, 16'h0001, $sformatf("ring reset at offset %0d", offset));
+    end
+    shadow[4][ADDR_MU_SHIFT] = previous;
+
+    // Soft reset set at each cycle after the write, then held over it and
+    // released at each cycle after the write.
+    for (int offset = 5; offset <= 18; offset++) begin
+      for (int release_case = 0; release_case < 2; release_case++) begin
+        acquire_ring();
+        if (release_case == 1) begin
+          pll_control = 16'h0002;
+          ring_op_unlocked(make_packet(1'b1, 0, ADDR_PLL_CONTROL, 16'h0002), reply);
+        end
+        ring_send(make_packet(1'b1, 4, ADDR_BOUND_GAIN, 16'((offset + release_case) & 15)), 0, id);
+        pll_control = release_case == 1 ? 16'h0000 : 16'h0002;
+        ring_send(make_packet(1'b1, 0, ADDR_PLL_CONTROL, pll_control), send_entry[id] + offset, soft_id);
+        ring_wait(id, returned, reply);
+        if (!returned) report_error("configuration write lost during a soft reset");
+        ring_wait(soft_id, returned, reply);
+        if (release_case == 0) begin
+          pll_control = 16'h0000;
+          ring_op_unlocked(make_packet(1'b1, 0, ADDR_PLL_CONTROL, 16'h0000), reply);
+        end
+        release_ring();
+        shadow[4][ADDR_BOUND_GAIN] = 16'((offset + release_case) & 15);
+        reg_expect(4, ADDR_BOUND_GAIN, shadow[4][ADDR_BOUND_GAIN],
+                   $sformatf("soft reset %s at offset %0d", release_case ? "released" : "set", offset));
+        write_config(4, ADDR_BOUND_FLOOR, 16'(16'h0200 + offset));
+        reg_expect(4, ADDR_BOUND_FLOOR, 16'(16'h0200 + offset),
+                   $sformatf("write after soft reset %s at offset %0d", release_case ? "released" : "set", offset));
+        reg_read(4, ADDR_STATUS, value);
+        if (value[1]) report_error($sformatf("write_overrun set after soft reset at offset %0d", offset));
+      end
+    end
+
+    // The partitions still cancel after all that
+    unsure = 1'b1;
+    wait_ready(20);
+    check_shadow("after the transfer sweeps");
+    random_traffic = 1'b1;
+    wait_core_cycles(1500);
+    wait_streams_drained();
+  endtask
+
+  // Run: PLL configuration, loss of lock and a write overrun
+  task automatic run_pll_lock();
+    logic [15:0] value;
+    longint cycle_mark;
+    longint rise;
+
+    start_up(1'b1);
+    reset_shadow();
+
+    // Adapt unchecked for nine symbols, so that the rotation reaches the
+    // upper blocks and both memories and the masks hold data before the
+    // core reset.
+    for (int hop = 1; hop <= 4; hop++) reg_write(hop, ADDR_CONTROL, 16'h0001);
+    data_check_on = 1'b0;
+    for (int channel = 0; channel < 4; channel++)
+      for (int index = 0; index < 9; index++) push_segment(channel, 2048, 900 + 10 * channel);
+    wait_segments_done();
+    random_traffic = 1'b1;
+    wait_core_cycles(500);
+
+    // Ignored while the PLL runs
+    reg_write(0, ADDR_PLL_CONFIG, 16'h008A);
+    reg_expect(0, ADDR_PLL_CONFIG, PLL_CONFIG_RESET, "PLL configuration written while running");
+    wait_core_cycles(500);
+
+    // Loss of lock in mid-traffic
+    note("loss of lock");
+    unsure = 1'b1;
+    write_pll_control(16'h0001);
+    enter_core_reset();
+    repeat (10) @(posedge ring_clk);
+    cycle_mark = core_cycle;
+    repeat (10) @(posedge ring_clk);
+    if (core_cycle != cycle_mark) report_error("core clock still running with the PLL in reset");
+
+    // Only bursts shorter than a symbol follow, so no selection is made and
+    // the masks stay clear until the check after relock.
+    random_traffic = 1'b0;
+    for (int channel = 0; channel < 4; channel++) segments[channel].delete();
+    short_burst_train(1000);
+    reg_expect(0, ADDR_TOP_STATUS, 16'h0000, "lock with the PLL in reset");
+
+    // With the core clock stopped the first write hangs in its handshake, so
+    // the second one is refused and flagged.
+    write_config(2, ADDR_MU_SHIFT, 16'h0009);
+    reg_write(2, ADDR_BOUND_GAIN, 16'h0003);
+    reg_expect(2, ADDR_MU_SHIFT, 16'h0009, "write accepted with the core clock stopped");
+    reg_expect(2, ADDR_BOUND_GAIN, shadow[2][ADDR_BOUND_GAIN], "write refused during a handshake");
+    reg_read(2, ADDR_STATUS, value);
+    if (!value[1]) report_error("write_overrun not set by a refused write");
+
+    // Taken while the PLL is in reset
+    reg_write(0, ADDR_PLL_CONFIG, 16'h008A);
+    reg_expect(0, ADDR_PLL_CONFIG, 16'h008A, "PLL configuration written in reset");
+    reg_write(0, ADDR_PLL_CONFIG, PLL_CONFIG_RESET);
+    reg_expect(0, ADDR_PLL_CONFIG, PLL_CONFIG_RESET, "PLL configuration written in reset");
+
+    // Lock returns, the partitions sweep and come back ready
+    leave_core_reset();
+    write_pll_control(16'h0000);
+    wait_lock(50);
+    wait_ready(20);
+    reg_read(2, ADDR_STATUS, value);
+    if (value !== 16'h0003) report_error($sformatf("status of hop 2 after relock is %h, expected 0003", value));
+    check_shadow("after relock");
+
+    // With cleared memories and masks the first burst adapts nothing, and
+    // the second reads only coefficients that are still zero, so both must
+    // leave unchanged although adaptation is on.
+    stop_traffic();
+    wait_core_cycles(LATENCY + 4);
+    note("two bursts after relock, adaptation on");
+    data_check_on = 1'b1;
+    for (int channel = 0; channel < 4; channel++) begin
+      push_segment(channel, 2048, 1000);
+      push_segment(channel, 2048, 20);
+    end
+    wait_segments_done();
+    data_check_on = 1'b0;
+    for (int channel = 0; channel < 4; channel++) push_segment(channel, 2048, 20);
+    wait_segments_done();
+
+    // Soft reset to clear the adapted coefficients, then check again
+    adaptation_off();
+    for (int hop = 1; hop <= 4; hop++) shadow[hop][ADDR_CONTROL] = 16'h0000;
+    wait_core_cycles(LATENCY + 4);
+    soft_reset(100);
+    wait_ready(20);
+    note("soft reset done, adaptation off");
+    data_check_on = 1'b1;
+    random_traffic = 1'b1;
+    wait_core_cycles(1500);
+
+    // A ring reset clears the overrun flag and keeps the configuration
+    ring_reset(30, rise);
+    reg_expect(2, ADDR_STATUS, 16'h0001, "after the ring reset");
+    check_shadow("after the ring reset");
+    wait_core_cycles(1000);
+    wait_streams_drained();
+  endtask
+
+  // Run: test mode, with the core on test_clk and random scan shifting
+  task automatic run_scan_mode();
+    longint rise;
+
+    test_mode = 1'b1;
+    test_clock_on = 1'b1;
+    start_up(1'b1);
+    reset_shadow();
+    for (int hop = 1; hop <= 4; hop++) shadow[hop][ADDR_CONTROL] = 16'h0000;
+    random_traffic = 1'b1;
+    wait_core_cycles(300);
+
+    // The soft reset and the PLL reset bit must not reach the core
+    write_pll_control(16'h0002);
+    wait_core_cycles(100);
+    write_pll_control(16'h0001);
+    wait_core_cycles(100);
+    write_pll_control(16'h0000);
+    wait_core_cycles(200);
+    wait_streams_drained();
+
+    // Shift random data through every chain, ring-domain chains included, so
+    // the PLL configuration pins move while its reset pin is held.
+    stream_check_on = 1'b0;
+    ring_check_on = 1'b0;
+    scan_en = 1'b1;
+    repeat (400) begin
+      @(negedge test_clk);
+      scan_in = 14'($urandom);
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    // Reset out of the random state and cancel again
+    enter_core_reset();
+    pulse_resets(1'b1, 1'b1, 30, rise);
+    for (int channel = 0; channel < 4; channel++) beat_queue[channel].delete();
+    outstanding.delete();
+    ring_byte_count = 0;
+    repeat (3) @(posedge ring_clk);
+    stream_check_on = 1'b1;
+    ring_check_on = 1'b1;
+    wait_ready(20);
+    reset_shadow();
+    check_shadow("after scan shifting");
+    adaptation_off();
+    random_traffic = 1'b1;
+    wait_core_cycles(400);
+    wait_streams_drained();
+  endtask
+
+  // Vector runs
+  logic [31:0] header_mem [16];
+  logic [255:0] drive_mem [MAX_DRIVE];
+  logic [127:0] ring_mem [MAX_RING_OPS];
+  logic [63:0] event_mem [MAX_EVENTS];
+  longint drive_cycle = -1;
+  int ring_ops_done = 0;
+
+  task automatic play_ring_ops(input int count);
+    logic [31:0] reply;
+    logic [31:0] packet;
+    logic [31:0] expected;
+    logic [3:0] mask;
+    for (int index = 0; index < count; index++) begin
+      wait (drive_cycle >= longint'(ring_mem[index][127:96]));
+      packet = ring_mem[index][95:64];
+      expected = ring_mem[index][63:32];
+      mask = ring_mem[index][3:0];
+      acquire_ring();
+      ring_op_unlocked(packet, reply);
+      release_ring();
+      for (int position = 0; position < 4; position++)
+        if (mask[3 - position] && reply[31 - 8*position -: 8] !== expected[31 - 8*position -: 8])
+          report_error($sformatf("ring operation %0d (%h): byte %0d came back as %h, expected %h", index, packet,
+                                 position, reply[31 - 8*position -: 8], expected[31 - 8*position -: 8]));
+      ring_ops_done++;
+    end
+  endtask
+
+  task automatic load_vectors(input string name, output int drive_count, output int ring_count,
+                              output int event_count);
+    string folder;
+    folder = {"build/vectors/", name, "/"};
+    foreach (header_mem[index]) header_mem[index] = '1;
+    $readmemh({folder, "header.hex"}, header_mem);
+    if (header_mem[0] === '1) begin
+      report_error($sformatf("no vectors in %s", folder));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    drive_count = header_mem[0];
+    ring_count = header_mem[5];
+    event_count = header_mem[6];
+    if (header_mem[7] != LATENCY)
+      report_error($sformatf("the model assumes a latency of %0d cycles, the specification gives %0d",
+                             header_mem[7], LATENCY));
+    if (drive_count > MAX_DRIVE || ring_count > MAX_RING_OPS || event_count > MAX_EVENTS
+        || header_mem[1] > MAX_DRIVE || header_mem[2] > MAX_DRIVE || header_mem[3] > MAX_DRIVE
+        || header_mem[4] > MAX_DRIVE) begin
+      report_error($sformatf("vector counts in %s exceed the bench's arrays", folder));
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // The last word of each file is preset to a pattern the model never
+    // writes, so a short file is caught.
+    if (drive_count > 0) begin
+      drive_mem[drive_count - 1] = '1;
+      $readmemh({folder, "drive.hex"}, drive_mem, 0, drive_count - 1);
+      if (drive_mem[drive_count - 1] === '1) report_error("drive.hex is shorter than its header says");
+    end
+    for (int channel = 0; channel < 4; channel++) begin
+      expect_count[channel] = header_mem[1 + channel];
+    end
+    if (expect_count[0] > 0) $readmemh({folder, "expect0.hex"}, expect0_mem, 0, expect_count[0] - 1);
+    if (expect_count[1] > 0) $readmemh({folder, "expect1.hex"}, expect1_mem, 0, expect_count[1] - 1);
+    if (expect_count[2] > 0) $readmemh({folder, "expect2.hex"}, expect2_mem, 0, expect_count[2] - 1);
+    if (expect_count[3] > 0) $readmemh({folder, "expect3.hex"}, expect3_mem, 0, expect_count[3] - 1);
+    if (ring_count > 0) begin
+      ring_mem[ring_count - 1] = '1;
+      $readmemh({folder, "ring.hex"}, ring_mem, 0, ring_count - 1);
+      if (ring_mem[ring_count - 1] === '1) report_error("ring.hex is shorter than its header says");
+    end
+    if (event_count > 0) begin
+      event_mem[event_count - 1] = '1;
+      $readmemh({folder, "events.hex"}, event_mem, 0, event_count - 1);
+      if (event_mem[event_count - 1] === '1) report_error("events.hex is shorter than its header says");
+    end
+  endtask
+
+  task automatic idle_streams();
+    for (int channel = 0; channel < 4; channel++) put_beat(channel, 1'b0, '0, 1'b0, '0);
+  endtask
+
+  // Beats still in the pipeline when a full reset strikes may be lost
+  task automatic mark_in_flight();
+    for (int channel = 0; channel < 4; channel++)
+      foreach (beat_queue[channel][index])
+        if (beat_queue[channel][index].klass == MUST_OUT) beat_queue[channel][index].klass = MAY_DROP;
+  endtask
+
+  task automatic run_vectors(input string name);
+    int drive_count;
+    int ring_count;
+    int event_count;
+    int event_index;
+    int next_index;
+    longint cycle;
+    longint event_cycle;
+    logic [31:0] kind;
+    logic [63:0] word;
+    longint rise;
+
+    load_vectors(name, drive_count, ring_count, event_count);
+    vector_mode = 1'b1;
+    start_up(1'b0);
+    fork
+      play_ring_ops(ring_count);
+    join_none
+
+    cycle = 0;
+    event_index = 0;
+    while (cycle < drive_count) begin
+      @(posedge core_clk_south);
+      #0.1;
+      drive_cycle = cycle;
+
+      while (event_index < event_count && longint'(event_mem[event_index][63:32]) <= cycle) begin
+        event_cycle = event_mem[event_index][63:32];
+        kind = event_mem[event_index][31:0];
+        event_index++;
+        if (event_cycle < cycle) continue;
+        case (kind)
+          1: fork
+               begin
+                 acquire_ring();
+                 ring_reset(30, rise);
+                 release_ring();
+               end
+             join_none
+          2, 3: begin
+            idle_streams();
+            if (kind == 2) begin
+              acquire_ring();
+              mark_in_flight();
+              full_reset(30, rise);
+              release_ring();
+              wait_ready(100);
+            end else begin
+              soft_reset(0);
+              wait_ready(20);
+            end
+            wait_core_cycles(16);
+            next_index = event_index;
+            while (next_index < event_count && event_mem[next_index][31:0] != 16) next_index++;
+            if (next_index >= event_count) begin
+              report_error($sformatf("reset event at cycle %0d has no resume point", event_cycle));
+              cycle = drive_count;
+            end else begin
+              cycle = event_mem[next_index][63:32];
+              event_index = next_index + 1;
+            end
+            @(posedge core_clk_south);
+            #0.1;
+            drive_cycle = cycle;
+          end
+          16: ;
+          default: report_error($sformatf("unknown event kind %0d at cycle %0d", kind, event_cycle));
+        endcase
+      end
+
+      if (cycle < drive_count) begin
+        word = '0;
+        for (int channel = 0; channel < 4; channel++) begin
+          word = drive_mem[cycle][64*channel +: 64];
+          if (word[63:58] != 0) report_error($sformatf("drive word %0d has reserved bits set", cycle));
+          put_beat(channel, word[56], word[55:24], word[57], word[23:0]);
+        end
+        cycle++;
+      end
+    end
+
+    @(posedge core_clk_south);
+    #0.1;
+    drive_cycle = drive_count;
+    idle_streams();
+    wait (ring_ops_done == ring_count);
+    repeat (LATENCY + 8) @(posedge core_clk_south);
+    for (int channel = 0; channel < 4; channel++)
+      if (out_count[channel] != expect_count[channel])
+        report_error($sformatf("channel %0d: %0d out beats, expected %0d", channel, out_count[channel],
+                               expect_count[channel]));
+    if (event_index < event_count) report_error("not every event was applied");
+    if (name == "workload") begin
+      $display("FIGURE latency_cycles %0d", max_latency);
+      $display("FIGURE burst_cycles %0d", max_burst_cycles);
+    end
+  endtask
+
+  // Own traffic driver
+  initial begin
+    forever begin
+      @(posedge core_clk_south);
+      #0.1;
+      if (!vector_mode) own_drive_cycle();
+    end
+  end
+
+  // Main
+  int watchdog_us = 400;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($urandom(32'hEC5EED));
+
+    fork
+      begin
+        #(watchdog_us * 1us);
+        $display("error: watchdog expired after %0d us in run %s", watchdog_us, test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "reset_traffic": run_reset_traffic();
+      "reset_minimum": run_reset_minimum();
+      "config_transfer": run_config_transfer();
+      "pll_lock": run_pll_lock();
+      "scan_mode": run_scan_mode();
+      default: run_vectors(test_name);
+    endcase
+
+    // Nothing may be left behind
+    for (int channel = 0; channel < 4; channel++)
+      foreach (beat_queue[channel][index])
+        if (beat_queue[channel][index].klass == MUST_OUT)
+          report_error($sformatf("channel %0d: beat of cycle %0d never left", channel, beat_queue[channel][index].cycle));
+    repeat (RING_LATENCY + 6) @(posedge ring_clk);
+    if (outstanding.size() > 0) report_error("ring packets still outstanding at the end");
+
+    $display("checked %0d, %0d, %0d and %0d out beats and %0d ring packets in %0d core cycles",
+             out_count[0], out_count[1], out_count[2], out_count[3], send_total, core_cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule
