@@ -304,10 +304,11 @@ partition are registered, and its outputs are registered.
    sent, modulo 128.
 6. Back to idle in the next cycle.
 
-One service takes about 128 + K + 1 + 8 to 32 cycles plus the round trips,
-so four partitions that finish together are served within about 720
-cycles. K is 24 (see the size record in the README for the choice), and the
-rotation pointers reset to 0.
+One service takes about 128 + 1 + K + 8 to K + 8 cycles plus the round
+trips, so four partitions that finish together are all served within about
+630 cycles. K is 16, the value that brings the whole cluster nearest its
+estimate of 106,000 cells at the first synthesis (see the size record in the
+README). The rotation pointers reset to 0.
 
 Configuration and status
 ------------------------

@@ -8,7 +8,7 @@ BINS = 2048
 BLOCKS = 128
 BLOCK_BINS = 16
 CHANNELS = 4
-SELECT_LARGEST = 24
+SELECT_LARGEST = 16
 SELECT_ROTATING = 8
 
 # Pins to partition input register, and pins to pins

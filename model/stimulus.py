@@ -11,7 +11,9 @@ class Channel:
     """Per-bin echo path, reference constellation and upstream noise of one channel.
 
     Block changes take effect from a given burst of the channel on and can
-    scale or turn the echo, or replace the reference level or modulation.
+    scale or turn the echo, or replace the reference level or modulation. A
+    change with ``copy`` makes its blocks repeat that block bin for bin, with
+    the same echo, reference and noise.
     """
 
     def __init__(self, spec, seed):
@@ -45,7 +47,30 @@ class Channel:
                 level[bins] = change["ref_level"]
             if "modulation" in change:
                 qpsk[bins] = change["modulation"] == "qpsk"
+            if "copy" in change:
+                source = np.tile(change["copy"] * BLOCK_BINS + np.arange(BLOCK_BINS), len(blocks))
+                echo[bins] = echo[source]
+                level[bins] = level[source]
+                qpsk[bins] = qpsk[source]
         return echo, level, qpsk
+
+    def copied_positions(self, burst, beats):
+        """Beat positions of copied blocks and the positions that they repeat."""
+        targets, sources = [], []
+        positions = np.arange(beats)
+        for change in self.changes:
+            if change["burst"] > burst or "copy" not in change:
+                continue
+            for block in np.asarray(change["blocks"]):
+                offset = (block - change["copy"]) * BLOCK_BINS
+                target = positions[(positions % BINS) // BLOCK_BINS == block]
+                source = target - offset
+                keep = (source >= 0) & (source < beats)
+                targets.append(target[keep])
+                sources.append(source[keep])
+        if not targets:
+            return positions[:0], positions[:0]
+        return np.concatenate(targets), np.concatenate(sources)
 
     def burst(self, burst, beats):
         """Bins of one burst: rx and ref pairs, the echo and the upstream noise."""
@@ -53,12 +78,19 @@ class Channel:
         bins = np.arange(beats) % BINS
 
         symbols = self.rng.choice(QAM16_LEVELS, size=(2, beats))
+        noise = self.rng.normal(0.0, self.noise, size=(2, beats))
+
+        # Copied blocks
+        # The draws above stay in their order, so a copy changes no other bin.
+        target, source = self.copied_positions(burst, beats)
+        symbols[:, target] = symbols[:, source]
+        noise[:, target] = noise[:, source]
+
         quadrant = np.sign(symbols)
         points = np.where(qpsk[bins], quadrant, symbols / 3.0) * level[bins]
         r_i, r_q = np.clip(np.rint(points), -2047, 2047).astype(np.int64)
 
         echo_bins = echo[bins] * (r_i + 1j * r_q)
-        noise = self.rng.normal(0.0, self.noise, size=(2, beats))
         x_i = np.clip(np.rint(echo_bins.real + noise[0]), -32768, 32767).astype(np.int64)
         x_q = np.clip(np.rint(echo_bins.imag + noise[1]), -32768, 32767).astype(np.int64)
         return {"x_i": x_i, "x_q": x_q, "r_i": r_i, "r_q": r_q,

@@ -130,8 +130,9 @@ class Selection(unittest.TestCase):
     def test_ties_go_to_lower_block(self):
         norms = np.zeros(m.BLOCKS, dtype=np.int64)
         order, pointer = m.select_blocks(norms, 0)
-        self.assertEqual(order, list(range(32)))
-        self.assertEqual(pointer, 32)
+        selected = m.SELECT_LARGEST + m.SELECT_ROTATING
+        self.assertEqual(order, list(range(selected)))
+        self.assertEqual(pointer, selected)
 
     def test_rotation_skips_largest(self):
         norms = np.zeros(m.BLOCKS, dtype=np.int64)
@@ -150,8 +151,9 @@ class Timing(unittest.TestCase):
         service = cluster.selector.services[0]
         self.assertEqual(service["grant"], 2065)
         # Grant seen in 2066, reads in 2067 to 2194, last norm collected in 2197, one mask
-        # cycle, 24 largest, 32 rotation looks (24 skipped), then the output register
-        self.assertEqual(service["last"], 2197 + 1 + 24 + 32 + 1)
+        # cycle, K largest, K + 8 rotation looks (K skipped), then the output register
+        largest = m.SELECT_LARGEST
+        self.assertEqual(service["last"], 2197 + 1 + largest + largest + m.SELECT_ROTATING + 1)
 
     def test_holding_register_at_gap_12(self):
         # Block 127's write meets block 0's read and moves one cycle, and so does the request

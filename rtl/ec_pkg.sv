@@ -10,7 +10,7 @@ package ec_pkg;
   localparam int BINS_PER_BLOCK = 16;
 
   // Selection per symbol
-  localparam int SELECT_LARGEST = 24;
+  localparam int SELECT_LARGEST = 16;
   localparam int SELECT_ROTATING = 8;
 
   // Memory sweep after a core reset
