@@ -1,0 +1,28 @@
+# Continuous integration
+# The function checks and the layout run side by side, so the two halves
+# share the machine: sign-off takes eight threads and the flow four.
+
+CI_OUT := build/ci
+SIGNOFF_THREADS ?= 8
+
+.PHONY: ci ci-function ci-layout ci-early
+
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	$(MAKE) --no-print-directory ci-early
+
+ci-function: vectors
+	signoff run signoff/ec_partition.toml --only lock,design -j 2 --out $(CI_OUT)/function-ec_partition
+	signoff run signoff/ec_cluster.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) \
+	  --out $(CI_OUT)/function-ec_cluster
+
+ci-layout:
+	$(MAKE) --no-print-directory THREADS=4 place-ec_cluster
+	$(MAKE) --no-print-directory -f flow/check.mk gate-ec_partition gate-ec_cluster gate-fault
+	$(MAKE) --no-print-directory -f flow/check.mk check-targets-ec_partition check-targets-ec_cluster check-targets-fault
+
+ci-early:
+	signoff run signoff/ec_partition.toml --early build/ec_partition/11_detail.odb -j $(SIGNOFF_THREADS) \
+	  --out $(CI_OUT)/early-ec_partition
+	signoff run signoff/ec_cluster.toml --early build/ec_cluster/11_detail.odb -j $(SIGNOFF_THREADS) \
+	  --out $(CI_OUT)/early-ec_cluster
