@@ -322,3 +322,35 @@ What is not covered
 * The selector ports between the partitions and the top are not visible at
   the cluster's ports, and are checked only through the bit-exact outputs
   of the vector runs.
+
+Known weaknesses
+----------------
+
+The mutation run leaves three kinds of fault that no run can catch,
+because their effect never reaches a port of the cluster.
+
+=============================================  ==========================================
+fault                                          why the ports cannot show it
+=============================================  ==========================================
+``norm_data`` of a partition loads in every    ``norm_data`` then changes while
+cycle (``norm_read_p2`` stuck at 1 in          ``norm_valid`` is low. It runs only from
+``ec_block_stats``)                            the partition to the selector, which takes
+                                               it only in cycles with ``norm_valid``.
+the holding register of a coefficient bank     The register then also reloads while a
+is clocked in every cycle (``enable_latched``  blocked write waits, which can corrupt that
+stuck at 1 in the bank's hold gate)            write. A write waits only at an idle gap of
+                                               4 cycles and only for words 1,020 to 1,023
+                                               (block 127). No run adapts block 127
+                                               ahead of such a gap, since the rotation
+                                               needs about 15 symbols to reach it, so
+                                               only power changes.
+a tie bit of the sorter stuck in slots 0 to    Two tied blocks change places inside the
+K - 3 (for example bit 1 of ``~slot_block``    kept slots, and the next norm displaced
+in slot 13)                                    past them puts them back in order. The set
+                                               of blocks sent never changes.
+=============================================  ==========================================
+
+In the last two slots a wrongly decided tie moves a block across the cut,
+and the workload run catches it. Its channel 0 ties blocks 16 to 18 at
+ranks 14 to 16, and its channel 1 ties blocks 17 and 18 at ranks 15 and 16.
+These ranks hold for K = 16 and must be placed again if K changes.
