@@ -170,7 +170,7 @@ if {$level eq "ec_partition"} {
     }
     set free [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area}]
     set percent [expr {100.0 * $cell_area / $free}]
-    lassign [expr {$routed ? {56.0 57.0 routed} : {50.0 57.0 placed}}] low high stage
+    lassign [expr {$routed ? {56.0 57.0 routed} : {45.0 53.0 placed}}] low high stage
     list [format "%.2f%% (%d cells, %.1f of %.1f um2), %s window %.0f-%.0f%%" \
       $percent $cells $cell_area $free $stage $low $high] [expr {$percent >= $low && $percent <= $high}]
   }

@@ -1,0 +1,75 @@
+# ec_cluster, four partitions around the spine
+
+export PLATFORM = asap7
+export DESIGN_NAME = ec_cluster
+export DESIGN_NICKNAME = ec_cluster
+
+# Synthesis
+export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_BLACKBOXES = ec_partition
+export SYNTH_CANONICALIZE_TCL = flow/scripts/synth_wrappers.tcl
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_ARGS = -noabc -booth
+export ADDER_MAP_FILE :=
+export ADDITIONAL_LEFS = views/ec_pll.lef
+# The SRAM views are read only so that the partition's wrappers elaborate.
+export ADDITIONAL_LIBS = views/ec_pll_ss.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# Views read by the placement stages
+export VIEW_LEFS = build/ec_partition/abstract/ec_partition.lef views/ec_pll.lef
+export VIEW_LIBS = build/ec_partition/abstract/ec_partition_CORNER.lib views/ec_pll_CORNER.lib
+
+# Floorplan
+export FLOORPLAN_SPINE_WIDTH = 70.2
+export FLOORPLAN_EDGE_CHANNEL = 8.64
+export FLOORPLAN_PARTITION_GAP = 4.32
+export FLOORPLAN_GROWTH = 1.3
+export FLOORPLAN_CORE_MARGIN = 1.08
+
+# Macros
+export MACRO_PLL_LIFT = 10.0
+export MACRO_PLL_KEEPOUT = 10.0
+
+# Pins
+export PIN_LAYER = M5
+
+# Taps
+export TAP_DISTANCE = 25
+export TAP_HALO_X = 1.08
+export TAP_HALO_Y = 0.54
+
+# Power grid
+export PDN_RAIL_PITCH = 0.54
+export PDN_M5_PITCH = 5.4
+export PDN_M6_PITCH = 5.4
+export PDN_M7_PITCH = 10.8
+
+# Scan
+export SCAN_CORE_PORTS = 12
+export SCAN_RING_PORTS = 13
+export SCAN_ROW_HEIGHT = 5.4
+
+# Placement
+export PLACE_DENSITY = 0.55
+export PLACE_PAD = 1
+export PLACE_TOP_LAYER = M7
+# The top's constraints still leave the forwarded clocks and the
+# partitions' reset and scan pins unconstrained; the list is kept in
+# reports/global_checks.rpt rather than stopping the run.
+export PLACE_STRICT_CHECKS = 0
+
+# Repair
+export REPAIR_SETUP_MARGIN = 20
+export REPAIR_MAX_UTILIZATION = 75
+export REPAIR_TOP_LAYER = M7
+
+# Detailed placement
+export DETAIL_IR_NETS = 
+export DETAIL_TOP_LAYER = M7

@@ -1,0 +1,70 @@
+# ec_partition, one channel's echo canceller
+
+export PLATFORM = asap7
+export DESIGN_NAME = ec_partition
+export DESIGN_NICKNAME = ec_partition
+
+# Synthesis
+export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_CANONICALIZE_TCL = flow/scripts/synth_wrappers.tcl
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_ARGS = -noabc -booth
+export ADDER_MAP_FILE :=
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# Views read by the placement stages
+export VIEW_LEFS = $(ADDITIONAL_LEFS)
+export VIEW_LIBS = $(ADDITIONAL_LIBS)
+
+# Floorplan
+export FLOORPLAN_DIE_HEIGHT = 112.32
+export FLOORPLAN_GROWTH = 1.3
+export FLOORPLAN_UTILISATION = 0.565
+export FLOORPLAN_CORE_MARGIN = 1.08
+
+# Macros
+export MACRO_PAIR_CHANNEL = 8.0
+export MACRO_MOUTH_DEPTH = 6.0
+
+# Pins
+export PIN_LAYER = M4
+
+# Taps
+export TAP_DISTANCE = 25
+export TAP_HALO_X = 1.08
+# A halo of four rows above and below a macro also clears the short rows
+# between the statistics memory and the banks, which sit far from the straps.
+export TAP_HALO_Y = 1.08
+
+# Power grid
+export PDN_RAIL_PITCH = 0.54
+export PDN_M5_PITCH = 2.7
+export PDN_M6_PITCH = 5.4
+
+# Scan
+export SCAN_CORE_PORTS = 0 1
+export SCAN_RING_PORTS = 2
+export SCAN_ROW_HEIGHT = 5.4
+
+# Placement
+export PLACE_DENSITY = 0.62
+export PLACE_PAD = 1
+export PLACE_TOP_LAYER = M6
+export PLACE_STRICT_CHECKS = 1
+
+# Repair
+export REPAIR_SETUP_MARGIN = 20
+export REPAIR_MAX_UTILIZATION = 75
+export REPAIR_TOP_LAYER = M6
+
+# Detailed placement
+export DETAIL_IR_NETS = VDD VSS
+export DETAIL_TOP_LAYER = M6

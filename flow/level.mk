@@ -1,0 +1,132 @@
+# Flow of one level: ORFS synthesis, then our own OpenROAD stages
+
+LEVEL ?= ec_partition
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+config_before := $(.VARIABLES)
+include flow/$(LEVEL)/config.mk
+CONFIG_VARS := $(sort $(filter-out $(config_before) config_before,$(.VARIABLES)))
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BUILD := build/$(LEVEL)
+SDC ?= constraints/$(LEVEL).sdc
+export BUILD LEVEL FLOW_HOME SDC
+
+# DFFHQx4 has no scan twin, and the platform's own list is lost once
+# DONT_USE_CELLS is given on the command line, so the whole list is here.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+TIME := /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
+
+# Stages, their scripts and the settings that each one reads
+STAGES := 2_floorplan 3_macros 4_pins 5_tapcell 6_pdn 7_scan 8_global 9_stitch 10_repair 11_detail
+stage_name = $(word 2,$(subst _, ,$(1)))
+stage_script = $(firstword $(wildcard flow/scripts/$(call stage_name,$(1))_$(LEVEL).tcl) flow/scripts/$(call stage_name,$(1)).tcl)
+prefix.floorplan := FLOORPLAN_ VIEW_
+prefix.macros := MACRO_
+prefix.pins := PIN_
+prefix.tapcell := TAP_
+prefix.pdn := PDN_
+prefix.scan := SCAN_
+prefix.global := PLACE_
+prefix.stitch := SCAN_
+prefix.repair := REPAIR_
+prefix.detail := DETAIL_
+stage_vars = $(filter $(addsuffix %,$(prefix.$(call stage_name,$(1)))),$(CONFIG_VARS))
+SYNTH_VARS := $(filter-out $(foreach s,$(STAGES),$(call stage_vars,$(s))),$(CONFIG_VARS))
+settings = $(foreach v,$(1),$(v)=$($(v)))
+
+# Timing-driven stages also hash the constraints, with the mode files that
+# the level's SDC sources.
+SDC_FILES := $(sort $(SDC) $(wildcard constraints/$(LEVEL)_*.sdc))
+timing_inputs = $(if $(filter scan global stitch repair detail,$(call stage_name,$(1))),$(SDC_FILES))
+
+# A stage reruns when the hash of its inputs changes, never on dates alone,
+# because the checkout is laid anew in every session.
+define update_hash
+	@mkdir -p $(@D)
+	@$(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+.PHONY: synth global place abstract FORCE
+.DELETE_ON_ERROR:
+
+synth: $(BUILD)/1_synth.v
+global: $(BUILD)/8_global.odb
+place: $(BUILD)/11_detail.odb
+abstract: $(BUILD)/abstract/$(LEVEL).lef
+
+$(SDC):
+	@echo "No constraints at $(SDC): give SDC=... for a stand-in under build/." >&2
+	@exit 1
+
+# Synthesis in ORFS
+ORFS_RESULTS := $(BUILD)/orfs/results/asap7/$(LEVEL)/base
+ORFS_REPORTS := $(BUILD)/orfs/reports/asap7/$(LEVEL)/base
+
+$(BUILD)/1_synth.hash: $(SDC) FORCE
+	$(call update_hash,{ sha256sum $(VERILOG_FILES) flow/scripts/synth_wrappers.tcl flow/scripts/ec_clock_gate_icg.v; echo '$(call settings,$(SYNTH_VARS) DONT_USE_CELLS)'; })
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.hash
+	rm -rf $(BUILD)/orfs
+	mkdir -p $(BUILD)/logs
+	$(TIME) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=flow/$(LEVEL)/config.mk WORK_HOME=$(BUILD)/orfs \
+	  NUM_CORES=$(THREADS) SDC_FILE=$(SDC) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	  do-yosys-canonicalize do-yosys > $(BUILD)/logs/1_synth.log 2>&1 \
+	  || { tail -40 $(BUILD)/logs/1_synth.log; exit 1; }
+	tail -1 $(BUILD)/logs/1_synth.log
+	mkdir -p $(BUILD)/reports
+	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/reports/synth_stat.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# Placement stages
+define stage_rules
+$(BUILD)/$(1).hash: $(BUILD)/$(2).hash $(call timing_inputs,$(1)) FORCE
+	$$(call update_hash,{ cat $(BUILD)/$(2).hash; sha256sum flow/scripts/common.tcl $(call stage_script,$(1)) $(call timing_inputs,$(1)) $(3); echo '$(call settings,$(call stage_vars,$(1)))'; })
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).hash $(BUILD)/$(2).$(if $(filter 1_synth,$(2)),v,odb)
+	@mkdir -p $(BUILD)/logs
+	STAGE_INPUT=$(BUILD)/$(2).$(if $(filter 1_synth,$(2)),v,odb) STAGE_OUTPUT=$$@ \
+	  $(TIME) $(OPENROAD) $(call stage_script,$(1)) > $(BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
+	@tail -1 $(BUILD)/logs/$(1).log
+	@! grep -E "WARNING STA-[0-9]+.*not found" $(BUILD)/logs/$(1).log \
+	  || { echo "$(1): the constraints name objects that do not exist" >&2; rm -f $$@; exit 1; }
+endef
+
+# The top floorplan reads the placed partition's abstract, so its hash
+# carries the abstract's own.
+FLOORPLAN_EXTRA := $(if $(filter ec_cluster,$(LEVEL)),build/ec_partition/abstract.hash)
+
+$(eval $(call stage_rules,2_floorplan,1_synth,$(FLOORPLAN_EXTRA)))
+$(eval $(call stage_rules,3_macros,2_floorplan))
+$(eval $(call stage_rules,4_pins,3_macros))
+$(eval $(call stage_rules,5_tapcell,4_pins))
+$(eval $(call stage_rules,6_pdn,5_tapcell))
+$(eval $(call stage_rules,7_scan,6_pdn))
+$(eval $(call stage_rules,8_global,7_scan))
+$(eval $(call stage_rules,9_stitch,8_global))
+$(eval $(call stage_rules,10_repair,9_stitch))
+$(eval $(call stage_rules,11_detail,10_repair))
+
+# Abstract of the placed level for the level above, LEF and one timing
+# view per corner, each corner in a session of its own
+$(BUILD)/abstract.hash: $(BUILD)/11_detail.hash $(SDC_FILES) FORCE
+	$(call update_hash,{ cat $(BUILD)/11_detail.hash; sha256sum flow/scripts/common.tcl flow/scripts/abstract.tcl $(SDC_FILES); })
+
+$(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/abstract.hash $(BUILD)/11_detail.odb
+	@mkdir -p $(BUILD)/abstract $(BUILD)/logs
+	for corner in SS TT FF; do \
+	  STAGE_INPUT=$(BUILD)/11_detail.odb VIEW_CORNER=$$corner \
+	    $(TIME) $(OPENROAD) flow/scripts/abstract.tcl > $(BUILD)/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -40 $(BUILD)/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+FORCE:
