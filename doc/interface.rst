@@ -70,3 +70,75 @@ scan_en                in   1      scan shift enable
 scan_in                in   3      scan inputs (two core chains, one ring)
 scan_out               out  3      scan outputs
 =====================  ===  =====  =========================================
+
+Partition registers
+-------------------
+
+Addresses are those of the ring packet's byte 1 at hops 1 to 4. Registers
+are 16 bits. Bits not listed read 0 and ignore writes. A write to a counter
+clears it, whatever its data. Counters saturate at 65,535. ``symbols``,
+``short_bursts`` and ``long_bursts`` count accepted bursts only, and
+``valid_mismatch`` counts every cycle with the core domain out of reset in
+which ``rx_valid`` and ``ref_valid`` differ.
+
+=======  ================  ======  ==============================================
+address  name              reset   function
+=======  ================  ======  ==============================================
+0x00     id                0xEC01  read only
+0x01     control           0x0001  bit 0 adapt_enable
+0x02     mu_shift          0x0001  bits 3:0, step is 2^-mu_shift
+0x03     bound_gain        0x0006  bits 3:0, in quarters
+0x04     bound_floor       0x0010  lower limit of the bound
+0x05     bound_ceiling     0x0100  upper limit of the bound
+0x10     status            0x0000  read only: bit 0 ready (sweep done), bit 1
+                                   write_overrun
+0x11     symbols           0       full bursts
+0x12     short_bursts      0       bursts under 2,048 beats
+0x13     long_bursts       0       bursts past 2,048 beats
+0x14     valid_mismatch    0       cycles with rx_valid and ref_valid different
+0x15     late_selections   0       burst starts with a selection pending
+=======  ================  ======  ==============================================
+
+Top registers
+-------------
+
+=======  ============  ======  ==================================================
+address  name          reset   function
+=======  ============  ======  ==================================================
+0x00     id            0xEC00  read only
+0x01     pll_control   0x0000  bit 0 pll_reset, bit 1 soft_reset
+0x02     pll_config    0x004A  bits 5:0 multiplier (10), bits 7:6 loop bandwidth
+                               (1). Taken only while pll_reset is already 1.
+0x03     status        0x0000  read only: bit 0 pll_lock (synchronized)
+=======  ============  ======  ==================================================
+
+Where requests meet
+-------------------
+
+==================================  ==============================================
+requests                            outcome
+==================================  ==============================================
+coefficient read and write on one   The read takes the bank. The write waits one
+bank in one cycle                   cycle in the bank's holding register. They are
+                                    always to different words (only across bursts).
+statistics read, held write and     Priority: burst read, then the held write, then
+norm readout on the one port        the readout. The readout skips the cycle and
+                                    ``norm_valid`` is low in the matching cycle.
+two or more ``norm_req`` at the     Round robin in the order 0, 1, 2, 3 after the
+selector                            partition served last; after reset partition 0
+                                    wins first. One grant at a time.
+``sel_valid`` first beat and a      The swap is decided on the masks as they were
+burst start in one cycle            before the cycle, then the beat starts the new
+                                    next mask.
+ring write while the previous       The write is ignored and ``status.write_overrun``
+configuration write is still in     is set until a ring or full reset. Packets five
+its handshake                       ring cycles apart always complete while the
+                                    core clock runs. With the PLL in reset the core
+                                    clock stops, so a second write then overruns.
+ring read of a register being       The read returns the ring node's copy, which
+written                             holds the new value from the write's own
+                                    packet on, unless that write was ignored as
+                                    an overrun.
+counter clear and a counted event   The clear wins; the event in that cycle is not
+in one cycle                        counted.
+==================================  ==============================================

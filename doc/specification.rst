@@ -338,57 +338,21 @@ not hold reads as 0, ignores writes, and is still marked done. Each node
 delays the ring by two cycles, and the top adds one output register, so a
 packet leaves ``ring_out`` 11 ring cycles after it entered ``ring_in``.
 
-Partition registers
-~~~~~~~~~~~~~~~~~~~
+Registers
+~~~~~~~~~
 
-The configuration registers live in the core domain and are written from
-the ring by a toggle handshake. The ring node keeps its own copy for reads.
-A write to a counter clears it. Counters saturate at 65,535.
+The register map of each node is in :doc:`interface`. A partition's
+configuration registers live in the core domain and are written from the
+ring by a toggle handshake, while the ring node keeps its own copy for
+reads. The core domain copies its status and counters into a held register
+set and hands them to the ring domain by a second toggle handshake, which
+repeats as long as both domains run, so a read returns a value at most
+about 8 ring cycles old.
 
-=======  ================  ======  =====================================
-address  name              reset   function
-=======  ================  ======  =====================================
-0x00     id                0xEC01  read only
-0x01     control           0x0001  bit 0 adapt_enable
-0x02     mu_shift          0x0001  bits 3:0, step is 2^-mu_shift
-0x03     bound_gain        0x0006  bits 3:0, in quarters
-0x04     bound_floor       0x0010  lower limit of the bound
-0x05     bound_ceiling     0x0100  upper limit of the bound
-0x10     status            0x0000  bit 0 ready (sweep done), bit 1 write_overrun
-0x11     symbols           0       full bursts
-0x12     short_bursts      0       bursts under 2,048 beats
-0x13     long_bursts       0       bursts past 2,048 beats
-0x14     valid_mismatch    0       cycles with rx_valid /= ref_valid
-0x15     late_selections   0       burst starts with a selection pending
-=======  ================  ======  =====================================
-
-A configuration write is accepted by the ring node only when no earlier
-write is still in its handshake. Otherwise it is ignored and the node's
-``status`` bit 1 (write_overrun) is set until a ring or full reset.
-With packets at least five ring cycles apart the handshake is always done
-in time. The core domain copies its status and counters into a held
-register set and hands them to the ring domain by a second toggle
-handshake, which repeats as long as both domains run. A read therefore
-returns a value at most about 8 ring cycles old.
-
-Top registers
-~~~~~~~~~~~~~
-
-=======  ============  ======  ============================================
-address  name          reset   function
-=======  ============  ======  ============================================
-0x00     id            0xEC00  read only
-0x01     pll_control   0x0000  bit 0 pll_reset, bit 1 soft_reset
-0x02     pll_config    0x004A  bits 5:0 multiplier (10), bits 7:6 loop
-                               bandwidth (1). Written only while pll_reset
-                               is 1, other writes are ignored.
-0x03     status        0x0000  bit 0 pll_lock (synchronised)
-=======  ============  ======  ============================================
-
-``pll_control`` and ``pll_config`` take ``rst_n`` only, so a ring reset
-leaves the PLL running. The PLL's configuration pins can therefore change
-only while its reset pin is asserted, which is the reason for the one
-timing exception on those pins. The PLL model asserts this.
+``pll_control`` and ``pll_config`` at the top take ``rst_n`` only, so a ring
+reset leaves the PLL running. The PLL's configuration pins can therefore
+change only while its reset pin is asserted, which is the reason for the
+one timing exception on those pins. The PLL model asserts this.
 
 Clocks
 ------
