@@ -2,15 +2,17 @@ P1: ec_partition placed
 =======================
 
 ``make place-ec_partition`` (8 threads, about 4.4 minutes, 0.87 GB) on the
-K = 16 RTL. From ``build/ec_partition/reports/placed_summary.rpt``::
+K = 16 RTL, commit ``08148eb``. A clean checkout at 4 threads in the CI
+recipe gave the same report. From ``build/ec_partition/reports/placed_summary.rpt``::
 
     worst slack        15.2 ps
     total neg. slack   0.0 ps
-    cells (no taps)    24035
-    cell area          3337.5 um2
+    cells (no taps)    24082
+    cell area          3357.4 um2
     core               1.08 1.08 94.878 111.24
     macro area         3170.1 um2
-    Vt mix             RVT 20128 LVT 1393 SLVT 2514 (SLVT 10.5%)
+    utilisation        46.87%
+    Vt mix             RVT 20179 LVT 1386 SLVT 2517 (SLVT 10.5%)
 
 The worst path runs from the tap's reference register to the update's
 first partial products (24 stages, 914.9 ps of arrival). The tap's stage 4
