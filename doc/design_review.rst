@@ -155,3 +155,37 @@ Second review
      - The first beat of each selection clears the next mask and its
        complete flag. The order against a burst start is specified.
      - late
+
+Found during implementation
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - With no bound ceiling at reset (0xFFFF), the error floor follows the
+       uncanceled echo within a few symbols, so adaptation from cleared
+       memories stalls after under 1 dB.
+     - high
+     - Reset values ``bound_ceiling = 256`` and ``mu_shift = 1``.
+     - model convergence study (run M1); converge
+   * - I2
+     - The core clock stops while the PLL is in reset, so an output station
+       keeps a stale valid bit and shows it on the first forwarded edge after
+       the restart.
+     - medium
+     - ``out*_valid`` is gated until the PLL has restarted.
+     - pll_lock
+   * - I3
+     - With the core clock stopped, a configuration write's handshake cannot
+       finish, so a second write five ring cycles later overruns.
+     - low
+     - None in the design. The interface document states it, and
+       ``status.write_overrun`` reports it.
+     - pll_lock (refused write sets write_overrun)
