@@ -55,4 +55,5 @@ cts route views signoff:
 
 # Own checks and CI
 include flow/check.mk
+include flow/xsim.mk
 include flow/ci.mk

@@ -12,6 +12,7 @@ ci:
 	$(MAKE) --no-print-directory ci-early
 
 ci-function: vectors
+	$(MAKE) --no-print-directory xsim xsim-fault
 	signoff run signoff/ec_partition.toml --only lock,design -j 2 --out $(CI_OUT)/function-ec_partition
 	signoff run signoff/ec_cluster.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) \
 	  --out $(CI_OUT)/function-ec_cluster
