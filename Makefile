@@ -56,4 +56,5 @@ cts route views signoff:
 # Own checks and CI
 include flow/check.mk
 include flow/xsim.mk
+include flow/scansim.mk
 include flow/ci.mk

@@ -21,6 +21,7 @@ ci-layout:
 	$(MAKE) --no-print-directory THREADS=4 place-ec_cluster
 	$(MAKE) --no-print-directory -f flow/check.mk gate-ec_partition gate-ec_cluster gate-fault
 	$(MAKE) --no-print-directory -f flow/check.mk check-targets-ec_partition check-targets-ec_cluster check-targets-fault
+	$(MAKE) --no-print-directory scan-sim-fault
 
 ci-early:
 	signoff run signoff/ec_partition.toml --early build/ec_partition/11_detail.odb -j $(SIGNOFF_THREADS) \

@@ -7,7 +7,7 @@ recipe gave the same report. From ``build/ec_partition/reports/placed_summary.rp
 
     worst slack        15.2 ps
     total neg. slack   0.0 ps
-    cells (no taps)    24082
+    cells (no taps)    24076
     cell area          3357.4 um2
     core               1.08 1.08 94.878 111.24
     macro area         3170.1 um2
@@ -30,3 +30,11 @@ flops, banks MY and R0 across an 8.012 um channel, pins in their thirds).
 
 ``signoff --early`` on the same database: lock, placement (taps),
 constrained, exceptions and sdc pass, SIGNOFF PARTIAL.
+
+The scan shift simulation of this netlist then found that the stitch stage
+left each scan output's old buffer and tie on a net still named after the
+port, which a written netlist shows as a second driver on ``scan_out``. The
+stitch stage now removes that dead cone (six cells), and the figures above
+are from the rerun: slack unchanged, 24,076 cells. All three chains shift
+a pattern end to end (1,442, 1,442 and 189 flops), and a chain cut in a bad
+copy fails.

@@ -7,7 +7,7 @@ against the partition's timing views from its placed database. From
 
     worst slack        88.3 ps
     total neg. slack   0.0 ps
-    cells (no taps)    8070
+    cells (no taps)    8066
     cell area          1250.3 um2
     core               1.08 1.08 263.196 245.16
 

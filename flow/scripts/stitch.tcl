@@ -66,8 +66,35 @@ proc port_net {name} {
   return $bterm
 }
 
-# The scan outputs stand in the RTL tied low. The tie is dropped and the
-# port moves onto the last flop's output net.
+# The scan outputs stand in the RTL tied low, through an output buffer.
+# Once the port moves onto the last flop's output net, the buffer and tie
+# on the old net drive nothing, and the old net still carries the port's
+# name, which a written netlist would show as a second driver. So they go.
+proc remove_dead_cone {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} return
+      set driver $iterm
+    }
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set next NULL
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      set next [[$inst findITerm A] getNet]
+    } elseif {![string match TIE* $master]} {
+      return
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 proc stitch {flops in_port out_port} {
   set previous [[port_net $in_port] getNet]
   foreach inst $flops {
@@ -82,17 +109,7 @@ proc stitch {flops in_port out_port} {
   set old_net [$out_bterm getNet]
   $out_bterm disconnect
   $out_bterm connect $previous
-  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-    foreach iterm [$old_net getITerms] {
-      set driver [$iterm getInst]
-      if {[string match TIE* [[$driver getMaster] getName]] && [$iterm isOutputSignal]} {
-        odb::dbInst_destroy $driver
-      }
-    }
-    if {[llength [$old_net getITerms]] == 0} {
-      odb::dbNet_destroy $old_net
-    }
-  }
+  remove_dead_cone $old_net
 }
 
 set row_height $::env(SCAN_ROW_HEIGHT)

@@ -1,0 +1,18 @@
+// Empty SRAM macros, which hold no scan flops
+module fakeram_256x64 (rd_out, addr_in, we_in, wd_in, clk, ce_in);
+  output [63:0] rd_out;
+  input [7:0] addr_in;
+  input we_in;
+  input [63:0] wd_in;
+  input clk;
+  input ce_in;
+endmodule
+
+module fakeram7_128x64 (rd_out, addr_in, we_in, wd_in, clk, ce_in);
+  output [63:0] rd_out;
+  input [6:0] addr_in;
+  input we_in;
+  input [63:0] wd_in;
+  input clk;
+  input ce_in;
+endmodule

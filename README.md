@@ -58,9 +58,10 @@ CI runs `.ci/run`, which runs this command from a clean checkout:
 On a clean checkout it took 9 min 37 s on this machine. It writes the
 vectors, runs `signoff` on the function checks (lock,
 design, bench, coverage, mutants), takes both levels through detailed
-placement, runs the placement gate and the floorplan and scan target
-check on both levels (each also shown failing on a bad copy), and runs
-`signoff --early` on both placed levels.
+placement, runs the placement gate, the floorplan and scan target check,
+the four-state reset simulation and the partition's scan shift simulation
+(each also shown failing on a bad input), and runs `signoff --early` on
+both placed levels.
 
 ## Building
 
@@ -92,9 +93,11 @@ files, and a stage reruns when the content of its inputs changes.
 - RTL freeze is not declared yet.
 - Clock trees, routing, fill, GDS, the partition's final views, the full
   sign-off at both levels and flat timing across the levels are not done.
-- Our own scan shift and four-state reset simulations, and the SLVT,
-  keep-out, PLL supply, PLL transition, skew and insertion delay scripts on
-  routed databases, are not written yet.
+- Our own scan shift simulation covers the partition's three chains and
+  the four-state reset simulation covers `rst_n`; the top's 14 chains, the
+  other resets in four-state simulation, and the SLVT, keep-out, PLL
+  supply, PLL transition, skew and insertion delay scripts on routed
+  databases are not written yet.
 - The top's flow check reports 22 endpoints without a constraint (the
   forwarded clock outputs and partition pins seen through the timing view)
   and 8 slew violations before the tree; `signoff --early` passes
