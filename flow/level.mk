@@ -76,7 +76,7 @@ $(BUILD)/1_synth.hash: $(SDC) FORCE
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.hash
 	rm -rf $(BUILD)/orfs
 	mkdir -p $(BUILD)/logs
-	$(TIME) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(TIME) $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=flow/$(LEVEL)/config.mk WORK_HOME=$(BUILD)/orfs \
 	  NUM_CORES=$(THREADS) SDC_FILE=$(SDC) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	  do-yosys-canonicalize do-yosys > $(BUILD)/logs/1_synth.log 2>&1 \
