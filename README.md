@@ -55,7 +55,8 @@ CI runs `.ci/run`, which runs this command from a clean checkout:
 
     make ci
 
-On a clean checkout it took 9 min 37 s on this machine. It writes the
+On a clean checkout it takes about 10 minutes on this machine (9 min 52 s
+in the last run). It writes the
 vectors, runs `signoff` on the function checks (lock,
 design, bench, coverage, mutants), takes both levels through detailed
 placement, runs the placement gate, the floorplan and scan target check,
