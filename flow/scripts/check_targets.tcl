@@ -55,7 +55,7 @@ if {[$block getName] ne $level} {
 }
 puts "$level from $database"
 
-# Geometry helpers
+# Geometry
 
 proc um {dbu} {
   return [expr {double($dbu) / [$::block getDbUnitsPerMicron]}]
