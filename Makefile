@@ -6,55 +6,77 @@ export THREADS FLOW_HOME
 
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk THREADS=$(THREADS)
 
-.PHONY: vectors synth-ec_partition synth-ec_cluster place-ec_partition place-ec_cluster \
-        gpl-ec_partition abstract-ec_partition picture cts route views signoff
+PARTITION_VIEWS ?= views
+export PARTITION_VIEWS
+LEVELS := ec_partition ec_cluster
+
+.PHONY: all vectors picture $(foreach stage,synth global place cts groute route final views,$(addprefix $(stage)-,$(LEVELS))) \
+        abstract-ec_partition
+
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+all: views-ec_partition views-ec_cluster
 
 vectors:
 	python3 model/vectors.py --out build/vectors
 
-# Partition
-synth-ec_partition:
-	$(LEVEL_MAKE) LEVEL=ec_partition synth
-
-gpl-ec_partition:
-	$(LEVEL_MAKE) LEVEL=ec_partition global
-
-place-ec_partition:
-	$(LEVEL_MAKE) LEVEL=ec_partition place
+# Stages of one level
+# The top floorplan reads the partition's views, so each top stage first
+# brings those up to date.
+$(foreach stage,synth global place cts groute route final views,$(addprefix $(stage)-,$(LEVELS))):
+	$(LEVEL_MAKE) LEVEL=$(lastword $(subst -, ,$@)) $(firstword $(subst -, ,$@))
 
 abstract-ec_partition:
 	$(LEVEL_MAKE) LEVEL=ec_partition abstract
 
-# Top
-synth-ec_cluster:
-	$(LEVEL_MAKE) LEVEL=ec_cluster synth
+$(foreach stage,global place cts groute route final views,$(stage)-ec_cluster): $(PARTITION_VIEWS)-ec_partition
+final-ec_cluster views-ec_cluster: views-ec_partition
 
-place-ec_cluster: abstract-ec_partition
-	$(LEVEL_MAKE) LEVEL=ec_cluster place
-
-# Layout pictures of the placed levels
+# Layout pictures of the routed levels
+PICTURE_STAGE ?= 15_final
 picture: runs/ec_partition.png runs/ec_cluster.png
 
 KIT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
   fakeram_256x64.lef fakeram7_128x64.lef)
-PICTURE_LEFS = $(KIT_LEFS) $(if $(filter ec_cluster,$*),build/ec_partition/abstract/ec_partition.lef views/ec_pll.lef)
+PICTURE_LEFS = $(KIT_LEFS) $(if $(filter ec_cluster,$*),build/ec_partition/$(PARTITION_VIEWS)/ec_partition.lef views/ec_pll.lef)
 
-runs/%.png: place-%
+runs/%.png: FORCE
 	@mkdir -p runs
-	PICTURE_INPUT=build/$*/11_detail.odb PICTURE_DEF=build/$*/picture.def \
+	PICTURE_INPUT=build/$*/$(PICTURE_STAGE).odb PICTURE_DEF=build/$*/picture.def \
 	  openroad -no_init -no_splash -exit flow/scripts/picture.tcl > build/$*/logs/picture.log 2>&1
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=build/$*/picture.def PICTURE_OUTPUT=$@ \
 	  klayout -zz -r flow/scripts/picture.py >> build/$*/logs/picture.log 2>&1
 	@test $$(stat -c %s $@) -lt 200000 || { echo "$@ is over 200 kB" >&2; exit 1; }
 
-# Later stages
-cts route views signoff:
-	@echo "make $@: this stage is not written yet; the flow ends at detailed placement." >&2
-	@exit 1
+FORCE:
+
+# Sign-off
+# A full run of each level from a clean checkout, the partition first,
+# because the top's levels check reads its verdict. Our own scripts follow
+# on the final databases.
+SIGNOFF_THREADS ?= 8
+.PHONY: signoff signoff-ec_partition signoff-ec_cluster own-checks
+
+signoff: signoff-ec_partition signoff-ec_cluster own-checks
+
+signoff-ec_partition: vectors views-ec_partition
+	signoff run signoff/ec_partition.toml -j $(SIGNOFF_THREADS)
+
+signoff-ec_cluster: vectors views-ec_cluster signoff-ec_partition
+	signoff run signoff/ec_cluster.toml -j $(SIGNOFF_THREADS)
+
+own-checks: views-ec_cluster
+	$(MAKE) --no-print-directory CHECK_STAGE=15_final check-targets
 
 # Own checks and CI
 include flow/check.mk
 include flow/xsim.mk
 include flow/scansim.mk
 include flow/ci.mk
+
+# Bump feed points for the top's IR analysis, written from its power grid
+BUMP_PITCH ?= 30
+.PHONY: bumps
+bumps: global-ec_cluster
+	BUMP_DATABASE=build/ec_cluster/6_pdn.odb BUMP_PITCH=$(BUMP_PITCH) BUMP_OUTPUT=signoff/ec_cluster.bumps.toml \
+	  openroad -no_init -no_splash -exit flow/scripts/bumps.tcl

@@ -76,9 +76,13 @@ if {$mode eq "func" && ![info exists ::env(VIEW_CORNER)]} {
 # Resets
 # rst_n, ring_rst_n and core_rst_n assert asynchronously into ec_reset_sync
 # and, in test modes, pass its bypass to every flop. Their delay is bounded
-# to one core cycle and their hold is not checked.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n core_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n core_rst_n}]
+# to one core cycle and their hold is not checked. The timing views keep
+# the recovery and removal arcs instead, and the top bounds the reset from
+# its own ports.
+if {![info exists ::env(VIEW_CORNER)]} {
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n core_rst_n}]
+  set_false_path -hold -from [get_ports {rst_n ring_rst_n core_rst_n}]
+}
 
 # Crossings between the ring and core domains
 # Every path between them ends at an ec_sync first stage or at held data

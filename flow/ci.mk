@@ -18,7 +18,7 @@ ci-function: vectors
 	  --out $(CI_OUT)/function-ec_cluster
 
 ci-layout:
-	$(MAKE) --no-print-directory -j1 THREADS=4 place-ec_cluster
+	$(MAKE) --no-print-directory -j1 THREADS=4 PARTITION_VIEWS=abstract place-ec_cluster
 	$(MAKE) --no-print-directory -f flow/check.mk gate-ec_partition gate-ec_cluster gate-fault
 	$(MAKE) --no-print-directory -f flow/check.mk check-targets-ec_partition check-targets-ec_cluster check-targets-fault
 	$(MAKE) --no-print-directory scan-sim-fault

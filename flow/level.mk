@@ -4,6 +4,8 @@ LEVEL ?= ec_partition
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+PARTITION_VIEWS ?= views
 
 config_before := $(.VARIABLES)
 include flow/$(LEVEL)/config.mk
@@ -24,7 +26,8 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 TIME := /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
 
 # Stages, their scripts and the settings that each one reads
-STAGES := 2_floorplan 3_macros 4_pins 5_tapcell 6_pdn 7_scan 8_global 9_stitch 10_repair 11_detail
+STAGES := 2_floorplan 3_macros 4_pins 5_tapcell 6_pdn 7_scan 8_global 9_stitch 10_repair 11_detail \
+  12_cts 13_groute 14_droute 15_final
 stage_name = $(word 2,$(subst _, ,$(1)))
 stage_script = $(firstword $(wildcard flow/scripts/$(call stage_name,$(1))_$(LEVEL).tcl) flow/scripts/$(call stage_name,$(1)).tcl)
 prefix.floorplan := FLOORPLAN_ VIEW_
@@ -37,6 +40,10 @@ prefix.global := PLACE_
 prefix.stitch := SCAN_
 prefix.repair := REPAIR_
 prefix.detail := DETAIL_
+prefix.cts := CTS_
+prefix.groute := GROUTE_
+prefix.droute := DROUTE_
+prefix.final := FINAL_
 stage_vars = $(filter $(addsuffix %,$(prefix.$(call stage_name,$(1)))),$(CONFIG_VARS))
 SYNTH_VARS := $(filter-out $(foreach s,$(STAGES),$(call stage_vars,$(s))),$(CONFIG_VARS))
 settings = $(foreach v,$(1),$(v)=$($(v)))
@@ -44,7 +51,7 @@ settings = $(foreach v,$(1),$(v)=$($(v)))
 # Timing-driven stages also hash the constraints, with the mode files that
 # the level's SDC sources.
 SDC_FILES := $(sort $(SDC) $(wildcard constraints/$(LEVEL)_*.sdc))
-timing_inputs = $(if $(filter scan global stitch repair detail,$(call stage_name,$(1))),$(SDC_FILES))
+timing_inputs = $(if $(filter scan global stitch repair detail cts groute final,$(call stage_name,$(1))),$(SDC_FILES))
 
 # A stage reruns when the hash of its inputs changes, never on dates alone,
 # because the checkout is laid anew in every session.
@@ -54,13 +61,18 @@ define update_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-.PHONY: synth global place abstract FORCE
+.PHONY: synth global place abstract cts groute route final views FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
 global: $(BUILD)/8_global.odb
 place: $(BUILD)/11_detail.odb
 abstract: $(BUILD)/abstract/$(LEVEL).lef
+cts: $(BUILD)/12_cts.odb
+groute: $(BUILD)/13_groute.odb
+route: $(BUILD)/14_droute.odb
+final: $(BUILD)/15_final.gds
+views: $(BUILD)/views/$(LEVEL).lef
 
 $(SDC):
 	@echo "No constraints at $(SDC): give SDC=... for a stand-in under build/." >&2
@@ -97,13 +109,14 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).hash $(BUILD)/$(2).$(if $(filter 1_synth,$(2)),
 	  $(TIME) $(OPENROAD) $(call stage_script,$(1)) > $(BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
 	@tail -1 $(BUILD)/logs/$(1).log
-	@! grep -E "WARNING STA-[0-9]+.*not found" $(BUILD)/logs/$(1).log \
+	@# STA-1111 is the kit's FF and SS libraries disagreeing on an arc.
+	@! grep -E "WARNING STA-[0-9]+.*not found" $(BUILD)/logs/$(1).log | grep -v STA-1111 \
 	  || { echo "$(1): the constraints name objects that do not exist" >&2; rm -f $$@; exit 1; }
 endef
 
 # The top floorplan reads the placed partition's abstract, so its hash
 # carries the abstract's own.
-FLOORPLAN_EXTRA := $(if $(filter ec_cluster,$(LEVEL)),build/ec_partition/abstract.hash)
+FLOORPLAN_EXTRA := $(if $(filter ec_cluster,$(LEVEL)),build/ec_partition/$(PARTITION_VIEWS).hash)
 
 $(eval $(call stage_rules,2_floorplan,1_synth,$(FLOORPLAN_EXTRA)))
 $(eval $(call stage_rules,3_macros,2_floorplan))
@@ -115,6 +128,47 @@ $(eval $(call stage_rules,8_global,7_scan))
 $(eval $(call stage_rules,9_stitch,8_global))
 $(eval $(call stage_rules,10_repair,9_stitch))
 $(eval $(call stage_rules,11_detail,10_repair))
+$(eval $(call stage_rules,12_cts,11_detail,flow/scripts/late.tcl))
+$(eval $(call stage_rules,13_groute,12_cts,flow/scripts/late.tcl))
+$(eval $(call stage_rules,14_droute,13_groute,flow/scripts/late.tcl))
+$(eval $(call stage_rules,15_final,14_droute,flow/scripts/late.tcl))
+
+# GDS
+# The kit's SRAMs have no layout and the PLL is a black box, so their
+# cells stay empty in the stream.
+KLAYOUT_TECH := $(BUILD)/gds/klayout.lyt
+GDS_CELLS := $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,R_220121a.gds L_220121a.gds SL_220121a.gds)
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef) $(VIEW_LEFS)
+
+$(BUILD)/15_final.gds: $(BUILD)/15_final.odb $(FINAL_GDS_EXTRA)
+	@mkdir -p $(BUILD)/gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(KLAYOUT_TECH) --lef-files $(GDS_LEFS) --reference-dir $(BUILD) > $(BUILD)/logs/gds.log 2>&1
+	GDS_ALLOW_EMPTY='$(FINAL_GDS_ALLOW_EMPTY)' $(TIME) klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD)/15_final.def \
+	  -rd in_files="$(GDS_CELLS) $(FINAL_GDS_EXTRA)" -rd seal_file="" -rd out_file=$@.tmp \
+	  -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/gds.log; rm -f $@.tmp; exit 1; }
+	@! grep -E '^\[ERROR\]|WARNING.*(not found|could not)' $(BUILD)/logs/gds.log
+	mv $@.tmp $@
+	ln -sfn 15_final.odb $(BUILD)/final.odb
+	ln -sfn 15_final.gds $(BUILD)/final.gds
+	@tail -1 $(BUILD)/logs/gds.log
+
+# Hand-off views of the routed level: LEF, Liberty and SPEF per corner,
+# netlist, SDC and GDS, each corner in a session of its own
+$(BUILD)/views.hash: $(BUILD)/15_final.hash $(SDC_FILES) FORCE
+	$(call update_hash,{ cat $(BUILD)/15_final.hash; sha256sum flow/scripts/late.tcl flow/scripts/views.tcl $(SDC_FILES); })
+
+$(BUILD)/views/$(LEVEL).lef: $(BUILD)/views.hash $(BUILD)/15_final.gds
+	@mkdir -p $(BUILD)/views $(BUILD)/logs
+	for corner in SS TT FF; do \
+	  STAGE_INPUT=$(BUILD)/15_final.odb VIEW_CORNER=$$corner \
+	    $(TIME) $(OPENROAD) flow/scripts/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 \
+	    || { tail -40 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/15_final.v $(BUILD)/views/$(LEVEL).v
+	cp $(BUILD)/15_final.gds $(BUILD)/views/$(LEVEL).gds
 
 # Abstract of the placed level for the level above, LEF and one timing
 # view per corner, each corner in a session of its own

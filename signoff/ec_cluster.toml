@@ -1,5 +1,5 @@
 # Implementation side of the cluster's sign-off
-include = "signoff/ec_cluster.limits.toml"
+include = ["signoff/ec_cluster.limits.toml", "signoff/ec_cluster.bumps.toml"]
 
 [files]
 synth = "build/ec_cluster/1_synth.v"
@@ -82,9 +82,9 @@ model = ["views/ec_pll_model.sv"]
 
 [[macro]]
 name = "ec_partition"
-lef = "build/ec_partition/abstract/ec_partition.lef"
-gds = "build/ec_partition/final.gds"
-lib = { slow = "build/ec_partition/abstract/ec_partition_ss.lib", typical = "build/ec_partition/abstract/ec_partition_tt.lib", fast = "build/ec_partition/abstract/ec_partition_ff.lib" }
+lef = "build/ec_partition/views/ec_partition.lef"
+gds = "build/ec_partition/views/ec_partition.gds"
+lib = { slow = "build/ec_partition/views/ec_partition_ss.lib", typical = "build/ec_partition/views/ec_partition_tt.lib", fast = "build/ec_partition/views/ec_partition_ff.lib" }
 
 # Crossings
 # The handshakes between the ring and core domains lie inside the
@@ -127,9 +127,9 @@ stage = "layout"
 reason = "the chains are stitched after global placement, and the RTL ties scan_out low"
 
 # Power
-# The feed points are still to be filled in. VDD and VSS need one point on
-# the M7 straps under each core bump, and VDD_PLL and VSS_PLL one point each
-# on the PLL's own straps at its dedicated bumps. Both follow the bump pitch
-# that the first grid analysis sets.
+# The feed points stand in signoff/ec_cluster.bumps.toml, written by
+# `make bumps` from the top's grid: VDD and VSS on the M7 straps under each
+# core bump, 30 um apart per rail, and one point each for VDD_PLL and
+# VSS_PLL on the PLL's own straps at its dedicated bumps.
 [power]
 mode = "func"

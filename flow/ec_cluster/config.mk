@@ -23,8 +23,10 @@ export ADDITIONAL_LIBS = views/ec_pll_ss.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
 # Views read by the placement stages
-export VIEW_LEFS = build/ec_partition/abstract/ec_partition.lef views/ec_pll.lef
-export VIEW_LIBS = build/ec_partition/abstract/ec_partition_CORNER.lib views/ec_pll_CORNER.lib
+# The top is built on the routed partition's views, or on the placed
+# partition's abstract with PARTITION_VIEWS = abstract (as in CI).
+export VIEW_LEFS = build/ec_partition/$(PARTITION_VIEWS)/ec_partition.lef views/ec_pll.lef
+export VIEW_LIBS = build/ec_partition/$(PARTITION_VIEWS)/ec_partition_CORNER.lib views/ec_pll_CORNER.lib
 
 # Floorplan
 export FLOORPLAN_SPINE_WIDTH = 70.2
@@ -60,10 +62,7 @@ export SCAN_ROW_HEIGHT = 5.4
 export PLACE_DENSITY = 0.55
 export PLACE_PAD = 1
 export PLACE_TOP_LAYER = M7
-# The top's constraints still leave the forwarded clocks and the
-# partitions' reset and scan pins unconstrained; the list is kept in
-# reports/global_checks.rpt rather than stopping the run.
-export PLACE_STRICT_CHECKS = 0
+export PLACE_STRICT_CHECKS = 1
 
 # Repair
 export REPAIR_SETUP_MARGIN = 20
@@ -73,3 +72,35 @@ export REPAIR_TOP_LAYER = M7
 # Detailed placement
 export DETAIL_IR_NETS = 
 export DETAIL_TOP_LAYER = M7
+
+# Clock tree
+# The partitions stay sinks of the tree, which balances them by the
+# insertion delay that their views give.
+export CTS_TOP_LAYER = M7
+export CTS_DETACH_MASTERS =
+export CTS_DETACH_PIN = clk
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_SETUP_MARGIN = 10
+export CTS_HOLD_MARGIN = 5
+export CTS_MAX_UTILIZATION = 75
+
+# Global routing
+export GROUTE_TOP_LAYER = M7
+export GROUTE_ADJUST_LOW = 0.30
+export GROUTE_ADJUST_HIGH = 0.20
+export GROUTE_SETUP_MARGIN = 5
+export GROUTE_HOLD_MARGIN = 5
+export GROUTE_MAX_UTILIZATION = 75
+
+# Detailed routing
+export DROUTE_TOP_LAYER = M7
+export DROUTE_END_ITERATION = 64
+
+# Fill
+export FINAL_FILL_CELLS = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+export FINAL_GDS_ALLOW_EMPTY = fakeram.*|ec_pll
+export FINAL_GDS_EXTRA = build/ec_partition/views/ec_partition.gds

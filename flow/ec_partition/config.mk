@@ -26,7 +26,7 @@ export VIEW_LIBS = $(ADDITIONAL_LIBS)
 
 # Floorplan
 export FLOORPLAN_DIE_HEIGHT = 112.32
-export FLOORPLAN_GROWTH = 1.3
+export FLOORPLAN_GROWTH = 1.14
 export FLOORPLAN_UTILISATION = 0.565
 export FLOORPLAN_CORE_MARGIN = 1.08
 
@@ -68,3 +68,34 @@ export REPAIR_TOP_LAYER = M6
 # Detailed placement
 export DETAIL_IR_NETS = VDD VSS
 export DETAIL_TOP_LAYER = M6
+
+# Clock tree
+export CTS_TOP_LAYER = M6
+export CTS_DETACH_MASTERS = fakeram*
+export CTS_DETACH_PIN = clk
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_SETUP_MARGIN = 10
+# Flat timing reads hold inside a block a few picoseconds worse than the
+# block alone, so the block keeps 10 ps beyond the 8 ps uncertainty.
+export CTS_HOLD_MARGIN = 10
+export CTS_MAX_UTILIZATION = 75
+
+# Global routing
+export GROUTE_TOP_LAYER = M6
+export GROUTE_ADJUST_LOW = 0.30
+export GROUTE_ADJUST_HIGH = 0.20
+export GROUTE_SETUP_MARGIN = 5
+export GROUTE_HOLD_MARGIN = 10
+export GROUTE_MAX_UTILIZATION = 75
+
+# Detailed routing
+export DROUTE_TOP_LAYER = M6
+export DROUTE_END_ITERATION = 64
+
+# Fill
+export FINAL_FILL_CELLS = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+export FINAL_GDS_ALLOW_EMPTY = fakeram.*

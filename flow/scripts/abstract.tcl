@@ -19,6 +19,12 @@ foreach line [split [read $sdc_in] \n] {
 close $sdc_in
 close $sdc_out
 read_sdc $views/views.sdc
+
+# The views carry the scan and test-mode arcs too, so that the top can
+# time the chains and the reset bypass in its own test modes.
+foreach port {scan_en test_mode} {
+  unset_case_analysis [get_ports $port]
+}
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 

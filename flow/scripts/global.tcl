@@ -24,11 +24,19 @@ set failures {}
 sta::redirect_string_begin
 check_setup -unconstrained_endpoints -verbose
 set listing [sta::redirect_string_end]
+# A forwarded clock leaves on an output port that carries the clock itself,
+# so its port is listed as an endpoint without being one.
+set forwarded {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend forwarded [get_full_name $source]
+  }
+}
 foreach line [split $listing \n] {
   if {![regexp {^\s+(\S+)$} $line -> pin]} {
     continue
   }
-  if {[string match */SI $pin]} {
+  if {[string match */SI $pin] || $pin in $forwarded} {
     continue
   }
   lappend failures "unconstrained endpoint $pin"
