@@ -322,31 +322,42 @@ the keep-out.
 Checks
 ------
 
-A short script (``flow/scripts/check_targets.tcl``) holds a placed
-database and the flow's settings to the floorplan and scan targets above.
-It prints one line per target with its figure and PASS or FAIL, and it
-exits non-zero when any target fails or cannot be measured. A missing
-database, macro, instance, port or pin is a failure. CI runs it on the
-placed partition, and ``make check-targets-ec_partition`` and
-``make check-targets-ec_cluster`` run it on the placed levels
-(``CHECK_STAGE`` picks the stage, ``11_detail`` by default).
+A short script (``flow/scripts/check_targets.tcl``) holds a placed or
+routed database and the flow's settings to the floorplan and scan targets
+above, and to the targets of the specification that the sign-off does not
+measure. It prints one line per target with its figure and PASS or FAIL,
+and it exits non-zero when any target fails or cannot be measured. A
+missing database, macro, instance, port, pin, net or feed point is a
+failure. CI runs it on both placed levels, and
+``make check-targets-ec_partition`` and ``make check-targets-ec_cluster``
+run it on any stage (``CHECK_STAGE`` picks the stage, ``11_detail`` by
+default and ``final`` for the routed levels).
 
 Utilization is held to a window rather than to 56%, because the clock tree,
-the hold buffers and the repair after it still add 8 to 24% to the placed
-cell area. A placed partition must therefore lie between 56/1.24 and
-57/1.08, that is 45 to 53%, to reach 56 to 57% once routed. A database
-without signal wires is taken as placed.
+the hold buffers and the repair after it still add to the placed cell area.
+Run P3 measured 4.9% (3,353.4 um2 placed, 3,519.1 um2 routed). Allowing 3
+to 10%, a placed partition must lie between 56/1.10 and 57/1.03, that is
+51 to 55%, to reach 56 to 57% once routed. A database with
+any signal wire is taken as routed and held to 56 to 57%, and one without
+as placed.
+
+The SLVT share is taken over the standard cells of the level itself, that
+is every cell but taps, fill, decap and macros, and the threshold voltage
+is read from the ASAP7 name suffix (``_R``, ``_L``, ``_SL``). The top
+therefore counts its own cells only, and each partition is judged on its
+own database.
 
 =========================  ==================================================
 target                     partition
 =========================  ==================================================
-utilization                45 to 53% placed, 56 to 57% routed
+utilization                51 to 55% placed, 56 to 57% routed
 pins                       every signal pin on the west edge, ``rx_*`` and
                            ``out_*`` in the lower third, ``ref_*`` in the
                            upper third, the rest in the middle third
 coefficient banks          one pair in each east corner, west bank MY and
                            east bank R0, channel 7.5 to 8.5 um
 statistics memory          R0 at the east edge, between the pairs
+SLVT share                 at most 28% of the standard cells
 layers                     no pin or supply shape above M6, and every
                            ``*_TOP_LAYER`` setting of the flow M6
 scan                       three chains, two on ``core_clk`` and one on
@@ -362,7 +373,18 @@ channels                   the north-south gap on each side at most 8 um
 PLL                        centre within 0.1 um of the spine axis, lower
                            edge 10 um above the south edge within two rows
 keep-out                   no standard cell, row or core supply shape
-                           within 10 um of the PLL
+                           within 10 um of the PLL, and exactly one hard
+                           placement blockage, which covers that box
+keep-out routing           no signal wire or via inside the blockage but
+                           those of the nets on the PLL's own pins
+PLL supply                 ``VDD_PLL`` and ``VSS_PLL`` on the PLL's pins
+                           alone, and all their special wires inside the
+                           blockage
+PLL feed points            at least one feed point each for ``VDD_PLL`` and
+                           ``VSS_PLL``, each on a wire of its own net
+                           inside the blockage, and no ``VDD`` or ``VSS``
+                           feed point inside it
+SLVT share                 at most 28% of the standard cells
 pins                       streams, PLL reference, ring, scan, resets, test
                            pins and ``core_clk_south`` on the south edge,
                            channels 0 and 1 west of the keep-out and 2 and
@@ -383,10 +405,40 @@ register, which are the synchronizer and reset synchronizer stages. Chains
 are stitched after global placement, so a database before that stage fails
 the scan targets.
 
-The script does not check signal routing in the keep-out or the layers of
-signal wires, which are left to the routed sign-off.
+The routing and supply targets use the blockage itself, which is the 10 um
+box widened onto the site and row grid, as given under Top floorplan. The
+core supply target uses the 10 um box, so the rail on the blockage's north
+edge, which belongs to the row above, is allowed. The feed points are read
+from ``[power]`` ``sources`` of the top's sign-off configuration and of the
+files that it includes. On a placed database the routing target has no
+wires to judge, so there it only shows that the PLL's nets are found.
 
-``make check-targets-fault`` shows that the script fails. It writes bad
-copies of the placed partition under ``build/check/`` (the south-west bank
-turned to R0, ``rx_valid`` moved to the east edge, chain 0 cut at its
-hundredth flop), and each must turn its own target from PASS to FAIL.
+The script does not check the layers of signal wires, which the routed
+sign-off does, or the transition of the PLL clock at its first load.
+
+``make check-targets-fault`` shows that the script fails on the partition,
+and ``make check-targets-fault-top`` on the top. Each writes bad copies of
+its level under ``build/check/``, and each copy must turn its own target
+from PASS to FAIL and make the script exit non-zero. The top's runs read
+feed points written from the database's own M7 straps, so they do not
+depend on the sign-off configuration.
+
+=========  ================================================  =====================
+level      bad copy                                          target
+=========  ================================================  =====================
+partition  south-west bank turned to R0                      bank pair south
+partition  ``rx_valid`` moved to the east edge               pins on west edge
+partition  chain 0 cut at its hundredth flop                 scan chain 0
+partition  every cell with an SLVT twin swapped to it        SLVT share
+partition  one signal wire added to a placed copy, or        utilization
+           every signal wire removed from a routed one
+top        every cell with an SLVT twin swapped to it        SLVT share
+top        ``u_part1`` moved 4.32 um north                   channels
+top        blockage cut back 2 um on its east side           keep-out
+top        an M4 segment of ``rst_n`` in the keep-out        keep-out routing
+top        one core cell's ``VDD`` pin on ``VDD_PLL``        PLL supply
+top        one ``VDD_PLL`` M7 strap moved east, out of the   PLL supply
+           keep-out
+top        ``VDD_PLL`` feed point on a core strap            PLL feed points
+top        ``VDD`` feed point on a PLL strap                 PLL feed points
+=========  ================================================  =====================

@@ -20,7 +20,8 @@ ci-function: vectors
 ci-layout:
 	$(MAKE) --no-print-directory -j1 THREADS=4 PARTITION_VIEWS=abstract place-ec_cluster
 	$(MAKE) --no-print-directory -f flow/check.mk gate-ec_partition gate-ec_cluster gate-fault
-	$(MAKE) --no-print-directory -f flow/check.mk check-targets-ec_partition check-targets-ec_cluster check-targets-fault
+	$(MAKE) --no-print-directory -f flow/check.mk check-targets-ec_partition check-targets-ec_cluster check-targets-fault \
+	  check-targets-fault-top
 	$(MAKE) --no-print-directory scan-sim-fault
 
 ci-early:

@@ -146,11 +146,11 @@ $(BUILD)/15_final.gds: $(BUILD)/15_final.odb $(FINAL_GDS_EXTRA)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(KLAYOUT_TECH) --lef-files $(GDS_LEFS) --reference-dir $(BUILD) > $(BUILD)/logs/gds.log 2>&1
 	GDS_ALLOW_EMPTY='$(FINAL_GDS_ALLOW_EMPTY)' $(TIME) klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD)/15_final.def \
-	  -rd in_files="$(GDS_CELLS) $(FINAL_GDS_EXTRA)" -rd seal_file="" -rd out_file=$@.tmp \
+	  -rd in_files="$(GDS_CELLS) $(FINAL_GDS_EXTRA)" -rd seal_file="" -rd out_file=$(BUILD)/gds/stream.gds \
 	  -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/logs/gds.log 2>&1 \
-	  || { tail -20 $(BUILD)/logs/gds.log; rm -f $@.tmp; exit 1; }
+	  || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 	@! grep -E '^\[ERROR\]|WARNING.*(not found|could not)' $(BUILD)/logs/gds.log
-	mv $@.tmp $@
+	mv $(BUILD)/gds/stream.gds $@
 	ln -sfn 15_final.odb $(BUILD)/final.odb
 	ln -sfn 15_final.gds $(BUILD)/final.gds
 	@tail -1 $(BUILD)/logs/gds.log

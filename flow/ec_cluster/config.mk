@@ -100,7 +100,7 @@ export DROUTE_TOP_LAYER = M7
 export DROUTE_END_ITERATION = 64
 
 # Fill
-export FINAL_FILL_CELLS = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# Each Vt flavour needs fill of its own implant.
+export FINAL_FILL_CELLS = $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5))
 export FINAL_GDS_ALLOW_EMPTY = fakeram.*|ec_pll
 export FINAL_GDS_EXTRA = build/ec_partition/views/ec_partition.gds

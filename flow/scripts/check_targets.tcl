@@ -1,4 +1,5 @@
-# Floorplan and scan targets of a placed level
+# Floorplan, scan and layout targets of a placed or routed level
+source [file dirname [info script]]/common.tcl
 
 set failures 0
 
@@ -13,10 +14,18 @@ proc result {name figure pass} {
 # A target whose figure cannot be taken fails with the reason as its figure.
 proc target {name body} {
   if {[catch {uplevel #0 $body} outcome]} {
-    result $name "not measured: $outcome" 0
+    result $name "not measured: [string map {\n " "} [string trim $outcome]]" 0
   } else {
     result $name {*}$outcome
   }
+}
+
+# The first few items of a list, for a figure
+proc examples {items} {
+  if {[llength $items] == 0} {
+    return ""
+  }
+  return " ([join [lrange $items 0 1] {, }])"
 }
 
 proc finish {} {
@@ -141,12 +150,18 @@ proc routing_level {layer_name} {
 
 # A database with signal wires is routed and held to the routed window.
 set routed_nets 0
+set signal_nets 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr signal_nets
+  if {[$net getWire] ne "NULL"} {
     incr routed_nets
   }
 }
 set routed [expr {$routed_nets > 0}]
+puts [format "%s, %d of %d signal nets with wires" [expr {$routed ? "routed" : "placed"}] $routed_nets $signal_nets]
 
 # Partition floorplan
 if {$level eq "ec_partition"} {
@@ -170,7 +185,7 @@ if {$level eq "ec_partition"} {
     }
     set free [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area}]
     set percent [expr {100.0 * $cell_area / $free}]
-    lassign [expr {$routed ? {56.0 57.0 routed} : {45.0 53.0 placed}}] low high stage
+    lassign [expr {$routed ? {56.0 57.0 routed} : {51.0 55.0 placed}}] low high stage
     list [format "%.2f%% (%d cells, %.1f of %.1f um2), %s window %.0f-%.0f%%" \
       $percent $cells $cell_area $free $stage $low $high] [expr {$percent >= $low && $percent <= $high}]
   }
@@ -373,6 +388,254 @@ if {$level eq "ec_cluster"} {
     list "$shapes core supply shapes in the keep-out [lsort -unique $names]" [expr {$shapes == 0}]
   }
 
+  # Keep-out blockage and routing
+  # The keep-out box of the routed targets is the hard placement blockage
+  # laid by the macro stage, which is widened onto the site and row grid.
+  set blockage {}
+  target "keep-out blockage" {
+    if {[llength $keepout] != 4} {
+      error "no PLL"
+    }
+    set hard 0
+    foreach item [$block getBlockages] {
+      if {![$item isSoft]} {
+        incr hard
+      }
+    }
+    set blockage [keepout_box]
+    lassign $blockage x0 y0 x1 y1
+    lassign $keepout need_x0 need_y0 need_x1 need_y1
+    set covers [expr {$x0 <= $need_x0 + 1e-6 && $y0 <= $need_y0 + 1e-6 && $x1 >= $need_x1 - 1e-6 && $y1 >= $need_y1 - 1e-6}]
+    list [format "%d hard blockage, %.3f %.3f %.3f %.3f around %.3f %.3f %.3f %.3f" $hard {*}$blockage {*}$keepout] \
+      [expr {$hard == 1 && $covers}]
+  }
+
+  # Wire and via boxes of a net in database units, from its routing and its
+  # special wires. The path walker overwrites the shape that it hands back
+  # at every step, so the corners are copied out at once.
+  proc net_boxes {net} {
+    set boxes {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set walker [odb::dbWirePathItr]
+      set path [odb::dbWirePath]
+      set path_shape [odb::dbWirePathShape]
+      $walker begin $wire
+      while {[$walker getNextPath $path]} {
+        while {[$walker getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    return $boxes
+  }
+
+  proc overlaps_dbu {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {min($ax1, $bx1) > max($ax0, $bx0) && min($ay1, $by1) > max($ay0, $by0)}]
+  }
+
+  proc inside_dbu {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 >= $bx0 && $ay0 >= $by0 && $ax1 <= $bx1 && $ay1 <= $by1}]
+  }
+
+  proc pll_inst {} {
+    set plls [macros_of ec_pll]
+    if {[llength $plls] != 1} {
+      error "[llength $plls] ec_pll, expected 1"
+    }
+    return [lindex $plls 0]
+  }
+
+  # Signal nets of the PLL are those on any of its pins but the supply pair.
+  target "keep-out signal routing" {
+    if {[llength $blockage] != 4} {
+      error "no keep-out blockage"
+    }
+    set box [lmap value $blockage {dbu $value}]
+    set own {}
+    foreach iterm [[pll_inst] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set own $net 1
+      }
+    }
+    set shapes 0
+    set own_shapes 0
+    set names {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set inside 0
+      foreach shape [net_boxes $net] {
+        incr inside [overlaps_dbu $shape $box]
+      }
+      if {$inside == 0} {
+        continue
+      }
+      if {[dict exists $own $net]} {
+        incr own_shapes $inside
+      } else {
+        incr shapes $inside
+        lappend names [$net getName]
+      }
+    }
+    list "$shapes shapes of [llength $names] other nets[examples $names], $own_shapes shapes of the PLL's [dict size $own] nets" \
+      [expr {[dict size $own] > 0 && $shapes == 0}]
+  }
+
+  # PLL supply pair
+  target "pll supply connections" {
+    set pll [pll_inst]
+    set foreign {}
+    set own 0
+    foreach name {VDD_PLL VSS_PLL} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "no net $name"
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $pll} {
+          incr own
+        } else {
+          lappend foreign "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    set wrong {}
+    foreach iterm [$pll getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ne $pin} {
+          lappend wrong "$pin on [expr {$net eq "NULL" ? "nothing" : [$net getName]}]"
+        }
+      }
+    }
+    list "[llength $foreign] other pins[examples $foreign], $own PLL pins, [llength $wrong] PLL pins off their net[examples $wrong]" \
+      [expr {[llength $foreign] == 0 && [llength $wrong] == 0 && $own == 2}]
+  }
+
+  target "pll supply wires" {
+    if {[llength $blockage] != 4} {
+      error "no keep-out blockage"
+    }
+    set box [lmap value $blockage {dbu $value}]
+    set total 0
+    set outside {}
+    foreach name {VDD_PLL VSS_PLL} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "no net $name"
+      }
+      if {[llength [$net getSWires]] == 0} {
+        error "no special wires on $name"
+      }
+      set shapes [net_boxes $net]
+      foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+          foreach pin_box [$bpin getBoxes] {
+            lappend shapes [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+          }
+        }
+      }
+      foreach shape $shapes {
+        incr total
+        if {![inside_dbu $shape $box]} {
+          lappend outside [format "%s at %.3f %.3f" $name [um [lindex $shape 0]] [um [lindex $shape 1]]]
+        }
+      }
+    }
+    list "$total wire and pin shapes, [llength $outside] outside the keep-out[examples $outside]" [expr {[llength $outside] == 0}]
+  }
+
+  # Feed points of the sign-off's static IR analysis
+  # Each PLL feed point must lie on a wire of its own net inside the keep-out,
+  # and no core feed point may lie inside it.
+  set source_reader {
+import sys, tomllib
+def sources(path, seen):
+    if path in seen:
+        return
+    seen.add(path)
+    with open(path, "rb") as handle:
+        data = tomllib.load(handle)
+    includes = data.get("include", [])
+    for included in [includes] if isinstance(includes, str) else includes:
+        yield from sources(included, seen)
+    for net, points in data.get("power", {}).get("sources", {}).items():
+        for point in points:
+            layer, x, y = point
+            if not isinstance(layer, str) or not all(isinstance(value, (int, float)) for value in (x, y)):
+                raise SystemExit(f"unreadable feed point {point!r} of {net} in {path}")
+            yield net, layer, float(x), float(y)
+try:
+    for net, layer, x, y in sources(sys.argv[1], set()):
+        print(net, layer, x, y)
+except (OSError, ValueError, TypeError, AttributeError) as problem:
+    raise SystemExit(f"{sys.argv[1]}: {problem}")
+}
+  target "pll supply feed points" {
+    if {[llength $blockage] != 4} {
+      error "no keep-out blockage"
+    }
+    if {![info exists ::env(CHECK_POWER_CONFIG)]} {
+      error "CHECK_POWER_CONFIG is not set"
+    }
+    set config_path $::env(CHECK_POWER_CONFIG)
+    set points [split [string trim [exec python3 -c $source_reader $config_path]] \n]
+    lassign $blockage x0 y0 x1 y1
+    set counts [dict create VDD_PLL 0 VSS_PLL 0]
+    set bad {}
+    set core_points 0
+    foreach point $points {
+      if {$point eq ""} {
+        continue
+      }
+      lassign $point name layer_name x y
+      set inside [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+      if {$name in {VDD_PLL VSS_PLL}} {
+        dict incr counts $name
+        set on_wire 0
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+          foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+              if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name
+                  && [dbu $x] >= [$box xMin] && [dbu $x] <= [$box xMax]
+                  && [dbu $y] >= [$box yMin] && [dbu $y] <= [$box yMax]} {
+                set on_wire 1
+              }
+            }
+          }
+        }
+        if {!$on_wire || !$inside} {
+          lappend bad [format "%s %s %.3f %.3f %s" $name $layer_name $x $y [expr {$on_wire ? "outside" : "on no wire"}]]
+        }
+      } elseif {$name in {VDD VSS}} {
+        incr core_points
+        if {$inside} {
+          lappend bad [format "%s %s %.3f %.3f inside" $name $layer_name $x $y]
+        }
+      }
+    }
+    if {[dict get $counts VDD_PLL] == 0 || [dict get $counts VSS_PLL] == 0} {
+      error "no VDD_PLL or VSS_PLL feed point in power.sources of $config_path"
+    }
+    list [format "VDD_PLL %d, VSS_PLL %d, core %d, %d misplaced%s" [dict get $counts VDD_PLL] \
+      [dict get $counts VSS_PLL] $core_points [llength $bad] [examples $bad]] [expr {[llength $bad] == 0}]
+  }
+
   # Pin edges
   set south_ports {}
   set north_ports {}
@@ -428,6 +691,33 @@ if {$level eq "ec_cluster"} {
       $west_edge $east_edge $keepout_x0 $keepout_x1] \
       [expr {$west_edge > -1e9 && $east_edge < 1e9 && $west_edge <= $keepout_x0 && $east_edge >= $keepout_x1}]
   }
+}
+
+# Vt mix
+# Standard cells are counted without taps, fill, decap and macros, by the
+# ASAP7 name suffix (_R, _L, _SL).
+target "slvt share" {
+  set counts [dict create R 0 L 0 SL 0]
+  set other 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}
+        || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+    } else {
+      incr other
+    }
+  }
+  set cells [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL] + $other}]
+  if {$cells == 0} {
+    error "no standard cells"
+  }
+  set percent [expr {100.0 * [dict get $counts SL] / $cells}]
+  list [format "%.1f%% of %d cells (RVT %d, LVT %d, SLVT %d, other %d), limit 28%%" $percent $cells \
+    [dict get $counts R] [dict get $counts L] [dict get $counts SL] $other] [expr {$percent <= 28.0 && $other == 0}]
 }
 
 # Macros placed, inside the core and on the row grid

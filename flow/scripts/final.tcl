@@ -2,6 +2,13 @@
 source [file dirname [info script]]/late.tcl
 open_late_stage {SS}
 
+# Keep-out routing blockages
+# They were only there to steer the router, and they would overlap the
+# PLL's own supply straps in the final layout.
+foreach obstruction [[block] getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+
 filler_placement $::env(FINAL_FILL_CELLS)
 global_connect
 check_placement -verbose

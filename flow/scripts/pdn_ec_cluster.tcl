@@ -97,8 +97,10 @@ foreach net {VDD VSS VDD_PLL VSS_PLL} {
 }
 
 # Routing blockage over the keep-out
-# Every layer is blocked but for the band north of the PLL where its own
-# pins are reached, and on M7 but for the PLL's own straps.
+# Every layer is blocked but for M5, the layer of the PLL's pins, in the
+# band north of the PLL where they are reached, and on M7 but for the PLL's
+# own straps. With M2 to M4 open there as well, other nets cut through the
+# band along the keep-out's edge. The final stage removes these shapes.
 lassign $keepout_box x0 y0 x1 y1
 set pin_band_y [um [$pll_box yMax]]
 set pin_x0 [expr {[um [$pll_box xMin]] + 1.0}]
@@ -106,7 +108,7 @@ set pin_x1 [expr {[um [$pll_box xMin]] + 21.0}]
 set tech [[ord::get_db] getTech]
 foreach layer_name {M1 M2 M3 M4 M5 M6} {
   set layer [$tech findLayer $layer_name]
-  if {$layer_name in {M1 M6}} {
+  if {$layer_name ne "M5"} {
     odb::dbObstruction_create [block] $layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
     continue
   }
