@@ -10,7 +10,7 @@ PARTITION_VIEWS ?= views
 export PARTITION_VIEWS
 LEVELS := ec_partition ec_cluster
 
-.PHONY: all vectors picture $(foreach stage,synth global place cts groute route final views,$(addprefix $(stage)-,$(LEVELS))) \
+.PHONY: all vectors picture $(foreach stage,synth global place cts groute route eco final views,$(addprefix $(stage)-,$(LEVELS))) \
         abstract-ec_partition
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
@@ -22,17 +22,17 @@ vectors:
 # Stages of one level
 # The top floorplan reads the partition's views, so each top stage first
 # brings those up to date.
-$(foreach stage,synth global place cts groute route final views,$(addprefix $(stage)-,$(LEVELS))):
+$(foreach stage,synth global place cts groute route eco final views,$(addprefix $(stage)-,$(LEVELS))):
 	$(LEVEL_MAKE) LEVEL=$(lastword $(subst -, ,$@)) $(firstword $(subst -, ,$@))
 
 abstract-ec_partition:
 	$(LEVEL_MAKE) LEVEL=ec_partition abstract
 
-$(foreach stage,global place cts groute route final views,$(stage)-ec_cluster): $(PARTITION_VIEWS)-ec_partition
+$(foreach stage,global place cts groute route eco final views,$(stage)-ec_cluster): $(PARTITION_VIEWS)-ec_partition
 final-ec_cluster views-ec_cluster: views-ec_partition
 
 # Layout pictures of the routed levels
-PICTURE_STAGE ?= 15_final
+PICTURE_STAGE ?= 16_final
 picture: runs/ec_partition.png runs/ec_cluster.png
 
 KIT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
@@ -66,7 +66,7 @@ signoff-ec_cluster: vectors views-ec_cluster signoff-ec_partition
 	signoff run signoff/ec_cluster.toml -j $(SIGNOFF_THREADS)
 
 own-checks: views-ec_cluster
-	$(MAKE) --no-print-directory CHECK_STAGE=15_final check-targets
+	$(MAKE) --no-print-directory CHECK_STAGE=final check-targets
 
 # Own checks and CI
 include flow/check.mk
@@ -77,6 +77,6 @@ include flow/ci.mk
 # Bump feed points for the top's IR analysis, written from its power grid
 BUMP_PITCH ?= 30
 .PHONY: bumps
-bumps: global-ec_cluster
+bumps:
 	BUMP_DATABASE=build/ec_cluster/6_pdn.odb BUMP_PITCH=$(BUMP_PITCH) BUMP_OUTPUT=signoff/ec_cluster.bumps.toml \
 	  openroad -no_init -no_splash -exit flow/scripts/bumps.tcl

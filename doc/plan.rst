@@ -35,9 +35,9 @@ The floorplan figures are derived from the synthesized netlist in
 Utilization is the area of all standard cells but fill and decap (taps,
 clock tree and repair buffers included) over the core area less the macro
 area, measured on the routed partition. The target is 56%, and the outline
-is chosen to give 56 to 57%. Scan adds 11 to 13% to the synthesized area on
-ASAP7, and the clock tree, repair and the SRAM hold buffers another 8 to 24%,
-so the free area is sized from the synthesized area times 1.3.
+is chosen to give 56 to 57%. The free area is sized from the synthesized
+area times the growth that scan, the clock tree, repair and the SRAM hold
+buffers were measured to add (1.14).
 
 Inside a partition the four coefficient banks stand in two facing pairs at
 the outer (east) corners. In a pair the west bank is mirrored so that the
@@ -78,26 +78,27 @@ figure                                value
 ====================================  ================
 cells at synthesis (estimate 24,000)  24,906
 cell area at synthesis                3,110.5 um2
-area sized for routing (x 1.3)        4,043.7 um2
-free area needed at 56.5%             7,156.9 um2
+area sized for routing (x 1.14)       3,545.97 um2
+free area needed at 56.5%             6,276.1 um2
 macro area (4 x 702.2 + 361.2)        3,170.1 um2
-core width (core 110.16 um high)      93.80 um
-die                                   95.958 x 112.32 um
-free core area                        7,162.7 um2
+core width (core 110.16 um high)      85.75 um
+die                                   87.912 x 112.32 um
+free core area                        6,276.3 um2
 utilisation predicted when routed     56.5%
-utilisation at detailed placement     46.9%
+utilisation at detailed placement     53.4%
+utilisation routed                    56.1% (run P3)
 ====================================  ================
 
-For example, 3,110.5 um2 times 1.3 over 0.565 is 7,157 um2 of free area.
-With the macros that is 10,327 um2 of core, or 93.75 um across a core of
-110.16 um, which rounds up to whole sites as a die of 95.958 um. The
+For example, 3,110.5 um2 times 1.14 over 0.565 is 6,276 um2 of free area.
+With the macros that is 9,446 um2 of core, or 85.75 um across a core of
+110.16 um, which rounds up to whole sites as a die of 87.912 um. The
 floorplan stage does this sum from the netlist itself, so the outline
 follows the RTL until it is frozen, and the top follows the partition.
 
-The placed figure is lower because the clock tree and the hold buffers are
-not yet in. The 56 to 57% band is judged on the routed partition, and if
-it is missed there, the growth factor is corrected from the measured one
-and the outline derived again.
+The growth factor is the one measured from synthesis to global route in
+run P2 (1.135), where the first outline had assumed 1.3 and came out at
+49.3%. The placed figure is lower than the routed one because the clock
+tree and the hold buffers are not yet in.
 
 The macros stand as follows (R0 view, lower left corner, um):
 

@@ -27,7 +27,7 @@ TIME := /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
 
 # Stages, their scripts and the settings that each one reads
 STAGES := 2_floorplan 3_macros 4_pins 5_tapcell 6_pdn 7_scan 8_global 9_stitch 10_repair 11_detail \
-  12_cts 13_groute 14_droute 15_final
+  12_cts 13_groute 14_droute 15_eco 16_final
 stage_name = $(word 2,$(subst _, ,$(1)))
 stage_script = $(firstword $(wildcard flow/scripts/$(call stage_name,$(1))_$(LEVEL).tcl) flow/scripts/$(call stage_name,$(1)).tcl)
 prefix.floorplan := FLOORPLAN_ VIEW_
@@ -43,6 +43,7 @@ prefix.detail := DETAIL_
 prefix.cts := CTS_
 prefix.groute := GROUTE_
 prefix.droute := DROUTE_
+prefix.eco := ECO_
 prefix.final := FINAL_
 stage_vars = $(filter $(addsuffix %,$(prefix.$(call stage_name,$(1)))),$(CONFIG_VARS))
 SYNTH_VARS := $(filter-out $(foreach s,$(STAGES),$(call stage_vars,$(s))),$(CONFIG_VARS))
@@ -51,7 +52,7 @@ settings = $(foreach v,$(1),$(v)=$($(v)))
 # Timing-driven stages also hash the constraints, with the mode files that
 # the level's SDC sources.
 SDC_FILES := $(sort $(SDC) $(wildcard constraints/$(LEVEL)_*.sdc))
-timing_inputs = $(if $(filter scan global stitch repair detail cts groute final,$(call stage_name,$(1))),$(SDC_FILES))
+timing_inputs = $(if $(filter scan global stitch repair detail cts groute eco final,$(call stage_name,$(1))),$(SDC_FILES))
 
 # A stage reruns when the hash of its inputs changes, never on dates alone,
 # because the checkout is laid anew in every session.
@@ -61,7 +62,7 @@ define update_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-.PHONY: synth global place abstract cts groute route final views FORCE
+.PHONY: synth global place abstract cts groute route eco final views FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -71,7 +72,8 @@ abstract: $(BUILD)/abstract/$(LEVEL).lef
 cts: $(BUILD)/12_cts.odb
 groute: $(BUILD)/13_groute.odb
 route: $(BUILD)/14_droute.odb
-final: $(BUILD)/15_final.gds
+eco: $(BUILD)/15_eco.odb
+final: $(BUILD)/16_final.gds
 views: $(BUILD)/views/$(LEVEL).lef
 
 $(SDC):
@@ -131,7 +133,8 @@ $(eval $(call stage_rules,11_detail,10_repair))
 $(eval $(call stage_rules,12_cts,11_detail,flow/scripts/late.tcl))
 $(eval $(call stage_rules,13_groute,12_cts,flow/scripts/late.tcl))
 $(eval $(call stage_rules,14_droute,13_groute,flow/scripts/late.tcl))
-$(eval $(call stage_rules,15_final,14_droute,flow/scripts/late.tcl))
+$(eval $(call stage_rules,15_eco,14_droute,flow/scripts/late.tcl))
+$(eval $(call stage_rules,16_final,15_eco,flow/scripts/late.tcl))
 
 # GDS
 # The kit's SRAMs have no layout and the PLL is a black box, so their
@@ -141,34 +144,34 @@ GDS_CELLS := $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,R_220121a.gds L_220
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef) $(VIEW_LEFS)
 
-$(BUILD)/15_final.gds: $(BUILD)/15_final.odb $(FINAL_GDS_EXTRA)
+$(BUILD)/16_final.gds: $(BUILD)/16_final.odb $(FINAL_GDS_EXTRA)
 	@mkdir -p $(BUILD)/gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(KLAYOUT_TECH) --lef-files $(GDS_LEFS) --reference-dir $(BUILD) > $(BUILD)/logs/gds.log 2>&1
-	GDS_ALLOW_EMPTY='$(FINAL_GDS_ALLOW_EMPTY)' $(TIME) klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD)/15_final.def \
+	GDS_ALLOW_EMPTY='$(FINAL_GDS_ALLOW_EMPTY)' $(TIME) klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD)/16_final.def \
 	  -rd in_files="$(GDS_CELLS) $(FINAL_GDS_EXTRA)" -rd seal_file="" -rd out_file=$(BUILD)/gds/stream.gds \
 	  -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/logs/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 	@! grep -E '^\[ERROR\]|WARNING.*(not found|could not)' $(BUILD)/logs/gds.log
 	mv $(BUILD)/gds/stream.gds $@
-	ln -sfn 15_final.odb $(BUILD)/final.odb
-	ln -sfn 15_final.gds $(BUILD)/final.gds
+	ln -sfn 16_final.odb $(BUILD)/final.odb
+	ln -sfn 16_final.gds $(BUILD)/final.gds
 	@tail -1 $(BUILD)/logs/gds.log
 
 # Hand-off views of the routed level: LEF, Liberty and SPEF per corner,
 # netlist, SDC and GDS, each corner in a session of its own
-$(BUILD)/views.hash: $(BUILD)/15_final.hash $(SDC_FILES) FORCE
-	$(call update_hash,{ cat $(BUILD)/15_final.hash; sha256sum flow/scripts/late.tcl flow/scripts/views.tcl $(SDC_FILES); })
+$(BUILD)/views.hash: $(BUILD)/16_final.hash $(SDC_FILES) FORCE
+	$(call update_hash,{ cat $(BUILD)/16_final.hash; sha256sum flow/scripts/late.tcl flow/scripts/views.tcl $(SDC_FILES); })
 
-$(BUILD)/views/$(LEVEL).lef: $(BUILD)/views.hash $(BUILD)/15_final.gds
+$(BUILD)/views/$(LEVEL).lef: $(BUILD)/views.hash $(BUILD)/16_final.gds
 	@mkdir -p $(BUILD)/views $(BUILD)/logs
 	for corner in SS TT FF; do \
-	  STAGE_INPUT=$(BUILD)/15_final.odb VIEW_CORNER=$$corner \
+	  STAGE_INPUT=$(BUILD)/16_final.odb VIEW_CORNER=$$corner \
 	    $(TIME) $(OPENROAD) flow/scripts/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 \
 	    || { tail -40 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
-	cp $(BUILD)/15_final.v $(BUILD)/views/$(LEVEL).v
-	cp $(BUILD)/15_final.gds $(BUILD)/views/$(LEVEL).gds
+	cp $(BUILD)/16_final.v $(BUILD)/views/$(LEVEL).v
+	cp $(BUILD)/16_final.gds $(BUILD)/views/$(LEVEL).gds
 
 # Abstract of the placed level for the level above, LEF and one timing
 # view per corner, each corner in a session of its own

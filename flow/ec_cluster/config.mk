@@ -76,9 +76,12 @@ export DETAIL_TOP_LAYER = M7
 # Clock tree
 # The partitions stay sinks of the tree, which balances them by the
 # insertion delay that their views give.
+export CTS_MODE = shift
 export CTS_TOP_LAYER = M7
 export CTS_DETACH_MASTERS =
 export CTS_DETACH_PIN = clk
+export CTS_FORWARDED_PORTS = core_clk_south core_clk_north
+export CTS_FORWARD_BUFFER = BUFx6f_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
@@ -98,6 +101,15 @@ export GROUTE_MAX_UTILIZATION = 75
 # Detailed routing
 export DROUTE_TOP_LAYER = M7
 export DROUTE_END_ITERATION = 64
+
+# ECO on the routed database
+export ECO_TOP_LAYER = M7
+export ECO_SRAM_MASTERS = 
+export ECO_SRAM_CLOCK_PIN = clk
+export ECO_SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
+export ECO_ROUTE_END_ITERATION = 64
 
 # Fill
 # Each Vt flavour needs fill of its own implant.

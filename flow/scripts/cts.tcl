@@ -2,6 +2,14 @@
 source [file dirname [info script]]/late.tcl
 read_db $::env(STAGE_INPUT)
 read_corner_libraries {SS FF}
+
+# At the top the tree is built in the shift mode, where the core clock
+# enters at the test_clk port. The builder's latency balancer fails on a
+# clock whose root is an instance pin, as the PLL output is in the
+# functional mode. Both modes share the bypass mux and every net below it.
+if {$::env(CTS_MODE) ne "func"} {
+  set ::env(SIGNOFF_MODE) $::env(CTS_MODE)
+}
 read_sdc $::env(SDC)
 source $::platform_dir/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -23,6 +31,26 @@ foreach pattern $::env(CTS_DETACH_MASTERS) {
     lappend detached [list $iterm [$iterm getNet]]
     $iterm disconnect
   }
+}
+
+# Forwarded clock ports off the tree builder
+# Its latency balancer fails on a port among the sinks. Each port is driven
+# after the tree by a buffer of its own at the depth of the flop leaves, so
+# it leaves the die at about the arrival of the stations beside it.
+# Their generated clocks go too, since two of one source stop the builder
+# (CTS-0114). The constraints create them again once the tree is built.
+set forwarded {}
+foreach name $::env(CTS_FORWARDED_PORTS) {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq $name} {
+        delete_generated_clock $clock
+      }
+    }
+  }
+  set bterm [[block] findBTerm $name]
+  lappend forwarded [list $bterm [$bterm getNet]]
+  $bterm disconnect
 }
 
 # Tree
@@ -52,11 +80,54 @@ foreach entry $detached {
   puts [format "%s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$nearest getName] $best]
 }
+
+# Forwarded clock ports onto the tree
+set count 0
+foreach entry $forwarded {
+  lassign $entry bterm root
+  set box [$bterm getBBox]
+  set port_x [um [$box xMin]]
+  set port_y [um [$box yMin]]
+  set nearest {}
+  set best 1e9
+  foreach leaf [clock_leaves $root] {
+    lassign [net_driver_location $leaf] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set leaf_driver {}
+  foreach iterm [$nearest getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  set parent [expr {$leaf_driver ne {} ? [[$leaf_driver findITerm A] getNet] : $root}]
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::env(CTS_FORWARD_BUFFER)] clkbuf_forward_$count]
+  set net [odb::dbNet_create [block] [$bterm getName]_tree]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $bterm connect $net
+  lassign [core_box] core_x0 core_y0 core_x1 core_y1
+  set y [expr {min(max($port_y, $core_y0), $core_y1 - 1.0)}]
+  $buffer setLocation [dbu $port_x] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s from %s, leaf driver %.1f um away" [$bterm getName] [$parent getName] $best]
+  incr count
+}
+global_connect
 repair_clock_nets
 
 # Constraints on the built tree
 # Port budgets now count from the registers' mean arrival, so the
 # constraints are read again with the tree marked as built.
+if {$::env(CTS_MODE) ne "func"} {
+  unset ::env(SIGNOFF_MODE)
+  delete_clock -all
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_wire_rc -clock -layer M5
