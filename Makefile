@@ -65,8 +65,13 @@ signoff-ec_partition: vectors views-ec_partition
 signoff-ec_cluster: vectors views-ec_cluster signoff-ec_partition
 	signoff run signoff/ec_cluster.toml -j $(SIGNOFF_THREADS)
 
+# Our own checks on the final databases, each also run on its bad input
 own-checks: views-ec_cluster
-	$(MAKE) --no-print-directory CHECK_STAGE=final check-targets
+	$(MAKE) --no-print-directory CHECK_STAGE=final check-targets check-targets-fault check-targets-fault-top
+	$(MAKE) --no-print-directory SCANSIM_STAGE=final scan-sim-ec_partition scan-sim-fault \
+	  scan-sim-ec_cluster scan-sim-fault-top scan-capture-ec_partition scan-capture-fault \
+	  scan-capture-ec_cluster scan-capture-fault-top
+	$(MAKE) --no-print-directory xsim xsim-fault
 
 # Own checks and CI
 include flow/check.mk

@@ -289,6 +289,231 @@ ring reset clears the configuration copies          resets, reset_traffic,
                                                     config_transfer, pll_lock
 ==================================================  ===========================
 
+Four-state reset simulation
+---------------------------
+
+Verilator cannot show an unknown value, so the RTL of the cluster is also
+run in Icarus, which is four-state, by ``make xsim``. The bench,
+``tests/reset_x/ec_reset_x_tb.sv``, drives the cluster at its ports with
+``test_mode`` low and the PLL model in place of its black box. Every flop
+starts as X. One reset is under test in each run, chosen with
+``+reset=NAME``.
+
+In the ``full`` run the whole design is X until ``rst_n`` is pulsed for
+30 ns. In the other runs we want the reset under test to be the only thing
+that can clear its domain, so the last stage of that domain's reset
+synchronizers (top and all four partitions) is forced inactive through the
+power-on ``rst_n`` pulse. The domain keeps its X while everything else is
+reset normally. The force is released once the synchronizers have let go,
+so the release itself resets nothing, and then the reset under test is
+applied alone.
+
+=====  ====================  ============================================  ===========================
+run    unknown before it     reset under test                              checking starts
+=====  ====================  ============================================  ===========================
+full   everything            ``rst_n`` low for 30 ns                       at the release
+ring   ring domain           ``ring_rst_n`` low for 30 ns                  2 ring cycles after the
+                                                                           release (ring cycle R + 2)
+soft   core domain           ``pll_control.soft_reset`` written 1, then 0  20 core cycles after the
+                             through the ring                              write of 1
+lock   core domain           PLL lock forced low for 200 ns while the      20 core cycles after lock
+                             PLL clock keeps running                       falls
+=====  ====================  ============================================  ===========================
+
+From the point in the last column to the end of the run, the bench samples
+``out0..3_valid`` on every core cycle, and ``ring_out_valid``,
+``ring_out_data`` (when valid), both forwarded clocks and ``scan_out`` on
+every ring cycle. Any X there fails the run. After the reset it reads the
+top's id and lock status, reads every partition's status once the sweep is
+over, sends one full burst and one short burst on all channels, and reads
+the symbol counters. Every ring packet sent while checking must come back,
+so that the ring data check has seen real replies. In the ring, soft and
+lock runs a state register of the domain must still be X just before the
+reset (partition 0's ``write_overrun`` for the ring domain, the selector's
+state and partition 0's ``sweep_active`` for the core domain), or the run
+fails because it would show nothing.
+
+Note that the valid pipelines flush themselves from their known inputs, so
+the outputs are already known before the reset in those three runs. What
+the runs check is that state which holds itself (state machines, flags and
+counters) is cleared by the reset under test before traffic reaches it.
+The selector's unique-case warnings while its state is X are expected and
+appear only before the reset.
+
+Each run also has a copy of the RTL in which that reset misses its domain,
+run by ``make xsim-fault``.
+
+==========================================================  =====  =======================
+fault copy                                                  run    result
+==========================================================  =====  =======================
+``sweep_active`` of the framer without reset                full   ``out0..3_valid`` and
+                                                                   ``ring_out`` X, FAIL
+partition ring synchronizer on ``rst_n`` alone              ring   ``ring_out`` X (status
+                                                                   reads), FAIL
+top core reset without ``soft_reset``                       soft   ``out0..3_valid`` and
+                                                                   ``ring_out`` X, FAIL
+top core reset without the synchronized lock                lock   ``out0..3_valid`` and
+                                                                   ``ring_out`` X, FAIL
+==========================================================  =====  =======================
+
+On the current RTL all four runs pass and all four fault copies fail as
+listed. The runs and the fault copies take about 35 s together.
+
+Scan simulations of the netlists
+--------------------------------
+
+The chains are inserted and stitched after placement, so they are checked
+on netlists written from the placed databases. The make variables
+``SCANSIM_PARTITION_DB`` and ``SCANSIM_CLUSTER_DB`` name the databases
+(``build/<level>/11_detail.odb`` by default, ``final.odb`` once it
+exists). Fill, tap and decap cells are left out of the netlists. The cells
+are simulated with the kit's own Verilog models, the SRAMs are empty
+stubs, since they hold no scan flops, and the PLL is its behavioural
+model, held in reset by ``test_mode``. Simulation is zero-delay, apart
+from 20 ps on flop outputs to keep gated-clock flops from racing.
+
+Chain trace
+~~~~~~~~~~~
+
+``tests/scan_shift/chains.py`` follows every chain from its ``scan_in``
+bit through buffers and inverters to a scan flop's ``SI`` pin, from that
+flop's ``QN`` to the next, and so on to ``scan_out``. At the top it enters
+an ``ec_partition`` instance at ``scan_in[j]``, follows chain j in the
+partition's own netlist and comes out at the instance's ``scan_out[j]``.
+The traced length must equal the stitch report of each level, and chain
+3k + j must pass through chain j of ``u_part<k>``. Each chain's length and
+parity go to the testbench, and at a broken chain the flops traced back
+from ``scan_out`` are added, so that the simulation still runs at full
+length and shows the break. On the placed databases:
+
+==========  ======  ========================  =====  ======
+chain       domain  through                   flops  parity
+==========  ======  ========================  =====  ======
+3k          core    ``u_part<k>`` chain 0     1,442  0
+3k + 1      core    ``u_part<k>`` chain 1     1,442  0
+3k + 2      ring    ``u_part<k>`` chain 2     189    1
+12          core    top                       1,371  1
+13          ring    top                       50     0
+==========  ======  ========================  =====  ======
+
+Shift
+~~~~~
+
+With ``test_mode`` and ``scan_en`` high, the test clock and ``ring_clk``
+run in phase at 10 ns, so the core chains shift on ``test_clk`` through the
+bypass mux and the ring chains on ``ring_clk``. The pattern is made of runs
+of 1 to 16 equal bits. It toggles each flop about a quarter as often as
+random bits would, which halves the run time, and still takes both
+transitions through every flop. The pattern is shifted for the longest
+chain's length plus 128 bits, and every chain must return it delayed by
+exactly its traced length and inverted by its parity. When it does not,
+the bench reports the length and parity that the output does follow.
+
+``make scan-sim-ec_partition`` shifts the partition's three chains at its
+own ports. ``make scan-sim-ec_cluster`` shifts the 14 chains at the top's
+ports through the top netlist with the four partition netlists inside. The
+whole cluster takes about three minutes in one run, so the top is run
+four times side by side. Run k puts the pattern on partition k's chains
+and on the top's chains 12 and 13, and holds the others at 0. Every chain
+must pass in some run.
+
+The fault runs cut one chain in a copy of the database with OpenDB, at the
+``SI`` pin of its hundredth flop: chain 0 of the partition
+(``make scan-sim-fault``) and chain 12 of the top
+(``make scan-sim-fault-top``). The cut chain must fail and every other
+chain must pass.
+
+Capture
+~~~~~~~
+
+Finding E3 of :doc:`design_review` is that capture tested almost nothing
+while the PLL, lock and soft reset still held the core domain in reset in
+test modes. The capture runs show on the netlists that the core flops leave
+reset at once in test mode. We load the chains through ``scan_in``, then
+with ``scan_en`` low pulse ``rst_n`` low and high between clock edges, give
+one capture edge on the core clock only and unload the chains through
+``scan_out``. The pulse clears the reset synchronizers, so at that edge the
+flops can see the released reset only through the synchronizers' test-mode
+bypass (and at the top also through the test-mode terms of the core reset,
+since the PLL stays in reset). ``tests/scan_capture/capture.svh`` finds each
+register by name in the flop list of the chain trace, with its position
+and its load and unload parity.
+
+Every flop is loaded with the value that a scan input held at 0 leaves in
+it, which keeps the shifts quiet. The framer is then loaded with
+``valid_p1`` 0, ``ref_valid_p1`` 1, ``keep_p1`` 0, ``ready`` 1,
+``sweep_active`` 1 and ``sweep_address`` 0x5A, and the capture edge sees a
+beat and a selection at the partition's inputs. The checks, each against
+the register's reset value:
+
+======================  ========  ===========  =========================================
+register                expected  reset value  why
+======================  ========  ===========  =========================================
+``x_p1``, ``r_p1``      the beat  none         input register, shows that the edge came
+``sel_index_p1``        0x4D      none         selection input register
+``index_p1``            0         none         ``valid_p1`` was 0, so a new burst starts
+``valid_p1``            1         0            ``rx_valid``
+``ref_valid_p1``        1         0            ``ref_valid``
+``sel_valid_p1``        1         0            ``sel_valid``
+``keep_p1``             1         0            ``rx_valid`` and ``ready``
+``coef_read_p1``        0001      0            bin 0 reads bank 0
+``stats_read_p1``       1         0            bin 0 reads its block
+``count_mismatch``      1         0            ``valid_p1`` differs from ``ref_valid_p1``
+``sweep_address``       0x5B      0            counts while ``sweep_active``
+``sweep_active``        1         1            address is not 0xFF
+======================  ========  ===========  =========================================
+
+The ring chains get no capture edge, so they must unload exactly what was
+loaded, which also proves the load and unload parities. At the top
+(``scan_capture_top_tb``) the receive and reference stations are loaded
+with a beat, the stream pins carry another, and the same checks are made in
+all four partitions together with the stations' own valid and data.
+
+The bad input is a copy of the database with ``test_mode`` tied low behind
+the partition's port (``make scan-capture-fault``), or at the four
+partitions' pins in the top database (``make scan-capture-fault-top``).
+Every check against a reset value of 0 must then fail while the registers
+without reset still capture, which is exactly the picture of a core held in
+reset.
+
+Results of the netlist runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All runs below were made on the placed databases (``11_detail.odb``) of
+both levels. No run has been made on ``final.odb`` yet.
+
+=============================  ===============================================  =======
+target                         result                                           time
+=============================  ===============================================  =======
+``scan-sim-ec_partition``      3 of 3 chains PASS                               20 s
+``scan-sim-fault``             chain 0 FAIL (follows no chain length), chains   40 s
+                               1 and 2 PASS
+``scan-sim-ec_cluster``        14 of 14 chains PASS over the four runs          1.6 min
+``scan-sim-fault-top``         chain 12 FAIL in all four runs, the other 13     2.9 min
+                               PASS
+``scan-capture-ec_partition``  16 of 16 checks PASS, 1,226 of 2,884 core        50 s
+                               flops changed in the capture
+``scan-capture-fault``         the 8 checks against reset value 0 FAIL, the 6   1.7 min
+                               without reset and the ring chain PASS
+``scan-capture-ec_cluster``    69 of 69 checks PASS                             5.7 min
+``scan-capture-fault-top``     the 28 partition checks against reset value 0    6.0 min
+                               FAIL, the stations and the rest PASS
+=============================  ===============================================  =======
+
+The times are wall clock on this machine, and each fault target includes
+its clean run where it depends on one. The top's capture run takes about
+six minutes, nearly all in the unload of the captured state, so it is kept
+out of the short checks.
+
+The simulations are zero-delay, so they check connectivity and function of
+the chains and of the capture, not shift or capture timing, which sign-off
+times in the shift and capture modes. Only the core domain's capture is
+checked, and only through the framer and the top's stations. The
+four-state simulation runs on the RTL only, where an X in an ``if``
+condition takes the else branch and can hide an unknown. A PLL reset
+written through the ring, which stops the clock, is not one of the
+four-state runs. It is covered in two-state simulation by ``pll_lock``.
+
 Readings of the specification
 -----------------------------
 

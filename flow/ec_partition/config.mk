@@ -99,12 +99,14 @@ export DROUTE_TOP_LAYER = M6
 export DROUTE_END_ITERATION = 64
 
 # ECO on the routed database
+# The level is routed again after the ECO, which moved slack by up to 10 ps
+# in run P3, so the repair keeps margins above that.
 export ECO_TOP_LAYER = M6
 export ECO_SRAM_MASTERS = fakeram*
 export ECO_SRAM_CLOCK_PIN = clk
 export ECO_SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
-export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 5
+export ECO_SETUP_MARGIN = 15
+export ECO_HOLD_MARGIN = 12
 export ECO_ROUTE_END_ITERATION = 64
 
 # Fill

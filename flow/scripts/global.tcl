@@ -20,7 +20,8 @@ puts [exec cat [report_file global.rpt]]
 set failures {}
 
 # Unconstrained endpoints. Scan inputs are stitched in the next stage and
-# timed in the shift mode, so SI pins are left out here.
+# timed in the shift mode, so SI pins and the partitions' chain inputs are
+# left out here.
 sta::redirect_string_begin
 check_setup -unconstrained_endpoints -verbose
 set listing [sta::redirect_string_end]
@@ -36,7 +37,15 @@ foreach line [split $listing \n] {
   if {![regexp {^\s+(\S+)$} $line -> pin]} {
     continue
   }
-  if {[string match */SI $pin] || $pin in $forwarded} {
+  if {[string match */SI $pin] || [string match u_part*/scan_in* $pin] || $pin in $forwarded} {
+    continue
+  }
+  # A hardened partition's reset pins are bound by set_max_delay alone,
+  # which check_setup does not count. A pin with a reported path is kept.
+  sta::redirect_string_begin
+  report_checks -to [get_pins -quiet $pin] -format end
+  set bound [sta::redirect_string_end]
+  if {[regexp {\((MET|VIOLATED)\)} $bound]} {
     continue
   }
   lappend failures "unconstrained endpoint $pin"

@@ -11,30 +11,6 @@ set_global_routing_layer_adjustment M2 $::env(GROUTE_ADJUST_LOW)
 set_global_routing_layer_adjustment M3 $::env(GROUTE_ADJUST_LOW)
 set_global_routing_layer_adjustment M4-$top $::env(GROUTE_ADJUST_HIGH)
 
-# PLL keep-out
-# Signal routing is blocked on every layer around the PLL. The strip above
-# its north edge, where its pins are, stays open as a dead end for its own
-# nets, so nothing else has a reason to enter it.
-set keepout {}
-foreach blockage [[block] getBlockages] {
-  if {![$blockage isSoft]} {
-    set keepout [$blockage getBBox]
-  }
-}
-if {$keepout ne {}} {
-  set pll [[lindex [macro_insts ec_pll] 0] getBBox]
-  set tech [[ord::get_db] getTech]
-  set strips [list \
-    [list [$keepout xMin] [$keepout yMin] [$pll xMin] [$keepout yMax]] \
-    [list [$pll xMax] [$keepout yMin] [$keepout xMax] [$keepout yMax]] \
-    [list [$pll xMin] [$keepout yMin] [$pll xMax] [$pll yMin]]]
-  foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
-    foreach strip $strips {
-      odb::dbObstruction_create [block] [$tech findLayer $layer_name] {*}$strip
-    }
-  }
-}
-
 global_route -congestion_iterations 50 -congestion_report_file [report_file congestion.rpt] -verbose
 estimate_parasitics -global_routing
 report_stage "global route"

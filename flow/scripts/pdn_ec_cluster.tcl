@@ -97,24 +97,31 @@ foreach net {VDD VSS VDD_PLL VSS_PLL} {
 }
 
 # Routing blockage over the keep-out
-# Every layer is blocked but for M5, the layer of the PLL's pins, in the
-# band north of the PLL where they are reached, and on M7 but for the PLL's
-# own straps. With M2 to M4 open there as well, other nets cut through the
+# Every layer is blocked but for M5, the layer of the PLL's pins, and M4 in
+# the band north of the PLL where they are reached, and on M7 but for the PLL's
+# own straps. With M2 and M3 open there as well, other nets cut through the
 # band along the keep-out's edge. The final stage removes these shapes.
 lassign $keepout_box x0 y0 x1 y1
 set pin_band_y [um [$pll_box yMax]]
 set pin_x0 [expr {[um [$pll_box xMin]] + 1.0}]
 set pin_x1 [expr {[um [$pll_box xMin]] + 21.0}]
 set tech [[ord::get_db] getTech]
+# M4 is open in the band too, but for a strip of 1 um along the keep-out's
+# edge, so that a PLL net whose M5 track meets a core strap beyond the edge
+# can step aside, while no other net can run along the edge.
+set edge_strip 1.0
 foreach layer_name {M1 M2 M3 M4 M5 M6} {
   set layer [$tech findLayer $layer_name]
-  if {$layer_name ne "M5"} {
+  if {$layer_name ni {M4 M5}} {
     odb::dbObstruction_create [block] $layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
     continue
   }
   odb::dbObstruction_create [block] $layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $pin_band_y]
   odb::dbObstruction_create [block] $layer [dbu $x0] [dbu $pin_band_y] [dbu $pin_x0] [dbu $y1]
   odb::dbObstruction_create [block] $layer [dbu $pin_x1] [dbu $pin_band_y] [dbu $x1] [dbu $y1]
+  if {$layer_name eq "M4"} {
+    odb::dbObstruction_create [block] $layer [dbu $pin_x0] [dbu [expr {$y1 - $edge_strip}]] [dbu $pin_x1] [dbu $y1]
+  }
 }
 
 set m7 [$tech findLayer M7]

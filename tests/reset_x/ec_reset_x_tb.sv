@@ -4,6 +4,8 @@
 
 module ec_reset_x_tb;
 
+  import ec_pkg::*;
+
   localparam int CHANNELS = 4;
   localparam int FULL_BURST = 2048;
   localparam int SHORT_BURST = 64;
@@ -151,7 +153,7 @@ module ec_reset_x_tb;
     end
 
     // Reply packets
-    if (ring_out_valid === 1'b1) begin
+    if (window && (ring_out_valid === 1'b1)) begin
       reply[reply_byte] = ring_out_data;
       reply_byte++;
       if (reply_byte == 4) begin
@@ -164,6 +166,11 @@ module ec_reset_x_tb;
       reply_byte = 0;
     end
   end
+
+  task automatic show_state(input string label);
+    $display("%t  %s: out_valid %b ring_out_valid %b core_clk_south %b core_clk_north %b scan_out %b",
+             $realtime, label, out_valid, ring_out_valid, core_clk_south, core_clk_north, scan_out);
+  endtask
 
   // All groups at one moment
   task automatic check_point(input string label);
@@ -184,9 +191,10 @@ module ec_reset_x_tb;
   endtask
 
   // Ring packets
-  task automatic ring_read(input logic [2:0] hop, input logic [7:0] address);
+  task automatic ring_packet(input bit write, input logic [2:0] hop, input logic [7:0] address,
+                             input logic [15:0] data);
     logic [7:0] packet [4];
-    packet = '{{5'b00000, hop}, address, 8'h00, 8'h00};
+    packet = '{{write, 4'b0000, hop}, address, data[15:8], data[7:0]};
     for (int index = 0; index < 4; index++) begin
       @(negedge ring_clk);
       ring_in_valid = 1'b1;
@@ -196,6 +204,52 @@ module ec_reset_x_tb;
     ring_in_valid = 1'b0;
     ring_in_data = 8'h00;
     repeat (16) @(negedge ring_clk);
+  endtask
+
+  task automatic ring_read(input logic [2:0] hop, input logic [7:0] address);
+    ring_packet(1'b0, hop, address, 16'h0000);
+  endtask
+
+  // Domain left unknown at power-on
+  // The last stage of the domain's reset synchronizers is forced inactive
+  // through the power-on reset, so the domain's flops keep the X they start
+  // with, and only the reset under test can clear them.
+  task hold_domain(input string domain);
+    if (domain == "ring") begin
+      force dut.u_ring_reset.second_stage = 1'b1;
+      force dut.u_part0.u_ring_reset.second_stage = 1'b1;
+      force dut.u_part1.u_ring_reset.second_stage = 1'b1;
+      force dut.u_part2.u_ring_reset.second_stage = 1'b1;
+      force dut.u_part3.u_ring_reset.second_stage = 1'b1;
+    end else begin
+      force dut.u_core_reset.second_stage = 1'b1;
+      force dut.u_part0.u_core_reset.second_stage = 1'b1;
+      force dut.u_part1.u_core_reset.second_stage = 1'b1;
+      force dut.u_part2.u_core_reset.second_stage = 1'b1;
+      force dut.u_part3.u_core_reset.second_stage = 1'b1;
+    end
+  endtask
+
+  // Released only once the synchronizers have let go, so the release
+  // itself resets nothing
+  task release_domain(input string domain);
+    if (domain == "ring") begin
+      wait (dut.u_ring_reset.first_stage === 1'b1);
+      repeat (2) @(negedge ring_clk);
+      release dut.u_ring_reset.second_stage;
+      release dut.u_part0.u_ring_reset.second_stage;
+      release dut.u_part1.u_ring_reset.second_stage;
+      release dut.u_part2.u_ring_reset.second_stage;
+      release dut.u_part3.u_ring_reset.second_stage;
+    end else begin
+      wait (dut.u_core_reset.first_stage === 1'b1);
+      repeat (4) @(negedge core_clk_south);
+      release dut.u_core_reset.second_stage;
+      release dut.u_part0.u_core_reset.second_stage;
+      release dut.u_part1.u_core_reset.second_stage;
+      release dut.u_part2.u_core_reset.second_stage;
+      release dut.u_part3.u_core_reset.second_stage;
+    end
   endtask
 
   // Bursts on every channel at once
@@ -219,21 +273,53 @@ module ec_reset_x_tb;
     $display("%-16s %s  %s, %0d unknown", group, (bad == 0) ? "PASS" : "FAIL", detail, bad);
   endtask
 
+  // Reset under test, from +reset=NAME
+  // full     rst_n from power-on
+  // ring     ring_rst_n alone, ring domain unknown until then
+  // soft     soft reset written through the ring, core domain unknown
+  // lock     PLL lock lost with the PLL clock running, core domain unknown
+  string reset_name = "full";
+  string domain;
+
+  // A wait that never ends must not hang the run
+  initial begin
+    #50000;
+    $display("XSIM FAIL");
+    $fatal(1, "watchdog: run not finished after 50 us");
+  end
+
   initial begin
     int replies_expected;
     bit failed;
+    bit unknown_before;
     int seed;
 
     $timeformat(-9, 1, " ns", 10);
+    void'($value$plusargs("reset=%s", reset_name));
+    if (reset_name == "full") begin
+      domain = "";
+    end else if (reset_name == "ring") begin
+      domain = "ring";
+    end else if (reset_name == "soft" || reset_name == "lock") begin
+      domain = "core";
+    end else begin
+      $fatal(1, "unknown reset %s", reset_name);
+    end
+    $display("reset under test: %s", reset_name);
     seed = 7;
     void'($urandom(seed));
 
     // Full reset at its minimum length
     #1;
+    if (domain != "") begin
+      hold_domain(domain);
+    end
     rst_n = 1'b0;
     #30;
     rst_n = 1'b1;
-    window = 1'b1;
+    if (reset_name == "full") begin
+      window = 1'b1;
+    end
 
     // Wait for lock, then for the lock and core reset synchronizers
     fork
@@ -245,14 +331,56 @@ module ec_reset_x_tb;
       $display("PLL did not lock within 2000 ns of reset release");
     end
     repeat (10) @(negedge pll_ref_clk);
-    check_point("after lock");
+
+    // Domain state before the reset
+    // A state register of the domain must still be unknown here, or the
+    // run would show nothing about the reset under test.
+    if (domain != "") begin
+      release_domain(domain);
+      show_state("before the reset");
+      if (domain == "ring") begin
+        unknown_before = unknown(16'(dut.u_part0.u_ring_node.write_overrun));
+        $display("%t  before the reset: partition 0 write_overrun %b", $realtime,
+                 dut.u_part0.u_ring_node.write_overrun);
+      end else begin
+        unknown_before = unknown(16'(dut.u_selector.state)) && unknown(16'(dut.u_part0.u_framer.sweep_active));
+        $display("%t  before the reset: selector state %b, partition 0 sweep_active %b", $realtime,
+                 dut.u_selector.state, dut.u_part0.u_framer.sweep_active);
+      end
+      $display("%-16s %s", "unknown before", unknown_before ? "PASS" : "FAIL");
+    end
+
+    // The reset under test, alone, in a design that is otherwise running.
+    // The window opens once the reset has reached its domain's flops.
+    if (reset_name == "ring") begin
+      @(negedge ring_clk);
+      #2;
+      ring_rst_n = 1'b0;
+      #30;
+      ring_rst_n = 1'b1;
+      repeat (2) @(negedge ring_clk);
+      window = 1'b1;
+    end else if (reset_name == "soft") begin
+      ring_packet(1'b1, 3'd0, ADDR_PLL_CONTROL, 16'h0002);
+      repeat (20) @(negedge core_clk_south);
+      window = 1'b1;
+      ring_packet(1'b1, 3'd0, ADDR_PLL_CONTROL, 16'h0000);
+    end else if (reset_name == "lock") begin
+      force dut.pll_lock = 1'b0;
+      repeat (20) @(negedge core_clk_south);
+      window = 1'b1;
+      #200;
+      release dut.pll_lock;
+      repeat (10) @(negedge pll_ref_clk);
+    end
+    check_point("after reset");
 
     // Top id and lock, then every partition status once the sweep is over
-    ring_read(3'd0, 8'h00);
-    ring_read(3'd0, 8'h03);
+    ring_read(3'd0, ADDR_ID);
+    ring_read(3'd0, ADDR_TOP_STATUS);
     repeat (30) @(negedge pll_ref_clk);
     for (int hop = 1; hop <= CHANNELS; hop++) begin
-      ring_read(3'(hop), 8'h10);
+      ring_read(3'(hop), ADDR_STATUS);
     end
     check_point("after sweep");
 
@@ -262,9 +390,9 @@ module ec_reset_x_tb;
     burst(SHORT_BURST);
     repeat (50) @(negedge core_clk_south);
     for (int hop = 1; hop <= CHANNELS; hop++) begin
-      ring_read(3'(hop), 8'h11);
+      ring_read(3'(hop), ADDR_SYMBOLS);
     end
-    replies_expected = 2 + 2 * CHANNELS;
+    replies_expected = 2 + 2 * CHANNELS + ((reset_name == "soft") ? 1 : 0);
     check_point("end of run");
     window = 1'b0;
 
@@ -281,7 +409,8 @@ module ec_reset_x_tb;
              replies, replies_expected);
 
     failed = (valid_unknown + ring_unknown + clock_unknown + scan_unknown != 0)
-             || (replies != replies_expected) || (dut.u_pll.lock !== 1'b1) || (valid_samples == 0);
+             || (replies != replies_expected) || (dut.u_pll.lock !== 1'b1) || (valid_samples == 0)
+             || ((domain != "") && !unknown_before);
     if (failed) begin
       $display("XSIM FAIL");
       $fatal(1, "unknown control outputs after reset");

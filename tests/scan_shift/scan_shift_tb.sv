@@ -5,25 +5,6 @@ module scan_shift_tb;
 
 `include "chains.svh"
 
-  localparam int PADDING = 64;
-
-  function automatic int chain_length(input int c);
-    return CHAIN_LENGTHS[c*16 +: 16];
-  endfunction
-
-  function automatic int longest();
-    int length;
-    length = 0;
-    for (int c = 0; c < CHAINS; c++) begin
-      if (chain_length(c) > length) begin
-        length = chain_length(c);
-      end
-    end
-    return length;
-  endfunction
-
-  localparam int SHIFTS = longest() + PADDING;
-
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b0;
@@ -33,6 +14,7 @@ module scan_shift_tb;
   logic scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
+  wire shift_clk = core_clk;
 
   wire norm_req;
   wire norm_valid;
@@ -75,46 +57,9 @@ module scan_shift_tb;
   always #5 core_clk = ~core_clk;
   always #5 ring_clk = ~ring_clk;
 
-  bit pattern [CHAINS][SHIFTS];
-  logic observed [CHAINS][SHIFTS + 1];
-
-  // Pattern from a 32-bit xorshift, seeded per chain
-  initial begin
-    bit [31:0] state;
-    for (int c = 0; c < CHAINS; c++) begin
-      state = 32'h1d87_2b41 + 32'h9e37_79b9 * c;
-      for (int p = 0; p < SHIFTS; p++) begin
-        state ^= state << 13;
-        state ^= state >> 17;
-        state ^= state << 5;
-        pattern[c][p] = state[0];
-      end
-    end
-  end
-
-  // Count of samples from position first that follow the pattern delayed
-  // by length shifts and flipped by parity
-  function automatic int matching_bits(input int c, input int length, input bit parity, input int first);
-    int count;
-    count = 0;
-    for (int p = first; p <= SHIFTS; p++) begin
-      if (observed[c][p] === (pattern[c][p - length] ^ parity)) begin
-        count++;
-      end
-    end
-    return count;
-  endfunction
+`include "shift_check.svh"
 
   initial begin
-    int failures;
-    int length;
-    int checked;
-    int good;
-    bit pass;
-    string found;
-
-    failures = 0;
-
     // Reset, then release
     repeat (4) @(negedge core_clk);
     rst_n = 1'b1;
@@ -122,56 +67,8 @@ module scan_shift_tb;
     core_rst_n = 1'b1;
     repeat (4) @(negedge core_clk);
 
-    // Shift, sampling before each edge
-    for (int p = 0; p <= SHIFTS; p++) begin
-      @(negedge core_clk);
-      for (int c = 0; c < CHAINS; c++) begin
-        observed[c][p] = scan_out[c];
-        if (p < SHIFTS) begin
-          scan_in[c] = pattern[c][p];
-        end
-      end
-    end
-
-    // Check each chain at its own length
-    for (int c = 0; c < CHAINS; c++) begin
-      length = chain_length(c);
-      checked = SHIFTS - length + 1;
-      good = matching_bits(c, length, CHAIN_INVERTS[c], length);
-      pass = good == checked && !CHAIN_TRACE_FAULTS[c];
-      found = "";
-
-      // Look for the length and parity that the chain does show
-      if (good != checked) begin
-        found = "  output follows no chain length";
-        for (int other = 1; other <= SHIFTS - PADDING; other++) begin
-          for (int parity = 0; parity < 2; parity++) begin
-            if (matching_bits(c, other, parity, SHIFTS - PADDING + 1) == PADDING) begin
-              found = $sformatf("  output follows %0d flops, parity %0d", other, parity);
-            end
-          end
-        end
-      end
-
-      if (CHAIN_TRACE_FAULTS[c]) begin
-        found = {found, "  netlist trace fault"};
-      end
-      if (pass) begin
-        $display("chain %0d  length %0d  parity %0d  bits %0d  mismatches %0d%s  PASS",
-                 c, length, CHAIN_INVERTS[c], checked, checked - good, found);
-      end else begin
-        $display("chain %0d  length %0d  parity %0d  bits %0d  mismatches %0d%s  FAIL",
-                 c, length, CHAIN_INVERTS[c], checked, checked - good, found);
-        failures++;
-      end
-    end
-
-    if (failures == 0) begin
-      $display("scan shift PASS  %0d chains", CHAINS);
-      $finish;
-    end
-    $display("scan shift FAIL  %0d of %0d chains", failures, CHAINS);
-    $fatal(1, "scan shift failed");
+    shift_pattern();
+    check_chains();
   end
 
 endmodule
