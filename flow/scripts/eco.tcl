@@ -99,6 +99,8 @@ foreach net [[block] getNets] {
 detailed_route -output_drc [report_file eco_drc.rpt] -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
   -or_seed 1 -verbose 1
 
+# The database is written before extraction, which drops the router's
+# patches from it, and the GDS would then lack shapes that the database has.
+save_stage
 extract
 report_stage "routed again"
-save_stage
