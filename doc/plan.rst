@@ -371,7 +371,7 @@ target                     top
 partitions                 ``u_part0`` and ``u_part1`` MY on the west,
                            ``u_part2`` and ``u_part3`` R0 on the east
 channels                   the north-south gap on each side at most 8 um
-PLL                        centre within 0.1 um of the spine axis, lower
+PLL                        centre within 0.216 um of the spine axis, lower
                            edge 10 um above the south edge within two rows
 keep-out                   no standard cell, row or core supply shape
                            within 10 um of the PLL, and exactly one hard

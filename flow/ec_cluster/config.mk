@@ -106,9 +106,11 @@ export DROUTE_END_ITERATION = 64
 export ECO_TOP_LAYER = M7
 export ECO_SRAM_MASTERS = 
 export ECO_SRAM_CLOCK_PIN = clk
+export ECO_FORWARDED_PORTS = core_clk_south core_clk_north
+export ECO_REPAIR_DESIGN = 1
 export ECO_SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = 12
 export ECO_ROUTE_END_ITERATION = 64
 
 # Fill

@@ -315,6 +315,8 @@ if {$level eq "ec_cluster"} {
 
   # PLL and its keep-out
   set keepout {}
+  # The PLL must sit on both the 0.054 um sites and the 0.048 um M5 tracks of
+  # its pins, which coincide every 0.432 um, so the axis is held to half that.
   target "pll position" {
     set plls [macros_of ec_pll]
     if {[llength $plls] != 1} {
@@ -327,7 +329,7 @@ if {$level eq "ec_cluster"} {
     set offset [expr {($x0 + $x1) / 2.0 - $middle_x}]
     set lift [expr {$y0 - $die_y0}]
     list [format "axis offset %.3f um, %.3f um above the south edge" $offset $lift] \
-      [expr {[$pll isPlaced] && abs($offset) <= 0.1 && abs($lift - 10.0) <= 0.54}]
+      [expr {[$pll isPlaced] && abs($offset) <= 0.216 && abs($lift - 10.0) <= 0.54}]
   }
 
   target "keep-out cells and rows" {

@@ -27,6 +27,35 @@ report_stage "routed"
 
 global_route -start_incremental
 
+# Forwarded clock leftovers
+# The tree step moves each forwarded clock port onto a net of its own. The
+# port's old net keeps its output buffer, which then drives nothing but
+# still bears the port's name.
+foreach name $::env(ECO_FORWARDED_PORTS) {
+  set bterm [[block] findBTerm $name]
+  set old [[block] findNet $name]
+  if {$old eq "NULL" || [$bterm getNet] eq $old} {
+    continue
+  }
+  foreach iterm [$old getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      puts "removing [$inst getName], which drives only the old net $name"
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbNet_destroy $old
+  [$bterm getNet] rename $name
+}
+
+# Slew and capacitance
+# The routed top has long stream nets that placement-time repair judged on
+# estimates.
+if {$::env(ECO_REPAIR_DESIGN)} {
+  repair_design
+  report_stage "design repair"
+}
+
 # SRAM clock pins on their own buffers
 # A leaf that drives an SRAM clock pin carries the pin and the wire out to
 # the macro's edge beside its flops, which slows the edge at every sink on

@@ -17,7 +17,8 @@ CELL_OUTPUTS = {"Y", "QN", "Q", "H", "L", "GCLK", "CON", "SN", "rd_out"}
 def kind(master):
     if master.startswith("SDFH"):
         return "flop"
-    if master.startswith("BUF"):
+    # HB cells are the kit's hold delay buffers
+    if master.startswith(("BUF", "HB")):
         return "buffer"
     if master.startswith("INV"):
         return "inverter"
