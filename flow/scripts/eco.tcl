@@ -51,7 +51,10 @@ foreach name $::env(ECO_FORWARDED_PORTS) {
 # Slew and capacitance
 # The routed top has long stream nets that placement-time repair judged on
 # estimates.
+# The ring clock's tree at the top has no leaf buffers, and its long leaf
+# nets gave the sign-off's clock slew misses.
 if {$::env(ECO_REPAIR_DESIGN)} {
+  repair_clock_nets
   repair_design
   report_stage "design repair"
 }
