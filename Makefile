@@ -72,12 +72,14 @@ own-checks: views-ec_cluster
 	  scan-sim-ec_cluster scan-sim-fault-top scan-capture-ec_partition scan-capture-fault \
 	  scan-capture-ec_cluster scan-capture-fault-top
 	$(MAKE) --no-print-directory xsim xsim-fault
+	$(MAKE) --no-print-directory flat flat-fault
 
 # Own checks and CI
 include flow/check.mk
 include flow/xsim.mk
 include flow/scansim.mk
 include flow/ci.mk
+include flow/flat.mk
 
 # Bump feed points for the top's IR analysis, written from its power grid
 BUMP_PITCH ?= 30

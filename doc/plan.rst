@@ -237,6 +237,26 @@ the die within the port skew of the stations' clock.
 reference pin only. In test modes ``test_clk`` replaces the core clock at the
 mux, so the same trunk serves scan.
 
+The trees are built by ``flow/scripts/cts.tcl`` from LVT buffers
+(BUFx12f at the root, BUFx4f to BUFx12f below), with clock wires estimated
+on M5 and routed on M4 to M6 (M7 at the top). Two details of the build are
+worth knowing. The SRAMs and the forwarded clock ports are taken off the
+builder before it runs and joined to the finished tree afterwards, the
+SRAMs on the nearest register leaf and each forwarded port on a buffer of
+its own fed from the net above the nearest leaf. At the top the tree is
+built with the shift-mode constraints, where the core clock enters at
+``test_clk``, because the builder's latency balancer fails on a clock whose
+root is the PLL's output pin. Both modes share every net below the mux, so
+the tree is the same. The routed partition has 250.7 ps of insertion and
+41.3 ps of skew at SS, and the top's flops were balanced to the partitions'
+views at about 627 ps (runs P3 and T2).
+
+A routed level is finished by an ECO stage (``flow/scripts/eco.tcl``) on
+extracted parasitics. In the partition it gives each SRAM a clock buffer of
+its own above its leaf, because a leaf with an SRAM pin and its long wire
+slowed the clock edge at every flop on it. It then repairs setup, and hold
+with the scan inputs timed, and routes the level again.
+
 Partition port budgets
 ----------------------
 

@@ -1,11 +1,11 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Slack is
-at SS with ideal clocks after detailed placement, against 1.000 ns and
-30 ps of setup uncertainty. Hold, overflow and DRC wait for the clock tree
-and routing. All runs are on commit ``08148eb`` or earlier, as each record
-says.
+Each run that decided something has a record beside this table. Up to P1
+and T1, slack is at SS with ideal clocks after detailed placement. From P2
+on it is the sign-off's worst setup and hold over every mode and corner
+where the run reached sign-off, and the flow's own figure at SS otherwise.
+DRC counts the sign-off's markers, overflow the global router's.
 
 ====  ===========================  ================  ========  ========  =====  ========  =====  ==========
 run   what                         stage reached     WNS ps    TNS ps    hold   overflow  DRC    area um2
@@ -17,6 +17,10 @@ S2    synthesis, K = 16            synthesis         .         .         .      
 B2    function sign-off, K = 16    bench, mutants    .         .         .      .         .      .
 P1    ec_partition placement       detailed place    +15.2     0.0       .      .         .      3357.4
 T1    ec_cluster placement         detailed place    +88.3     0.0       .      .         .      1250.3
+P2    partition tree, 1st outline  global route      -9.3      -11.9     +3.6   0         .      3531
+P3    partition routed, ECO        sign-off          +19.0     0.0       +9.7   0         0      3474.9
+T2    top route trial              detailed route    +21.8     0.0       +0.2   0         1      .
+T3    top routed                   sign-off          +65.6     0.0       -2.3   0         0      .
 ====  ===========================  ================  ========  ========  =====  ========  =====  ==========
 
 Areas are standard-cell area, partition / top where both are given.

@@ -107,7 +107,10 @@ export ECO_TOP_LAYER = M7
 export ECO_SRAM_MASTERS = 
 export ECO_SRAM_CLOCK_PIN = clk
 export ECO_FORWARDED_PORTS = core_clk_south core_clk_north
-export ECO_REPAIR_DESIGN = 1
+# repair_design in the ECO judged the buffers it added on nets without
+# extracted parasitics, and the rerouted top then missed an output by 232 ps
+# and slew on 21 pins (run T3), so it is left off.
+export ECO_REPAIR_DESIGN = 0
 export ECO_SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 12

@@ -1,0 +1,104 @@
+# Flat timing of the cluster across both levels
+
+FLOW_HOME ?= /opt/orfs/flow
+FLAT_DIR ?= build/flat
+FLAT_MODES ?= func shift capture
+FLAT_CORNERS ?= SS FF
+FLAT_THREADS ?= 4
+FLAT_STRICT ?= 0
+FLAT_CLOCKS ?= propagated
+FLAT_SDC ?= constraints/ec_cluster.sdc
+FLAT_PARTITION_SDC ?= constraints/ec_cluster_flat.sdc
+
+FLAT_PARTITION_NETLIST ?= build/ec_partition/views/ec_partition.v
+FLAT_TOP_NETLIST ?= build/ec_cluster/views/ec_cluster.v
+FLAT_PARTITION_SPEF_SS ?= build/ec_partition/views/ec_partition_ss.spef
+FLAT_PARTITION_SPEF_TT ?= build/ec_partition/views/ec_partition_tt.spef
+FLAT_PARTITION_SPEF_FF ?= build/ec_partition/views/ec_partition_ff.spef
+FLAT_TOP_SPEF_SS ?= build/ec_cluster/views/ec_cluster_ss.spef
+FLAT_TOP_SPEF_TT ?= build/ec_cluster/views/ec_cluster_tt.spef
+FLAT_TOP_SPEF_FF ?= build/ec_cluster/views/ec_cluster_ff.spef
+
+FLAT_REPORTS := annotation check_setup totals setup hold recovery removal paths port_registers \
+  clock_skew pll_transition
+FLAT_STA := sta -no_init -no_splash -threads $(FLAT_THREADS) -exit
+
+.PHONY: flat flat-fault flat-fault-spef flat-fault-period
+
+# One session of sta: mode, corner, output folder, then extra variables.
+# It passes when sta exits 0, writes its summary line and every report.
+define flat_session
+	@rm -rf $(3)
+	@mkdir -p $(3)
+	SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
+	  FLAT_STRICT=$(FLAT_STRICT) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SDC=$(FLAT_SDC) \
+	  FLAT_PARTITION_SDC=$(FLAT_PARTITION_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF_$(2)) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) $(4) \
+	  /usr/bin/time -f 'elapsed %e s, peak memory %M kB' \
+	  $(FLAT_STA) flow/scripts/flat_timing.tcl > $(3)/sta.log 2>&1; \
+	  echo $$? > $(3)/status
+	@grep -E ' (PASS|FAIL)$$' $(3)/sta.log | grep -v -E '^(setup|hold) (inside|top|partition|port|register)' || true
+	@tail -1 $(3)/sta.log
+	@test "$$(cat $(3)/status)" = 0 || { grep -E '^(Error|failed|timing misses)' $(3)/sta.log; exit 1; }
+	@test -s $(3)/summary.line || { echo "$(3): no summary line" >&2; exit 1; }
+	@for report in $(FLAT_REPORTS); do \
+	  test -s $(3)/$$report.rpt || { echo "$(3): $$report.rpt is missing" >&2; exit 1; }; done
+endef
+
+FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+
+# Every mode and corner, then the summary
+# A session that fails still leaves its reports, and the summary says which.
+flat:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; for run in $(FLAT_RUNS); do \
+	  $(MAKE) --no-print-directory -f flow/flat.mk $(FLAT_DIR)/$$run || status=1; done; \
+	  rm -f $(FLAT_DIR)/summary.txt; \
+	  for run in $(FLAT_RUNS); do \
+	    if test -s $(FLAT_DIR)/$$run/summary.line; then cat $(FLAT_DIR)/$$run/summary.line; \
+	    else echo "$$run: session failed before its summary"; fi; \
+	  done > $(FLAT_DIR)/summary.txt; \
+	  cat $(FLAT_DIR)/summary.txt; exit $$status
+
+.PHONY: $(addprefix $(FLAT_DIR)/,$(FLAT_RUNS))
+$(addprefix $(FLAT_DIR)/,$(FLAT_RUNS)): $(FLAT_DIR)/%:
+	$(call flat_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$@)
+
+# Fault runs
+# Each must fail in its own way. With the SPEF of u_part3 left out, the
+# run must fail on annotation. With the core clock cut from 1000 to 900 ps
+# in a copy of the constraints, the worst setup slack at SS must drop by at
+# least 90 ps against a reference run on the same inputs.
+FLAT_FAULT_DIR := $(FLAT_DIR)/fault
+
+flat-fault: flat-fault-spef flat-fault-period
+
+flat-fault-spef:
+	! $(MAKE) --no-print-directory -f flow/flat.mk $(FLAT_FAULT_DIR)/spef_func_SS
+	grep -E '^annotation .*FAIL$$' $(FLAT_FAULT_DIR)/spef_func_SS/results.txt
+	grep -c -E '^ +u_part3/' $(FLAT_FAULT_DIR)/spef_func_SS/annotation.rpt
+
+$(FLAT_FAULT_DIR)/constraints/ec_cluster.sdc: $(FLAT_SDC) constraints/ec_cluster_func.sdc
+	@mkdir -p $(@D)
+	sed 's#^source constraints/ec_cluster_$$mode.sdc#source $(@D)/ec_cluster_$$mode.sdc#' $(FLAT_SDC) > $@
+	sed 's#-name core_clk -period 1000 #-name core_clk -period 900 #' constraints/ec_cluster_func.sdc \
+	  > $(@D)/ec_cluster_func.sdc
+	grep -q '^source $(@D)/ec_cluster_$$mode.sdc' $@
+	grep -q -- '-name core_clk -period 900 ' $(@D)/ec_cluster_func.sdc
+
+flat-fault-period: $(FLAT_FAULT_DIR)/constraints/ec_cluster.sdc
+	-$(MAKE) --no-print-directory -f flow/flat.mk $(FLAT_FAULT_DIR)/reference_func_SS
+	-$(MAKE) --no-print-directory -f flow/flat.mk $(FLAT_FAULT_DIR)/period_func_SS \
+	  FLAT_SDC=$(FLAT_FAULT_DIR)/constraints/ec_cluster.sdc
+	@good=$$(grep -E '^setup worst slack ' $(FLAT_FAULT_DIR)/reference_func_SS/results.txt | awk '{print $$4}'); \
+	  bad=$$(grep -E '^setup worst slack ' $(FLAT_FAULT_DIR)/period_func_SS/results.txt | awk '{print $$4}'); \
+	  echo "setup worst slack, func at SS: $$good ps at 1000 ps, $$bad ps at 900 ps"; \
+	  awk -v good="$$good" -v bad="$$bad" 'BEGIN { exit !(good != "" && bad != "" && good - bad >= 90) }'
+
+.PHONY: $(addprefix $(FLAT_FAULT_DIR)/,spef_func_SS reference_func_SS period_func_SS)
+$(FLAT_FAULT_DIR)/spef_func_SS:
+	$(call flat_session,func,SS,$@,FLAT_SPEF_PARTITIONS="u_part0 u_part1 u_part2")
+
+$(FLAT_FAULT_DIR)/reference_func_SS $(FLAT_FAULT_DIR)/period_func_SS:
+	$(call flat_session,func,SS,$@)
