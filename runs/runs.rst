@@ -21,6 +21,8 @@ P2    partition tree, 1st outline  global route      -9.3      -11.9     +3.6   
 P3    partition routed, ECO        sign-off          +19.0     0.0       +9.7   0         0      3474.9
 T2    top route trial              detailed route    +21.8     0.0       +0.2   0         1      .
 T3    top routed                   sign-off          +65.6     0.0       -2.3   0         0      .
+T4    top after its ECO            sign-off          +64.7     0.0       +11.8  0         0      1232.4
+F1    flat timing, both levels     flat sta          +14.2     0.0       +1.6   .         .      .
 ====  ===========================  ================  ========  ========  =====  ========  =====  ==========
 
 Areas are standard-cell area, partition / top where both are given.
