@@ -9,29 +9,36 @@ coefficient SRAMs and one 128x64 statistics SRAM) on a shared spine
 (`ec_cluster`) that holds the block selector, the stream stations, the root
 of the register ring and the PLL.
 
-![Placed cluster](runs/ec_cluster.png)
+![Routed cluster](runs/ec_cluster.png)
 
-The design is **not signed off**. The flow currently ends at detailed
-placement of both levels; clock trees, routing, GDS and the full sign-off
-run come next. The table gives the targets and what has been measured so
-far, each with its run (see `runs/runs.rst`).
+The design is **not signed off**. Both levels are routed, filled and
+streamed to GDS, and the full sign-off has run at both. The partition
+gives SIGNOFF OPEN: every check passes but gate-level simulation, which is
+listed in `signoff/pending`. The top gave SIGNOFF FAIL in its last run
+(T4) on stream-net slew and ring-clock slew, with its IR drop and
+gate-level simulation open. All of these now stand in `signoff/pending`,
+which that run predates. The table gives the targets and what has been measured, each with its run (see
+`runs/runs.rst`). RTL freeze is declared at commit `3b1bc9b`, the last one
+to change `rtl/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.000 ns, 30 ps uncertainty | placed, ideal clocks: partition +15.2 ps, top +88.3 ps, TNS 0 | P1, T1 |
-| hold at FF | 8 ps uncertainty | not measured (no clock tree yet) | |
+| core clock, setup at SS | 1.000 ns, 30 ps uncertainty | partition +19.0 ps, top +64.7 ps (sign-off, worst mode and corner) | P3, T4 |
+| hold at FF | 8 ps uncertainty | partition +9.7 ps, top +11.8 ps | P3, T4 |
+| flat timing across both levels | closed | setup +14.2 ps at SS, hold +1.6 ps at FF, every mode; port-register skew 48.3 ps against 30 ps | F1 |
 | latency, rx pins to out pins | at most 10 cycles | 8 cycles | B2 |
 | throughput | 2,048 cycles per burst | 2,048 | B2 |
-| cells, partition | estimate 24,000 (limit key 48,000) | 24,906 at synthesis | S2 |
-| cells, top | estimate 10,000 (limit key 20,000) | 7,757 at synthesis, K = 16 | S2 |
-| partition utilization | 56% routed | 46.9% placed (window 45 to 53% for 56 to 57% routed) | P1 |
-| channels between partitions | at most 8 um | 4.32 um (north-south gap on each side) | T1 |
-| SLVT share | at most 28% of cells | partition 10.5%, top 0% (placed) | P1, T1 |
-| layers | partition M1-M6, top M1-M7 | held by the target check | P1, T1 |
-| static IR per rail | 0.5% partition, 1.5% top, PLL rail included | not measured yet | |
-| PLL keep-out | no cell, row or core grid in 10 um | no instance or row inside, core straps cut back (placed) | T1 |
-| PLL clock transition at first load | at most 30 ps | about 11.5 ps at SS, an estimate from placement without extraction | T1 |
-| bench, coverage, mutants | sign-off bars | 12 of 12 runs pass; coverage and mutants pass (48 of 50 caught) | B2 |
+| cells | estimates 24,000 and 10,000 | partition 24,906 at synthesis, 25,552 routed; top 7,757 at synthesis, 8,654 routed; 99,020 logic cells in all by the sign-off's count | S2, P3 |
+| partition utilization | 56% | 56.16% routed (plan's definition) | P3 |
+| channels between partitions | at most 8 um | 4.32 um | T4 |
+| SLVT share | at most 28% of cells | partition 10.4%, top 0.0% | P3, T4 |
+| layers | partition M1-M6, top M1-M7 | held by the target check and sign-off routing | P3, T4 |
+| static IR per rail | 0.5% partition, 1.5% top | partition 0.316%; top 3.93% on VDD and 3.62% on VSS, over its share (bumps every 30 um per rail) | P3, T4 |
+| DRC and LVS | clean | partition 0 and clean; top 0 and clean | P3, T4 |
+| PLL keep-out | no cell, no other net, own supply | 0 cells, 0 shapes of other nets, supply only on the PLL and its two bumps | T4 |
+| PLL clock transition at first load | at most 30 ps | 8.7 ps at SS | F1 |
+| bench, coverage, mutants | sign-off bars | 12 of 12 runs; lines 99.7%, branches 99.65%; 29 of 30 and 19 of 20 mutants | T4 |
+| die outline | near-square | partition 87.912 x 112.32 um, cluster 248.184 x 246.24 um | P3, T4 |
 
 ## Size and SELECT_LARGEST
 
@@ -46,8 +53,8 @@ accepted value, which brings the cluster nearest its estimate of 106,000:
 
 The project needs the installed `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with its ASAP7
-platform, OpenROAD, Yosys with `read_slang`, Verilator, KLayout (for the
-pictures) and Python 3.11 with NumPy. No other package is fetched.
+platform, OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus
+Verilog, KLayout and Python 3.11 with NumPy. No other package is fetched.
 
 ## Test command
 
@@ -55,28 +62,31 @@ CI runs `.ci/run`, which runs this command from a clean checkout:
 
     make ci
 
-On a clean checkout it takes about 10 minutes on this machine (9 min 52 s
-in the last run). It writes the
-vectors, runs `signoff` on the function checks (lock,
-design, bench, coverage, mutants), takes both levels through detailed
-placement, runs the placement gate, the floorplan and scan target check,
-the four-state reset simulation and the partition's scan shift simulation
-(each also shown failing on a bad input), and runs `signoff --early` on
-both placed levels.
+On a clean checkout it takes about 10 minutes on this machine (10 min 25 s
+in the last run). It writes the vectors, runs `signoff` on the function
+checks (lock, design, bench, coverage, mutants), takes both levels through
+detailed placement (the top on the placed partition's abstract), runs the
+placement gate, the floorplan, scan and keep-out target checks, the
+four-state reset simulations and the partition's scan shift simulation,
+each also on its bad input, and runs `signoff --early` on both placed
+levels.
 
 ## Building
 
 | target | result |
 |---|---|
-| `make vectors` | testbench vectors from the model, in `build/vectors` |
-| `make place-ec_partition`, `make place-ec_cluster` | placed databases in `build/<level>/` |
-| `make abstract-ec_partition` | the partition's LEF and timing views for the top |
+| `make` | both levels to GDS, with the hand-off views in `build/<level>/views/`: GDS, LEF, Liberty and SPEF per corner, netlist and SDC |
+| `make signoff` | `make`, then the full sign-off of the partition and the top, then our own checks on the final databases |
+| `make <stage>-<level>` | one level up to a stage: `synth`, `place`, `cts`, `groute`, `route`, `eco`, `final`, `views` |
+| `make own-checks` | target checks, scan shift and capture simulations and four-state simulations on the final databases |
+| `make flat` | flat timing of the whole cluster in OpenSTA from both levels' views, every mode at SS and FF (about 30 minutes) |
+| `make bumps` | the bump feed points for the top's IR analysis, from its power grid |
 | `make picture` | the layout pictures in `runs/` |
-| `make check-targets`, `make gate-ec_partition` | our own placement checks |
-| `make cts`, `route`, `views`, `signoff` | not written yet; they stop with a message |
+| `make vectors` | testbench vectors from the model, in `build/vectors` |
 
 `build/` is a scratch folder; every result is rebuilt from the committed
-files, and a stage reruns when the content of its inputs changes.
+files, and a stage reruns when the content of its inputs changes. A full
+build takes about 1.5 hours at 8 threads, most of it in detailed routing.
 
 ## Documents
 
@@ -91,15 +101,31 @@ files, and a stage reruns when the content of its inputs changes.
 
 ## Open items
 
-- RTL freeze is not declared yet.
-- Clock trees, routing, fill, GDS, the partition's final views, the full
-  sign-off at both levels and flat timing across the levels are not done.
-- Our own scan shift simulation covers the partition's three chains and
-  the four-state reset simulation covers `rst_n`; the top's 14 chains, the
-  other resets in four-state simulation, and the SLVT, keep-out, PLL
-  supply, PLL transition, skew and insertion delay scripts on routed
-  databases are not written yet.
-- The top's flow check reports 22 endpoints without a constraint (the
-  forwarded clock outputs and partition pins seen through the timing view)
-  and 8 slew violations before the tree; `signoff --early` passes
-  `constrained` on the same database.
+Each sign-off miss stands in `signoff/pending` with its figure and cause.
+
+- Gate-level simulation fails at both levels from a random power-up state:
+  core-domain reset synchronizers whose asynchronous reset is already low
+  at time zero see no edge while the PLL holds the core clock, so in
+  simulation they keep their power-up values. Silicon resets by level. The
+  cause was found by reading the RTL, not confirmed in a waveform.
+- The top's static IR drop is above its 1.5% share; the next step is an M8
+  and M9 mesh over the partitions (run T3).
+- 13 stream pins at the top exceed the 320 ps slew limit at SS (worst
+  443.5 ps), and 11 ring-clock pins exceed the 60 ps clock slew limit at TT
+  (97.5 ps) (run T4).
+- Flat timing: the core-domain port registers of the south partitions are
+  clocked about 56 ps after those of the north ones, 48.3 ps off the mean
+  against 30 ps; in the shift mode OpenSTA leaves the 7,344 registers behind
+  clock gates untimed (run F1).
+- `make signoff` has not been run from a clean checkout. The final
+  databases were built stage by stage. After edits that cannot change a
+  stage's output (the code of a check, or a branch that only the other
+  level takes), the build's content hashes were brought up to date by hand
+  instead of rerunning the stage; the partition views written after the
+  last such step were compared byte for byte with the ones the top was
+  built on, and were equal.
+- Not run on the final databases: the scan capture simulations (run on the
+  placed ones) and the flat run's bad inputs (run on earlier views).
+- Known weaknesses of the bench: mutant survivors 8 and 90
+  (`doc/verification.rst`); the top's capture simulation takes about six
+  minutes and stays out of CI.
