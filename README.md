@@ -62,7 +62,7 @@ CI runs `.ci/run`, which runs this command from a clean checkout:
 
     make ci
 
-On a clean checkout it takes about 10 minutes on this machine (10 min 25 s
+On a clean checkout it takes about 10 minutes on this machine (10 min 4 s
 in the last run). It writes the vectors, runs `signoff` on the function
 checks (lock, design, bench, coverage, mutants), takes both levels through
 detailed placement (the top on the placed partition's abstract), runs the
