@@ -80,6 +80,7 @@ include flow/xsim.mk
 include flow/scansim.mk
 include flow/ci.mk
 include flow/flat.mk
+include flow/handoff.mk
 
 # Bump feed points for the top's IR analysis, written from its power grid
 BUMP_PITCH ?= 30
