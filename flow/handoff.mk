@@ -75,12 +75,19 @@ handoff:
 	@echo "manifest of $(words $(HANDOFF_FILES)) files"
 	@python3 flow/scripts/manifest.py --out $(HANDOFF_DIR) --run $(HANDOFF_RUN) $(HANDOFF_FILES)
 
+# Bad inputs
+# The partition's own stream given as the top's must fail the GDS check.
 # The PLL views given as a folder with an empty LEF and no Liberty or
-# model: the package must fail on all five and name each.
+# model must stop the package on all five, each named.
 HANDOFF_FAULT_DIR := build/handoff/fault
 handoff-fault:
 	rm -rf $(HANDOFF_FAULT_DIR)
 	mkdir -p $(HANDOFF_FAULT_DIR)/views
+	! $(PYTHON_EXE) flow/scripts/gds_check.py --top-gds build/ec_partition/views/ec_partition.gds --top ec_cluster \
+	  --partition-gds build/ec_partition/views/ec_partition.gds --partition ec_partition --copies 4 \
+	  --abstract ec_pll --allow-empty 'fakeram.*|ec_pll' --out $(HANDOFF_FAULT_DIR)/gds_check.txt
+	grep -E '^(top cell|ec_partition placements) .*FAIL$$' $(HANDOFF_FAULT_DIR)/gds_check.txt
+	test $$(grep -c -E '^(top cell|ec_partition placements) .*FAIL$$' $(HANDOFF_FAULT_DIR)/gds_check.txt) = 2
 	touch $(HANDOFF_FAULT_DIR)/views/ec_pll.lef
 	! $(MAKE) --no-print-directory handoff HANDOFF_RUN=fault HANDOFF_DIR=$(HANDOFF_FAULT_DIR)/package \
 	  HANDOFF_PLL_VIEWS=$(HANDOFF_FAULT_DIR)/views > $(HANDOFF_FAULT_DIR)/handoff.log 2>&1
