@@ -45,7 +45,7 @@ set_output_delay {*}$core -min 0 [get_ports out_*]
 # Selector
 set_input_delay {*}$core -max 350 [get_ports {sel_* norm_grant}]
 set_input_delay {*}$core -min 0 [get_ports {sel_* norm_grant}]
-set_output_delay {*}$core -max 300 [get_ports {norm_req norm_valid norm_data*}]
+set_output_delay {*}$core -max 350 [get_ports {norm_req norm_valid norm_data*}]
 set_output_delay {*}$core -min 0 [get_ports {norm_req norm_valid norm_data*}]
 
 # Register ring
@@ -56,13 +56,13 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
 # Scan chains
 # Chains 0 and 1 hold core-domain flops and chain 2 ring-domain flops.
-set_input_delay {*}$core -max 4000 [get_ports {scan_in[0] scan_in[1]}]
+set_input_delay {*}$core -max 4500 [get_ports {scan_in[0] scan_in[1]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1]}]
-set_input_delay {*}$ring -max 4000 [get_ports {scan_in[2]}]
+set_input_delay {*}$ring -max 4500 [get_ports {scan_in[2]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[2]}]
-set_output_delay {*}$core -max 4000 [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay {*}$core -max 4500 [get_ports {scan_out[0] scan_out[1]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1]}]
-set_output_delay {*}$ring -max 4000 [get_ports {scan_out[2]}]
+set_output_delay {*}$ring -max 4500 [get_ports {scan_out[2]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[2]}]
 # The timing views (written with VIEW_CORNER set) keep the chain ends, so
 # that the top can time them in its test modes.

@@ -328,10 +328,10 @@ ports                              clock       direction  budget   partition
 ``rx_*``, ``ref_*``                core        in         400 ps   570 ps
 ``out_*``                          core        out        350 ps   620 ps
 ``sel_*``, ``norm_grant``          core        in         350 ps   620 ps
-``norm_req``, ``norm_valid``,      core        out        300 ps   670 ps
+``norm_req``, ``norm_valid``,      core        out        350 ps   620 ps
 ``norm_data``
 ``ring_in_*``, ``ring_out_*``      ring_clk    in, out    4.0 ns   5.97 ns
-``scan_in``, ``scan_out``          test modes  in, out    4.0 ns   5.97 ns
+``scan_in``, ``scan_out``          test modes  in, out    4.5 ns   5.47 ns
 =================================  ==========  =========  =======  ==========
 
 The budgets stand as the ``[[timing.port]]`` entries of
@@ -386,10 +386,10 @@ ports                             set by     route  wire   reg.   skew  OCV  out
 ``out_*``                         u_part1    191    162    29     60    10   261      350
 ``sel_*``                         u_part3    11     10     112    60    6    188      350
 ``norm_grant``                    u_part0    80     68     112    60    9    249      350
-``norm_req``, ``norm_valid``,     u_part3    144    122    109    60    12   303      300
+``norm_req``, ``norm_valid``,     u_part3    144    122    109    60    12   303      350
 ``norm_data``
 ``ring_in_*``, ``ring_out_*``     u_part2    122    104    112    60    11   287      4000
-``scan_in``, ``scan_out``         u_part1    275    234    4000   60    12   4306     4000
+``scan_in``, ``scan_out``         u_part1    275    234    4000   60    12   4306     4500
 ================================  =========  =====  =====  =====  ====  ===  =======  ======
 
 For example, a receive bit of the north-east partition runs 168 um from
@@ -397,22 +397,16 @@ its station, so it needs 112 + 143 + 60 + 13 = 328 ps outside and is given
 400 ps. The partition keeps 570 ps from its mean clock arrival to its
 input register.
 
-Two groups do not fit their budgets on paper. The norm outputs need about
-303 ps against 300 ps, because the selector's shared capture registers
-stand up to 144 um from the farthest partition and its choice of partition
-adds about 80 ps. In the flat run the wire and those three gates took
-235 ps on the worst norm path (``u_part3``), which used 297 ps of its
-300 ps outside, while the partition used 254 ps of its 670 ps share.
+Two groups set their budgets above the first estimate. The norm outputs
+need about 303 ps, because the selector's shared capture registers stand up
+to 144 um from the farthest partition and its choice of partition adds
+about 80 ps. In the flat run the wire and those three gates took 235 ps on
+the worst norm path (``u_part3``), which used 297 ps outside, while the
+partition used 254 ps of its share. Their budget is therefore 350 ps.
 
 The partition's scan pins take the top's own 4 ns input budget plus the
-top's wire, so a budget of 4 ns leaves no room for the wire. The scan
-paths still close across both levels with at least 5,382 ps to spare (F1,
-capture at SS).
-
-Both budgets are to be raised at the next change of the partition's
-configuration, the norm outputs to 350 ps and scan to 4.5 ns, which the
-partition's slack allows. Until then they stand as they are, and the flat
-run is what shows these paths closed.
+top's wire, so their budget is 4.5 ns. The scan paths closed across both
+levels with at least 5,382 ps to spare (F1, capture at SS).
 
 The skew term was checked in F1 as well. At func SS the top's stations sat
 at a mean clock arrival of 428.3 ps, the north partitions' port registers

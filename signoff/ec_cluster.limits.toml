@@ -43,20 +43,25 @@ modes = ["func"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
+# The stream neighbours run on the forwarded core clocks (core_clk_south, core_clk_north),
+# so stream budgets count from those clocks at the cluster's own pins.
 [[timing.port]]
 name = "rx*"
 modes = ["func"]
 input_ns = [0.0, 0.4]
+against = "pin"
 
 [[timing.port]]
 name = "ref*"
 modes = ["func"]
 input_ns = [0.0, 0.5]
+against = "pin"
 
 [[timing.port]]
 name = "out*"
 modes = ["func"]
 output_ns = [0.0, 0.45]
+against = "pin"
 
 [[timing.port]]
 name = "ring_in*"
@@ -81,3 +86,8 @@ max = 2048
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# Outline at the specified 56% partition utilization, fixed at RTL freeze: 248.184 x 246.24 um.
+[[goal]]
+figure = "die_area_um2"
+max = 61113

@@ -37,3 +37,8 @@ name = "ring_clk"
 modes = ["func", "shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at the specified 56% utilization, fixed at RTL freeze: 87.912 x 112.32 um.
+[[goal]]
+figure = "die_area_um2"
+max = 9875

@@ -47,15 +47,15 @@ input_ns = [0.0, 0.35]
 
 [[timing.port]]
 name = "norm_req"
-output_ns = [0.0, 0.30]
+output_ns = [0.0, 0.35]
 
 [[timing.port]]
 name = "norm_valid"
-output_ns = [0.0, 0.30]
+output_ns = [0.0, 0.35]
 
 [[timing.port]]
 name = "norm_data"
-output_ns = [0.0, 0.30]
+output_ns = [0.0, 0.35]
 
 [[timing.port]]
 name = "ring_in_*"
@@ -68,12 +68,12 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = "scan_in"
 modes = ["shift", "capture"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = "scan_out"
 modes = ["shift", "capture"]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = "*"
