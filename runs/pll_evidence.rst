@@ -1,0 +1,166 @@
+PLL integration evidence and hand-off package (database of run T4)
+==================================================================
+
+The specification asks us to show three things about the PLL at the top:
+nothing but its own wiring lies in its 10 um keep-out, its supply pair
+reaches only its own pins, straps and bumps, and its clock output has at
+most 30 ps of transition at its first load. ``make pll-evidence`` measures
+all three on the routed top and writes ``build/pll_evidence/*.rpt``. It was
+run on the database of run T4 (``build/ec_cluster/final.odb``, the
+16_final stage after the top's ECO) with the top views written from it
+(``build/ec_cluster/views/ec_cluster.v`` and its SPEF per corner). The
+layout part is one OpenROAD session and the transition part one sta session
+per corner, each at 4 threads, about 35 s in all. Every check passed.
+
+The release databases come later. This record will then be refreshed from
+them by running the same target.
+
+Keep-out
+--------
+
+The keep-out is the PLL outline (109.296, 9.990 to 139.296, 39.990 um)
+grown by 10 um and cut at the die edge, which gives 99.296, 0.000 to
+149.296, 49.990 um. A shape counts when it overlaps the box by more than its
+edge. Signal shapes are routed wires, vias and port pins, and vias are
+listed by their cut layer. From ``keepout.rpt``::
+
+    layer    PLL signal   other signal   PLL supply   core supply
+    M1                0              0            0             0
+    M2                0              0            0             0
+    M3                0              0            0             0
+    M4                1              0            0             0
+    M5               13              0            0             0
+    M6                0              0            0             0
+    M7                0              0           30             0
+    V1                0              0            0             0
+    V2                0              0            0             0
+    V3                0              0            0             0
+    V4                2              0            0             0
+    V5                0              0            0             0
+    V6                0              0           40             0
+    total            16              0           70             0
+
+    other signal nets in the keep-out: 0
+    cells in the keep-out, the PLL aside: 0
+    rows in the keep-out: 0
+
+The 16 signal shapes belong to the PLL's 12 signal nets, which run north
+from its pins on M5 (13 shapes, with one M4 segment and two V4 vias). The 70
+supply shapes are the five M7 straps of each PLL rail, their port pins and
+the M6 to M7 vias onto the PLL's own M6 pins.
+
+PLL supply
+----------
+
+``VDD_PLL`` and ``VSS_PLL`` were checked for their pins, for every shape
+that touches a shape of the core supply (same layer, or a via landing on
+it, edges included), for shapes outside the keep-out's placement blockage
+(99.252, 0.000 to 149.310, 50.220 um) and against the feed points that
+sign-off reads from ``signoff/ec_cluster.toml`` and its includes. From
+``supply.rpt`` and ``results.rpt``::
+
+    core supply: VDD, VSS, 54875 shapes, 5938 within 10.0 um of the keep-out
+
+    net      pins              shapes   vias  outside contacts  own feed
+    VDD_PLL  u_pll/VDD_PLL         39     20        0        0  1, 0 off
+      feed point M7 116.296 24.99
+    VSS_PLL  u_pll/VSS_PLL         39     20        0        0  1, 0 off
+      feed point M7 129.32 24.99
+
+    PLL pins on a core supply: 0
+
+Each rail has one pin, the PLL's own, and one feed point, on its own M7
+strap. No core feed point lies on a PLL strap, and no PLL pin is on VDD or
+VSS. The M7 straps end at 50.22 um, 0.23 um past the 10 um keep-out, on the
+edge of its blockage, and touch no core shape there.
+
+Clock transition at the first load
+----------------------------------
+
+The PLL clock (``pll_clk``) has one load, the bypass mux, which synthesis
+mapped to ``_13125_`` (AO21x1). The top netlist and SPEF of each corner
+were read with the kit's first-release libraries of that corner, the
+partition's Liberty view and the PLL's own, as the late stages read them.
+From ``transition_<corner>.rpt``:
+
+======  ====================  ================  ==========  ==========
+corner  pin                   wire capacitance  rise (ps)   fall (ps)
+======  ====================  ================  ==========  ==========
+SS      ``_13125_/A2``        0.71 fF           8.52        8.75
+TT      ``_13125_/A2``        0.71 fF           6.05        5.87
+FF      ``_13125_/A2``        0.71 fF           4.88        4.71
+======  ====================  ================  ==========  ==========
+
+The limit is 30 ps. The SS figure agrees with the flat run F1 (8.7 ps).
+Note that the three SPEF files are extracted with the same RC rules, so
+the wire is the same at every corner and only the cells change.
+
+Bad inputs
+----------
+
+``make pll-evidence-fault`` writes a scratch copy of the database in
+``build/pll_evidence/fault/`` with the mux moved 5 um into the keep-out and
+a core VDD shape on M7 laid across a VDD_PLL strap, and a copy of the SS
+SPEF with the capacitance of ``pll_clk`` scaled by 40. Both runs exit
+non-zero, each on its own checks::
+
+    keep-out cells               1 cells _13125_                                   FAIL
+    keep-out core supply         1 shapes                                          FAIL
+    VDD_PLL core contact         2 contacts {VDD M7 at 133.024 44.990} {...}       FAIL
+    SS transition at _13125_/A2  45.10 ps, limit 30 ps                             FAIL
+
+The VDD shape counts twice because it touches both the strap and the port
+pin drawn on it.
+
+Hand-off package
+----------------
+
+``make handoff HANDOFF_RUN=test`` collected 45 files (232 MB) into
+``build/handoff/``: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist
+and the constraint set of both levels, the PLL's LEF, Liberty and model,
+the budget sections of the plan, the flat timing record and summaries, and
+the integration notes. ``MANIFEST.tsv`` lists each file with its source,
+run, commit and sha256. The checkout had uncommitted changes of other work
+at the time, so the build files carry ``904d3ab...-dirty`` and
+``constraints/ec_cluster_flat.sdc`` its last commit marked ``-modified``.
+
+Before the manifest, the top GDS is checked. From
+``ec_cluster/gds_check.txt``::
+
+    top cell                     ec_cluster                                            PASS
+    ec_partition placements      4, expected 4                                         PASS
+    ec_partition layout          249163 shapes, 183 child cells, bbox (0,0;351648,449280) PASS
+    ec_pll abstract              0 shapes, 0 child cells                               PASS
+    empty cells                  ec_pll, fakeram7_128x64, fakeram_256x64; 0 outside fakeram.*|ec_pll PASS
+
+``make handoff-fault`` first gives the GDS check the partition's own
+stream in place of the top's, which fails as it should::
+
+    top cell                     ec_partition                                          FAIL
+    ec_partition placements      0, expected 4                                         FAIL
+
+It then points the PLL views at a folder that holds only an empty LEF, and
+the package stops before copying anything::
+
+    manifest: ec_pll/ec_pll.lef: build/handoff/fault/views/ec_pll.lef is empty
+    manifest: ec_pll/ec_pll_ss.lib: build/handoff/fault/views/ec_pll_ss.lib is missing
+    manifest: ec_pll/ec_pll_tt.lib: build/handoff/fault/views/ec_pll_tt.lib is missing
+    manifest: ec_pll/ec_pll_ff.lib: build/handoff/fault/views/ec_pll_ff.lib is missing
+    manifest: ec_pll/ec_pll_model.sv: build/handoff/fault/views/ec_pll_model.sv is missing
+    manifest: 5 of 45 files not handed off
+
+Not checked
+-----------
+
+The keep-out and supply checks read the database, not the GDS. The GDS is
+streamed from that database's DEF, and its check above covers only which
+cells it holds. The partitions' own layout is not in the top database, so
+each partition counts by its outline, which lies outside the keep-out.
+The package takes the newest flat timing record by its number and the
+summaries then in ``build/flat``. At this hand-off that was F2, whose
+record was not yet committed, so the manifest gives it the checkout's
+commit marked ``-dirty``. A hand-off made while a flat run rewrites
+``build/flat`` stops only where a file is still empty (the first attempt
+here stopped on three such ``results.txt`` files), so it should wait for
+the run to end. The flat summaries
+show the cross-level port skew failing (48.3 ps at SS).
