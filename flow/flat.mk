@@ -19,11 +19,15 @@ FLAT_TOP_SPEF_SS ?= build/ec_cluster/views/ec_cluster_ss.spef
 FLAT_TOP_SPEF_TT ?= build/ec_cluster/views/ec_cluster_tt.spef
 FLAT_TOP_SPEF_FF ?= build/ec_cluster/views/ec_cluster_ff.spef
 
-FLAT_REPORTS := annotation check_setup totals setup hold recovery removal paths port_registers \
-  clock_skew pll_transition
+FLAT_REPORTS := annotation check_setup clock_arrival totals setup hold recovery removal paths \
+  port_registers clock_skew pll_transition
 FLAT_STA := sta -no_init -no_splash -threads $(FLAT_THREADS) -exit
 
-.PHONY: flat flat-fault flat-fault-spef flat-fault-period
+FLAT_JOBS ?= 3
+FLAT_EXCERPT ?= runs/f2_worst_paths.rst
+FLAT_RUN_NAME ?= F2
+
+.PHONY: flat flat-fault flat-fault-spef flat-fault-period flat-fault-clock-gates
 
 # One session of sta: mode, corner, output folder, then extra variables.
 # It passes when sta exits 0, writes its summary line and every report.
@@ -48,18 +52,22 @@ endef
 
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 
-# Every mode and corner, then the summary
+# Every mode and corner, the summary, then the committed excerpt
 # A session that fails still leaves its reports, and the summary says which.
+# FLAT_JOBS sessions run at once, each at FLAT_THREADS threads.
 flat:
 	@mkdir -p $(FLAT_DIR)
-	@status=0; for run in $(FLAT_RUNS); do \
-	  $(MAKE) --no-print-directory -f flow/flat.mk $(FLAT_DIR)/$$run || status=1; done; \
+	@status=0; $(MAKE) --no-print-directory --output-sync=target -k -j $(FLAT_JOBS) -f flow/flat.mk \
+	  $(addprefix $(FLAT_DIR)/,$(FLAT_RUNS)) || status=1; \
 	  rm -f $(FLAT_DIR)/summary.txt; \
 	  for run in $(FLAT_RUNS); do \
 	    if test -s $(FLAT_DIR)/$$run/summary.line; then cat $(FLAT_DIR)/$$run/summary.line; \
 	    else echo "$$run: session failed before its summary"; fi; \
 	  done > $(FLAT_DIR)/summary.txt; \
-	  cat $(FLAT_DIR)/summary.txt; exit $$status
+	  cat $(FLAT_DIR)/summary.txt; \
+	  python3 flow/scripts/flat_worst_paths.py --dir $(FLAT_DIR) --run $(FLAT_RUN_NAME) --out $(FLAT_EXCERPT) \
+	    --view $(FLAT_PARTITION_NETLIST) --view $(FLAT_TOP_NETLIST) $(FLAT_RUNS) || status=1; \
+	  exit $$status
 
 .PHONY: $(addprefix $(FLAT_DIR)/,$(FLAT_RUNS))
 $(addprefix $(FLAT_DIR)/,$(FLAT_RUNS)): $(FLAT_DIR)/%:
@@ -69,10 +77,12 @@ $(addprefix $(FLAT_DIR)/,$(FLAT_RUNS)): $(FLAT_DIR)/%:
 # Each must fail in its own way. With the SPEF of u_part3 left out, the
 # run must fail on annotation. With the core clock cut from 1000 to 900 ps
 # in a copy of the constraints, the worst setup slack at SS must drop by at
-# least 90 ps against a reference run on the same inputs.
+# least 90 ps against a reference run on the same inputs. With the clock
+# gate section taken out of the flat constraints, shift must fail on the
+# registers behind the gates, which then have no clock arrival.
 FLAT_FAULT_DIR := $(FLAT_DIR)/fault
 
-flat-fault: flat-fault-spef flat-fault-period
+flat-fault: flat-fault-spef flat-fault-period flat-fault-clock-gates
 
 flat-fault-spef:
 	! $(MAKE) --no-print-directory -f flow/flat.mk $(FLAT_FAULT_DIR)/spef_func_SS
@@ -102,3 +112,19 @@ $(FLAT_FAULT_DIR)/spef_func_SS:
 
 $(FLAT_FAULT_DIR)/reference_func_SS $(FLAT_FAULT_DIR)/period_func_SS:
 	$(call flat_session,func,SS,$@)
+
+$(FLAT_FAULT_DIR)/constraints/ec_cluster_flat.sdc: $(FLAT_PARTITION_SDC)
+	@mkdir -p $(@D)
+	sed '/^# Clock gates$$/,/^# SRAM derates$$/{/^# SRAM derates$$/!d}' $(FLAT_PARTITION_SDC) > $@
+	! grep -q 'set_case_analysis' $@
+	grep -q '^# SRAM derates' $@
+
+flat-fault-clock-gates: $(FLAT_FAULT_DIR)/constraints/ec_cluster_flat.sdc
+	! $(MAKE) --no-print-directory -f flow/flat.mk $(FLAT_FAULT_DIR)/gates_shift_SS \
+	  FLAT_PARTITION_SDC=$(FLAT_FAULT_DIR)/constraints/ec_cluster_flat.sdc
+	grep -E '^registers without clock arrival +[1-9][0-9]* of [0-9]+ .*FAIL$$' $(FLAT_FAULT_DIR)/gates_shift_SS/results.txt
+	grep -c 'no arrival on test_clk' $(FLAT_FAULT_DIR)/gates_shift_SS/clock_arrival.rpt
+
+.PHONY: $(FLAT_FAULT_DIR)/gates_shift_SS
+$(FLAT_FAULT_DIR)/gates_shift_SS:
+	$(call flat_session,shift,SS,$@)

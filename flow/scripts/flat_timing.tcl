@@ -29,6 +29,26 @@ proc ps {value} {
   return [format "%.1f ps" $value]
 }
 
+# Clock arrival of a register, midway between its early and late arrival
+# on the active edge, or empty where the clock brings no edge.
+proc arrival {clock_pin} {
+  set edge [expr {[regexp {^(DFFL|SDFL|DLL|DHL)} [get_property [get_cells -of_objects $clock_pin] ref_name]] ? "fall" : "rise"}]
+  set early [get_property $clock_pin arrival_min_$edge]
+  set late [get_property $clock_pin arrival_max_$edge]
+  # OpenSTA gives a missing arrival as an infinite time.
+  if {![string is double -strict $early] || ![string is double -strict $late]
+      || abs($early) > 1e9 || abs($late) > 1e9} {
+    return ""
+  }
+  if {$edge eq "fall"} {
+    set clock [lindex [get_property $clock_pin clocks] 0]
+    set fall_time [sta::time_sta_ui [lindex [$clock waveform] 1]]
+    set early [expr {$early - $fall_time}]
+    set late [expr {$late - $fall_time}]
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
 # Libraries of the corner
 foreach library [cell_libraries $corner] {
   read_liberty $library
@@ -102,6 +122,36 @@ if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 
 # Constraint checks
 check_setup -verbose > $out/check_setup.rpt
+
+# Clock arrival at every register
+# A register that no clock reaches, or whose clock brings no active edge,
+# is not timed at all in this mode. One such register fails the session.
+set untimed {}
+set clocked {}
+foreach pin [all_registers -clock_pins] {
+  set clocks [get_property $pin clocks]
+  if {![llength $clocks]} {
+    lappend untimed [format "%-70s %s" [get_full_name $pin] "no clock"]
+  } elseif {[arrival $pin] eq ""} {
+    lappend untimed [format "%-70s %s" [get_full_name $pin] "no arrival on [join [lmap clock $clocks { get_name $clock }] {, }]"]
+  } else {
+    foreach clock $clocks {
+      dict incr clocked [get_name $clock]
+    }
+  }
+}
+set register_count [llength [all_registers -clock_pins]]
+set report [open $out/clock_arrival.rpt w]
+puts $report "[llength $untimed] of $register_count register clock pins without a clock arrival"
+dict for {clock count} $clocked {
+  puts $report [format "%-16s %d registers with an arrival" $clock $count]
+}
+if {[llength $untimed]} {
+  puts $report ""
+  puts $report [join $untimed \n]
+}
+close $report
+result failures "registers without clock arrival" "[llength $untimed] of $register_count" "none" [expr {[llength $untimed] == 0}]
 
 # Design totals
 report_tns -max > $out/totals.rpt
@@ -233,26 +283,6 @@ close $paths
 # are no sinks of the tree and stay out of the mean.
 set macros {fakeram_256x64 fakeram7_128x64 ec_pll}
 
-proc arrival {clock_pin} {
-  set edge [expr {[regexp {^(DFFL|SDFL|DLL|DHL)} [get_property [get_cells -of_objects $clock_pin] ref_name]] ? "fall" : "rise"}]
-  set early [get_property $clock_pin arrival_min_$edge]
-  set late [get_property $clock_pin arrival_max_$edge]
-  # A register behind a cell that blocks the active edge has no arrival,
-  # which OpenSTA gives as an infinite time. In shift this happens behind
-  # the clock gates, whose scan enable is held high.
-  if {![string is double -strict $early] || ![string is double -strict $late]
-      || abs($early) > 1e9 || abs($late) > 1e9} {
-    return ""
-  }
-  if {$edge eq "fall"} {
-    set clock [lindex [get_property $clock_pin clocks] 0]
-    set fall_time [sta::time_sta_ui [lindex [$clock waveform] 1]]
-    set early [expr {$early - $fall_time}]
-    set late [expr {$late - $fall_time}]
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
 foreach pin [all_registers -clock_pins] {
   set register_clock([get_full_name $pin]) $pin
   set clock_of([get_full_name [get_cells -of_objects $pin]]) $pin
@@ -281,24 +311,29 @@ foreach points [list \
 set report [open $out/port_registers.rpt w]
 puts $report [format "%-70s %-14s %s" register clock "arrival (ps)"]
 set port_arrivals {}
+set port_groups {}
 foreach pin [dict keys $port_paths] {
+  set group top
+  regexp {^(u_part[0-3])/} [get_full_name $pin] -> group
   foreach clock [get_property $pin clocks] {
     set time [arrival $pin]
     if {$time eq ""} {
       puts $report [format "%-70s %-14s %s" [get_full_name $pin] [get_name $clock] none]
-      result failures "clock arrival at [get_full_name $pin]" "none" "an arrival" 0
       continue
     }
     dict lappend port_arrivals [get_name $clock] $time
+    dict lappend port_groups [get_name $clock] $group $time
     puts $report [format "%-70s %-14s %.1f" [get_full_name $pin] [get_name $clock] $time]
   }
 }
-close $report
 
 if {![dict size $port_arrivals]} {
   result failures "port registers" "none found" "a register per port" 0
 }
 set skew_verdict PASS
+set skew_worst none
+puts $report ""
+puts $report [format "%-14s %-8s %10s %10s %10s %10s" clock group registers "mean (ps)" "spread" "worst off"]
 dict for {clock times} $port_arrivals {
   set period [get_property [get_clocks $clock] period]
   set limit [expr {min(0.05 * $period, 30.0)}]
@@ -307,21 +342,16 @@ dict for {clock times} $port_arrivals {
     set skew_verdict FAIL
     continue
   }
+  # Registers without an arrival are counted above and stay out of the mean.
   set all_times {}
-  set without 0
   foreach pin [all_registers -clock_pins -clock $clock] {
     if {[get_property [get_cells -of_objects $pin] ref_name] ni $macros} {
       set time [arrival $pin]
-      if {$time eq ""} {
-        incr without
-      } else {
+      if {$time ne ""} {
         lappend all_times $time
       }
     }
   }
-  # A register that the clock reaches without an arrival is not timed at
-  # all in this mode, so it counts as a miss.
-  result misses "registers without arrival on $clock" $without "none" [expr {$without == 0}]
   set mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
   set low [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
@@ -331,7 +361,30 @@ dict for {clock times} $port_arrivals {
   if {$off > $limit} {
     set skew_verdict FAIL
   }
+  if {$skew_worst eq "none" || $off > [lindex $skew_worst 0]} {
+    set skew_worst [list $off $clock]
+  }
+
+  # Each partition instance and the top's own port registers, against the
+  # mean of the whole clock
+  set groups {}
+  foreach {group time} [dict get $port_groups $clock] {
+    dict lappend groups $group $time
+  }
+  foreach group [lsort [dict keys $groups]] {
+    set group_times [dict get $groups $group]
+    set group_mean [expr {[tcl::mathop::+ {*}$group_times] / [llength $group_times]}]
+    set group_low [tcl::mathfunc::min {*}$group_times]
+    set group_high [tcl::mathfunc::max {*}$group_times]
+    set group_off [expr {max($group_high - $mean, $mean - $group_low)}]
+    set line [format "%-14s %-8s %10d %10.1f %10.1f %10.1f" $clock $group [llength $group_times] \
+      $group_mean [expr {$group_high - $group_low}] $group_off]
+    puts $report $line
+    puts "port registers $line"
+    puts $results "port registers $line"
+  }
 }
+close $report
 
 # PLL clock at its first load
 set pll_net [get_nets -of_objects [get_pins u_pll/clk_out]]
@@ -351,7 +404,7 @@ close $report
 
 # Sections
 # Every report must be written and hold something, or the run fails.
-foreach name {annotation check_setup totals setup hold recovery removal paths port_registers clock_skew pll_transition} {
+foreach name {annotation check_setup clock_arrival totals setup hold recovery removal paths port_registers clock_skew pll_transition} {
   if {![file exists $out/$name.rpt] || [file size $out/$name.rpt] == 0} {
     result failures "report $name" "missing or empty" "written" 0
   }
@@ -359,11 +412,12 @@ foreach name {annotation check_setup totals setup hold recovery removal paths po
 
 # Summary
 set verdict [expr {[llength $failures] || ($strict && [llength $misses]) ? "FAIL" : "PASS"}]
-set summary [format "%-8s %s, setup %s TNS %s (%d), hold %s TNS %s (%d), recovery %s, removal %s, annotation %s, port skew %s, PLL %s, %d misses, %s" \
+set skew_figure [expr {$skew_worst eq "none" ? "none" : "[ps [lindex $skew_worst 0]] on [lindex $skew_worst 1]"}]
+set summary [format "%-8s %s, setup %s TNS %s (%d), hold %s TNS %s (%d), recovery %s, removal %s, annotation %s, untimed registers %d, port skew %s %s, PLL %s, %d misses, %s" \
   $mode $corner [ps $setup] [ps [total_negative_slack -max]] [sta::endpoint_violation_count max] \
   [ps $hold] [ps [total_negative_slack -min]] [sta::endpoint_violation_count min] \
   $async_worst(recovery) $async_worst(removal) [expr {"annotation" in $failures ? "incomplete" : "complete"}] \
-  $skew_verdict [ps $pll_slew] [llength $misses] $verdict]
+  [llength $untimed] $skew_figure $skew_verdict [ps $pll_slew] [llength $misses] $verdict]
 puts $results $summary
 close $results
 set file [open $out/summary.line w]
