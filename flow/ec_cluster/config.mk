@@ -52,6 +52,8 @@ export PDN_RAIL_PITCH = 0.54
 export PDN_M5_PITCH = 5.4
 export PDN_M6_PITCH = 5.4
 export PDN_M7_PITCH = 10.8
+export PDN_PARTITION_M7_PITCH = 2.16
+export PDN_PLL_M7_PITCH = 3.0
 
 # Scan
 export SCAN_CORE_PORTS = 12

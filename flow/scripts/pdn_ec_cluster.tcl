@@ -26,14 +26,40 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -name PLL -region pll_keepout -power VDD_PLL -ground VSS_PLL
 
 # Core grid
-# M7 straps over the whole die feed the spine's grid and join the
-# partitions' M6 supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $::env(PDN_RAIL_PITCH) -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $::env(PDN_RAIL_PITCH) -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch $::env(PDN_M7_PITCH) -offset 2.0
+
+# M7 straps
+# The partitions' M6 pins are thin and 5.4 um apart, so the M7 pairs over
+# each partition column are dense, to put a strap of each net within a
+# pitch of every point of the pins. The top routes no signal on M7 there.
+# The spine keeps the coarse pitch, because the top's own nets and the
+# north partitions' streams use M7 along it.
+set core_x0 [lindex [core_box] 0]
+set columns {}
+foreach inst [macro_insts ec_partition] {
+  set box [$inst getBBox]
+  dict set columns [um [$box xMin]] [um [$box xMax]]
+}
+set inset 0.5
+set middle [expr {($core_x0 + [lindex [core_box] 2]) / 2.0}]
+foreach {x0 x1} $columns {
+  set count [expr {int(($x1 - $x0 - 2 * $inset) / $::env(PDN_PARTITION_M7_PITCH))}]
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch $::env(PDN_PARTITION_M7_PITCH) \
+    -offset [expr {$x0 - $core_x0 + $inset}] -number_of_straps $count
+  if {$x0 < $middle} {
+    set west_edge $x1
+  } else {
+    set east_edge $x0
+  }
+}
+set count [expr {int(($east_edge - $west_edge - 2 * $inset) / $::env(PDN_M7_PITCH)) + 1}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch $::env(PDN_M7_PITCH) \
+  -offset [expr {$west_edge - $core_x0 + 0.4}] -number_of_straps $count
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -46,8 +72,10 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # PLL straps inside the keep-out, on its own pair
 define_pdn_grid -name pll -voltage_domains PLL -pins M7
-add_pdn_stripe -grid pll -layer M7 -width 0.544 -spacing 0.48 -pitch 6.0 -offset [expr {[um [$pll_box xMin]] - [lindex $keepout_box 0] + 1.0}] \
-  -number_of_straps 5 -nets {VDD_PLL VSS_PLL}
+set pll_width [expr {[um [$pll_box xMax]] - [um [$pll_box xMin]]}]
+add_pdn_stripe -grid pll -layer M7 -width 0.544 -spacing 0.48 -pitch $::env(PDN_PLL_M7_PITCH) \
+  -offset [expr {[um [$pll_box xMin]] - [lindex $keepout_box 0] + 1.0}] \
+  -number_of_straps [expr {int($pll_width / $::env(PDN_PLL_M7_PITCH))}] -nets {VDD_PLL VSS_PLL}
 define_pdn_grid -name pll_pins -macro -cells ec_pll -voltage_domains PLL -grid_over_boundary
 add_pdn_connect -grid pll_pins -layers {M6 M7} -cut_pitch {0.34 0.08}
 
