@@ -76,12 +76,25 @@ export DETAIL_IR_NETS =
 export DETAIL_TOP_LAYER = M7
 
 # Clock tree
-# The partitions stay sinks of the tree, which balances them by the
-# insertion delay that their views give.
+# The tree builder clocks the top's registers only. Each partition clock
+# pin and each forwarded clock port then gets its own buffer, tapped where
+# its arrival (plus the partition's insertion delay from its Liberty view)
+# meets the registers' mean arrival within CTS_BALANCE_TOLERANCE ps. Times
+# are in ps and distances in um.
 export CTS_MODE = shift
 export CTS_TOP_LAYER = M7
 export CTS_DETACH_MASTERS =
 export CTS_DETACH_PIN = clk
+export CTS_BLOCK_MASTERS = ec_partition
+export CTS_BLOCK_CLOCK_PINS = core_clk ring_clk
+export CTS_BLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_DELAY_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_DELAY_MARGIN = 20
+export CTS_BALANCE_TOLERANCE = 4
+export CTS_TAP_REACH = 120
+export CTS_LEAF_REACH = 20
+# Sign-off's limit on clock-pin slew, judged at TT after the stage
+export CTS_CLOCK_SLEW_LIMIT = 60
 export CTS_FORWARDED_PORTS = core_clk_south core_clk_north
 export CTS_FORWARD_BUFFER = BUFx6f_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
@@ -99,6 +112,12 @@ export GROUTE_ADJUST_HIGH = 0.20
 export GROUTE_SETUP_MARGIN = 5
 export GROUTE_HOLD_MARGIN = 5
 export GROUTE_MAX_UTILIZATION = 75
+# Repair leaves 20% below the slew and capacitance limits and splits wires
+# longer than 70 um (in um), because the stream nets that cross to the south
+# stations extract slower than global routing estimates them.
+export GROUTE_SLEW_MARGIN = 20
+export GROUTE_CAP_MARGIN = 20
+export GROUTE_MAX_WIRE_LENGTH = 70
 
 # Detailed routing
 export DROUTE_TOP_LAYER = M7
