@@ -14,6 +14,8 @@
     "rtl/ec_block_stats.sv",
     "rtl/ec_ring_node.sv",
     "rtl/ec_partition.sv",
+    "rtl/ec_reset_sync_run.sv",
+    "rtl/ec_clock_switch.sv",
     "rtl/ec_clock_mux.sv",
     "rtl/ec_pll.sv",
     "rtl/ec_stream_station.sv",

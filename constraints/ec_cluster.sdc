@@ -39,17 +39,25 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival $core_domain_clock]
 set ring [at_mean_arrival ring_clk]
 
-# Receive streams
-set_input_delay {*}$core -max 400 [get_ports rx*]
-set_input_delay {*}$core -min 0 [get_ports rx*]
-
-# Reference streams
-set_input_delay {*}$core -max 500 [get_ports ref*]
-set_input_delay {*}$core -min 0 [get_ports ref*]
-
-# Canceled streams
-set_output_delay {*}$core -max 450 [get_ports out*]
-set_output_delay {*}$core -min 0 [get_ports out*]
+# Streams
+# In func the neighbours launch and capture on the forwarded clocks, so the
+# stream budgets count from those pins. In the test modes the tester times
+# them on test_clk from the mean arrival.
+if {$mode eq "func"} {
+  set rx_clock [list -clock core_clk_south]
+  set ref_clock [list -clock core_clk_north]
+  set out_clock [list -clock core_clk_south]
+} else {
+  set rx_clock $core
+  set ref_clock $core
+  set out_clock $core
+}
+set_input_delay {*}$rx_clock -max 400 [get_ports rx*]
+set_input_delay {*}$rx_clock -min 0 [get_ports rx*]
+set_input_delay {*}$ref_clock -max 500 [get_ports ref*]
+set_input_delay {*}$ref_clock -min 0 [get_ports ref*]
+set_output_delay {*}$out_clock -max 450 [get_ports out*]
+set_output_delay {*}$out_clock -min 0 [get_ports out*]
 
 # Register ring
 set_input_delay {*}$ring -max 4000 [get_ports ring_in*]
@@ -94,8 +102,16 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks $core_domain_clock]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks $core_domain_clock]
 
-# PLL lock
-# lock leaves the PLL on its reference clock and enters an ec_sync in each
-# of the core and ring domains.
+# PLL lock and the clock switch
+# lock leaves the PLL on its reference clock and enters an ec_sync in the
+# ring domain and both branches of the clock switch. Each branch of the
+# switch also synchronizes the other's enable, and the PLL reset pin, made
+# from rst_n and the ring's pll_reset bit, enters the reference branch.
+# These are all two-flop synchronizers, so their delay is bounded and their
+# hold is not checked.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pll_ref_clk] -to [get_clocks [list $core_domain_clock ring_clk]]
 set_false_path -hold -from [get_clocks pll_ref_clk] -to [get_clocks [list $core_domain_clock ring_clk]]
+if {$mode eq "func"} {
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks [list core_clk ring_clk]] -to [get_clocks pll_ref_clk]
+  set_false_path -hold -from [get_clocks [list core_clk ring_clk]] -to [get_clocks pll_ref_clk]
+}

@@ -9,6 +9,13 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set core_domain_clock core_clk
 set core_clock_source [get_pins u_pll/clk_out]
 
+# Clock switch
+# The switch passes the reference only while the core is held in reset, and
+# for the two edges after lock drops before the reset acts. Those edges come
+# at a tenth of the core's rate over the same tree below the switch, so
+# functional timing cuts the reference gate's clock arc.
+set_disable_timing -from CLK -to GCLK [get_cells u_clock_switch.u_reference_gate.u_icg]
+
 # Test controls
 # test_mode is a static strap that only the tester raises, so functional
 # timing holds it low and the bypass mux passes the PLL clock.

@@ -48,6 +48,8 @@
   "bench": {
     "top": "ec_cluster_tb",
     "files": [
+      "rtl/ec_reset_sync_run.sv",
+      "rtl/ec_clock_switch.sv",
       "rtl/ec_clock_mux.sv",
       "rtl/ec_pll.sv",
       "rtl/ec_stream_station.sv",

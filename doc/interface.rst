@@ -133,8 +133,10 @@ burst start in one cycle            before the cycle, then the beat starts the n
 ring write while the previous       The write is ignored and ``status.write_overrun``
 configuration write is still in     is set until a ring or full reset. Packets five
 its handshake                       ring cycles apart always complete while the
-                                    core clock runs. With the PLL in reset the core
-                                    clock stops, so a second write then overruns.
+                                    core clock runs from the PLL. While the PLL is
+                                    in reset or unlocked the core clock runs at the
+                                    reference rate, and packets must then be eight
+                                    ring cycles apart.
 ring read of a register being       The read returns the ring node's copy, which
 written                             holds the new value from the write's own
                                     packet on, unless that write was ignored as

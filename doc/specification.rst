@@ -360,14 +360,25 @@ Clocks
 =============  ==================================  ==========  =============
 clock          source                              period      reaches
 =============  ==================================  ==========  =============
-core_clk       PLL output through the bypass mux   1.000 ns    datapath, selector, stations
+core_clk       PLL output through the clock        1.000 ns    datapath, selector, stations
+               switch and the bypass mux
 test_clk       port, through the mux in test mode  10 ns       every core-domain flop in test modes
 ring_clk       port                                10 ns       ring nodes, PLL control
-pll_ref_clk    port                                10 ns       PLL reference pin only
+pll_ref_clk    port                                10 ns       PLL reference pin, clock switch
 =============  ==================================  ==========  =============
 
 The functional clocks are asynchronous to each other. Every crossing is a
 two-flop synchronizer (``ec_sync``) or held data qualified by one.
+
+The core clock comes from a glitch-free switch (``ec_clock_switch``) ahead
+of the bypass mux. It passes ``pll_ref_clk`` until the PLL reports lock,
+then the PLL output, and it goes back to the reference as soon as lock drops
+or the PLL reset pin rises. Each branch of the switch enables itself on its
+own falling edge, two edges after it sees the other branch stopped, so no
+pulse is cut short by the switch itself. The core domain therefore always
+has a clock, at 100 MHz before lock and at 1 GHz after it. A PLL reset from
+the ring forces the PLL output low at once, so the last PLL pulse can be
+short. The core is then held in reset from the second reference edge on.
 
 The stream interfaces run on ``core_clk``, which is made inside the cluster.
 The top therefore forwards it on ``core_clk_south`` and ``core_clk_north``,
@@ -391,12 +402,16 @@ ring_rst_n     the ring domain alone. Configuration, handshake toggles,
                PLL control and the datapath keep running.
 soft_reset     the core domain alone, in the top and all partitions
                (top register), followed by the memory sweep
-PLL lock low   holds the core domain in reset until lock is seen again
-               through the core-domain synchronizer
+PLL lock low   holds the core domain in reset until the clock switch
+               has passed the PLL output to the core
 =============  ============================================================
 
-The top drives each partition's ``core_rst_n`` from ``rst_n``, ``soft_reset``
-and the synchronized lock. A partition synchronizes ``rst_n``, ``ring_rst_n``
+Only ``rst_n`` asserts the core reset asynchronously. In the top, the
+soft reset and the switch's PLL selection enter the core reset synchronizer
+(``ec_reset_sync_run``) as a run request on its data input, so the core
+reset asserts on the second core edge after either drops and releases on
+the second edge after both are set. The top drives each partition's
+``core_rst_n`` from that synchronized reset. A partition synchronizes ``rst_n``, ``ring_rst_n``
 and ``core_rst_n`` into its domains with ``ec_reset_sync``. Its core domain
 resets on ``rst_n`` or ``core_rst_n``, its ring domain on ``rst_n`` or
 ``ring_rst_n``, and its configuration registers and handshake toggles on
@@ -415,10 +430,10 @@ ring_rst_n  30 ns      three ring cycles
 soft_reset  one write  the bit holds the core in reset until cleared
 ==========  =========  ===================================================
 
-The core clock stops while the PLL is in reset. The core domain is held in
-reset until lock has passed the two-flop synchronizer and then the reset
-synchronizer, so at least four core edges reach every flop in reset after
-the clock starts.
+While the PLL is in reset or unlocked, the core runs on the reference and
+is held in reset, so every core flop sees the reset on a running clock. The
+core leaves reset two core edges after the switch passes the PLL output,
+and a partition's core two edges after that.
 
 After the core domain leaves reset, the partition clears both memories in
 a sweep of 256 cycles and then sets ``status.ready``. Ports in the first
@@ -427,8 +442,9 @@ cycle after each reset:
 ==========  ============================================================
 reset       first cycle after it ends
 ==========  ============================================================
-rst_n       ``out*_valid`` low; no core clock until the PLL locks; ring
-            packets pass from the next cycle
+rst_n       ``out*_valid`` low; the core clock and the forwarded clocks run
+            at the reference rate until the PLL locks; ring packets pass
+            from the next cycle
 ring_rst_n  ring packets pass; streams continue undisturbed
 core reset  ``out*_valid`` low; beats are dropped until ready; ring
             packets pass; configuration reads return held values
@@ -441,10 +457,11 @@ entering a node in reset are lost.
 Test modes
 ----------
 
-With ``test_mode`` high, the PLL reset pin is held asserted, lock is taken as
-high, the soft reset is masked, both domains take their resets straight
+With ``test_mode`` high, the PLL reset pin is held asserted, the clock
+switch stays on the reference, lock and the soft reset are ignored, both domains take their resets straight
 from ``rst_n`` through the synchronizers' bypass, and ``test_clk`` drives the
 core domain through the bypass mux. ``scan_en`` selects shift. Each
 partition has two core-domain chains and one ring-domain chain, and the
 top has one of each, 14 chains in all at the top's ports. Synchronizer
-first stages and reset synchronizers are not in any chain.
+first stages, reset synchronizers and the clock switch's flops are not in
+any chain.

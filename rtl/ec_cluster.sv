@@ -58,10 +58,9 @@ module ec_cluster (
   logic        soft_reset;
   logic [5:0]  pll_multiplier;
   logic [1:0]  pll_bandwidth;
+  logic        switched_clk;
+  logic        pll_selected;
   logic        core_clk;
-  logic        pll_started;
-  logic        lock_core;
-  logic        core_rst_n;
   logic        core_reset_n;
   logic        ring_reset_n;
   logic        config_reset_n;
@@ -79,7 +78,6 @@ module ec_cluster (
   logic [31:0] out_data [4];
   logic [3:0]  out_pin_valid;
   logic [31:0] out_pin_data [4];
-  logic        out_enable;
 
   // Selector
   logic [3:0]  norm_req;
@@ -106,8 +104,20 @@ module ec_cluster (
     .lock       (pll_lock)
   );
 
+  // Core clock
+  // The core runs on the reference until lock, so its resets always act
+  // with a running clock.
+  ec_clock_switch u_clock_switch (
+    .clk_reference (pll_ref_clk),
+    .clk_pll       (pll_clk),
+    .pll_reset     (pll_reset_pin),
+    .pll_lock      (pll_lock),
+    .pll_selected  (pll_selected),
+    .clk_out       (switched_clk)
+  );
+
   ec_clock_mux u_clock_mux (
-    .clk_pll  (pll_clk),
+    .clk_pll  (switched_clk),
     .clk_test (test_clk),
     .select   (test_mode),
     .clk_out  (core_clk)
@@ -133,66 +143,43 @@ module ec_cluster (
   );
 
   // Core-domain reset
-  // The core clock stops while the PLL is in reset, so the lock synchronizer
-  // cannot clear itself then. pll_started holds the core in reset and clears
-  // that synchronizer in the first edges after the clock restarts, so a stale
-  // high lock never releases the core early.
-  ec_reset_sync u_pll_start (
+  // Only rst_n asserts it asynchronously. The soft reset and the PLL leave
+  // it through run, which the synchronizer takes on the running clock.
+  ec_reset_sync_run u_core_reset (
     .clk        (core_clk),
-    .rst_n      (!pll_reset_pin),
-    .test_mode  (test_mode),
-    .sync_rst_n (pll_started)
-  );
-
-  ec_sync u_lock_sync (
-    .clk   (core_clk),
-    .rst_n (pll_started),
-    .d     (pll_lock),
-    .q     (lock_core)
-  );
-
-  assign core_rst_n = rst_n && (test_mode || (!soft_reset && pll_started && lock_core));
-
-  ec_reset_sync u_core_reset (
-    .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (rst_n),
+    .run        (!soft_reset && pll_selected),
     .test_mode  (test_mode),
     .sync_rst_n (core_reset_n)
   );
 
   // Stream pins
-  // The canceled-bin valid is gated until two edges after the core clock
-  // restarts. The out station cannot clear its flop while the PLL holds the
-  // clock, and the first forwarded edge would otherwise show the neighbour
-  // a stale beat.
-  assign out_enable = pll_started || test_mode;
-
   assign rx_pin_valid[0] = rx0_valid;
   assign rx_pin_data[0] = rx0_data;
   assign ref_pin_valid[0] = ref0_valid;
   assign ref_pin_data[0] = ref0_data;
-  assign out0_valid = out_pin_valid[0] && out_enable;
+  assign out0_valid = out_pin_valid[0];
   assign out0_data = out_pin_data[0];
 
   assign rx_pin_valid[1] = rx1_valid;
   assign rx_pin_data[1] = rx1_data;
   assign ref_pin_valid[1] = ref1_valid;
   assign ref_pin_data[1] = ref1_data;
-  assign out1_valid = out_pin_valid[1] && out_enable;
+  assign out1_valid = out_pin_valid[1];
   assign out1_data = out_pin_data[1];
 
   assign rx_pin_valid[2] = rx2_valid;
   assign rx_pin_data[2] = rx2_data;
   assign ref_pin_valid[2] = ref2_valid;
   assign ref_pin_data[2] = ref2_data;
-  assign out2_valid = out_pin_valid[2] && out_enable;
+  assign out2_valid = out_pin_valid[2];
   assign out2_data = out_pin_data[2];
 
   assign rx_pin_valid[3] = rx3_valid;
   assign rx_pin_data[3] = rx3_data;
   assign ref_pin_valid[3] = ref3_valid;
   assign ref_pin_data[3] = ref3_data;
-  assign out3_valid = out_pin_valid[3] && out_enable;
+  assign out3_valid = out_pin_valid[3];
   assign out3_data = out_pin_data[3];
 
   // Stations at edges 0 and 7
@@ -273,7 +260,7 @@ module ec_cluster (
     .ring_clk       (ring_clk),
     .rst_n          (rst_n),
     .ring_rst_n     (ring_rst_n),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (core_reset_n),
     .rx_valid       (rx_valid[0]),
     .rx_data        (rx_data[0]),
     .ref_valid      (ref_valid[0]),
@@ -302,7 +289,7 @@ module ec_cluster (
     .ring_clk       (ring_clk),
     .rst_n          (rst_n),
     .ring_rst_n     (ring_rst_n),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (core_reset_n),
     .rx_valid       (rx_valid[1]),
     .rx_data        (rx_data[1]),
     .ref_valid      (ref_valid[1]),
@@ -331,7 +318,7 @@ module ec_cluster (
     .ring_clk       (ring_clk),
     .rst_n          (rst_n),
     .ring_rst_n     (ring_rst_n),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (core_reset_n),
     .rx_valid       (rx_valid[2]),
     .rx_data        (rx_data[2]),
     .ref_valid      (ref_valid[2]),
@@ -360,7 +347,7 @@ module ec_cluster (
     .ring_clk       (ring_clk),
     .rst_n          (rst_n),
     .ring_rst_n     (ring_rst_n),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (core_reset_n),
     .rx_valid       (rx_valid[3]),
     .rx_data        (rx_data[3]),
     .ref_valid      (ref_valid[3]),
