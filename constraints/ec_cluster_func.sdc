@@ -10,10 +10,13 @@ set core_domain_clock core_clk
 set core_clock_source [get_pins u_pll/clk_out]
 
 # Clock switch
-# The switch passes the reference only while the core is held in reset, and
-# for the two edges after lock drops before the reset acts. Those edges come
-# at a tenth of the core's rate over the same tree below the switch, so
-# functional timing cuts the reference gate's clock arc.
+# Before lock, and while the PLL is held in reset, the switch passes the
+# reference to the whole core tree. The reference is a tenth of the core's
+# rate over the same tree below the switch, so setup is covered by the
+# 1 GHz timing and hold is the same, and the forwarded clocks come from
+# that tree too. Functional timing therefore cuts the reference gate's
+# clock arc. The bench checks the switch-over itself: no phase of the
+# forwarded clock shorter than 450 ps and no period shorter than 950 ps.
 set_disable_timing -from CLK -to GCLK [get_cells u_clock_switch.u_reference_gate.u_icg]
 
 # Test controls

@@ -364,21 +364,40 @@ core_clk       PLL output through the clock        1.000 ns    datapath, selecto
                switch and the bypass mux
 test_clk       port, through the mux in test mode  10 ns       every core-domain flop in test modes
 ring_clk       port                                10 ns       ring nodes, PLL control
-pll_ref_clk    port                                10 ns       PLL reference pin, clock switch
+pll_ref_clk    port                                10 ns       PLL reference pin, clock switch,
+                                                               the core before lock
 =============  ==================================  ==========  =============
 
 The functional clocks are asynchronous to each other. Every crossing is a
-two-flop synchronizer (``ec_sync``) or held data qualified by one.
+two-flop synchronizer or held data qualified by one. Outside the clock
+switch the synchronizers are ``ec_sync`` instances.
 
 The core clock comes from a glitch-free switch (``ec_clock_switch``) ahead
 of the bypass mux. It passes ``pll_ref_clk`` until the PLL reports lock,
-then the PLL output, and it goes back to the reference as soon as lock drops
-or the PLL reset pin rises. Each branch of the switch enables itself on its
-own falling edge, two edges after it sees the other branch stopped, so no
-pulse is cut short by the switch itself. The core domain therefore always
-has a clock, at 100 MHz before lock and at 1 GHz after it. A PLL reset from
-the ring forces the PLL output low at once, so the last PLL pulse can be
-short. The core is then held in reset from the second reference edge on.
+then the PLL output, and it goes back to the reference whenever lock drops
+or a PLL stop is requested (``rst_n`` low, ``pll_control.pll_reset`` set or
+``test_mode`` high). The core domain therefore always has a clock, at
+100 MHz before lock and at 1 GHz after it.
+
+A small state machine on the reference's falling edge hands the clock over.
+On lock it closes the reference gate, then asks the PLL branch to open,
+which it does on the PLL's second falling edge. On the way back it drops
+the request, waits five reference cycles and until the PLL branch is seen
+closed through two reference stages, and only then opens the reference
+gate. Each gate is a clock gating cell that changes only while its clock
+is low, so no pulse is shortened, and the core clock pauses for about
+10 ns and 50 ns at the two hand-overs. Once the switch is back on the
+reference after a lock loss, the PLL branch may open again only after the
+reference gate has opened.
+
+A stop from the ring reaches the PLL's reset pin only after the switch is
+back on the reference, at most ten reference cycles after the bit is set, so
+the last PLL pulse is whole. A stop that ends earlier still holds the PLL
+in reset for one reference cycle. The PLL's multiplier and bandwidth pins
+take a new ``pll_config`` only once the PLL is seen held in reset in the
+ring domain. ``rst_n`` and ``test_mode`` reset the PLL at once, so the
+falling edge of ``rst_n`` can cut one PLL pulse short on the core clock and
+on the forwarded clocks. The neighbours must therefore share ``rst_n``.
 
 The stream interfaces run on ``core_clk``, which is made inside the cluster.
 The top therefore forwards it on ``core_clk_south`` and ``core_clk_north``,
@@ -402,24 +421,26 @@ ring_rst_n     the ring domain alone. Configuration, handshake toggles,
                PLL control and the datapath keep running.
 soft_reset     the core domain alone, in the top and all partitions
                (top register), followed by the memory sweep
-PLL lock low   holds the core domain in reset until the clock switch
-               has passed the PLL output to the core
+PLL lock low   the core domain, from the switch's return to the
+               reference until the PLL output is passed to the core again
 =============  ============================================================
 
 Only ``rst_n`` asserts the core reset asynchronously. In the top, the
-soft reset and the switch's PLL selection enter the core reset synchronizer
-(``ec_reset_sync_run``) as a run request on its data input, so the core
-reset asserts on the second core edge after either drops and releases on
-the second edge after both are set. The top drives each partition's
+soft reset passes an ``ec_sync`` on the core clock, and the switch's
+hand-over to the PLL (a register on the reference) enters the core reset
+synchronizer (``ec_reset_sync_run``) as a run request on its data input,
+gated by the synchronized soft reset. The core reset therefore asserts on
+the second core edge after either cause and releases on the second edge
+after both are clear. The top drives each partition's
 ``core_rst_n`` from that synchronized reset. A partition synchronizes ``rst_n``, ``ring_rst_n``
 and ``core_rst_n`` into its domains with ``ec_reset_sync``. Its core domain
 resets on ``rst_n`` or ``core_rst_n``, its ring domain on ``rst_n`` or
 ``ring_rst_n``, and its configuration registers and handshake toggles on
 ``rst_n`` alone.
 
-Every reset asserts asynchronously at the synchronizer and deasserts two
-edges of the domain's clock after its input rises. Flops take it
-synchronously.
+Each pin reset asserts asynchronously at its synchronizer and every reset
+deasserts two edges of the domain's clock after its input rises. Flops
+take it synchronously, at the next edge.
 
 ==========  =========  ===================================================
 reset       minimum    reason
@@ -433,7 +454,14 @@ soft_reset  one write  the bit holds the core in reset until cleared
 While the PLL is in reset or unlocked, the core runs on the reference and
 is held in reset, so every core flop sees the reset on a running clock. The
 core leaves reset two core edges after the switch passes the PLL output,
-and a partition's core two edges after that.
+and a partition's core two edges after that. After a lock loss the core
+runs two reference edges before its reset acts. The partitions'
+configuration registers and handshakes, which only ``rst_n`` resets, run on
+the reference whenever the PLL is in reset or unlocked.
+
+The top holds ``out*_valid`` low while its core reset is asserted, because
+the out stations take the reset only at the next edge, which is also the
+edge on which the neighbour captures.
 
 After the core domain leaves reset, the partition clears both memories in
 a sweep of 256 cycles and then sets ``status.ready``. Ports in the first
@@ -458,7 +486,8 @@ Test modes
 ----------
 
 With ``test_mode`` high, the PLL reset pin is held asserted, the clock
-switch stays on the reference, lock and the soft reset are ignored, both domains take their resets straight
+switch stays on the reference, lock and the soft reset are ignored, both
+domains take their resets straight
 from ``rst_n`` through the synchronizers' bypass, and ``test_clk`` drives the
 core domain through the bypass mux. ``scan_en`` selects shift. Each
 partition has two core-domain chains and one ring-domain chain, and the

@@ -62,22 +62,21 @@ xsim: $(XSIM_DIR)/fakeram_256x64.v
 	$(foreach reset,$(XSIM_RESETS),$(call xsim_clean_run,$(reset)))
 
 # Copy with the sweep flag of the framer left without reset
-# The output station's valid is not used for this. Its input is cleared
-# within two core edges of the clock starting and the pin is gated until
-# then, so losing that reset never shows at the pins.
+# The output station's valid is not used for this. The pin is gated by the
+# core reset, so losing that reset never shows at the pins.
 XSIM_FAULT_DIR := $(XSIM_DIR)/fault
 
 # Copies in which each other reset misses its domain: the partitions' ring
 # synchronizer without ring_rst_n, and the top's core reset without the
-# soft reset or without the synchronized lock
+# soft reset or without the clock switch's hand-over
 XSIM_FAULT_FILE.ring := ec_partition.sv
 XSIM_FAULT_EDIT.ring := s/\.rst_n      (rst_n \&\& ring_rst_n),/.rst_n      (rst_n),/
 XSIM_FAULT_GROUP.ring := ring_out
 XSIM_FAULT_FILE.soft := ec_cluster.sv
-XSIM_FAULT_EDIT.soft := s/(!soft_reset \&\& pll_started \&\& lock_core)/(pll_started \&\& lock_core)/
+XSIM_FAULT_EDIT.soft := s/(core_run \&\& !soft_reset_seen)/(core_run)/
 XSIM_FAULT_GROUP.soft := out0..3_valid
 XSIM_FAULT_FILE.lock := ec_cluster.sv
-XSIM_FAULT_EDIT.lock := s/(!soft_reset \&\& pll_started \&\& lock_core)/(!soft_reset \&\& pll_started)/
+XSIM_FAULT_EDIT.lock := s/(core_run \&\& !soft_reset_seen)/(!soft_reset_seen)/
 XSIM_FAULT_GROUP.lock := out0..3_valid
 
 define xsim_fault_copy

@@ -58,8 +58,14 @@ module ec_cluster (
   logic        soft_reset;
   logic [5:0]  pll_multiplier;
   logic [1:0]  pll_bandwidth;
+  logic [5:0]  pll_multiplier_pin;
+  logic [1:0]  pll_bandwidth_pin;
+  logic        pll_stop_request;
+  logic        pll_hold;
+  logic        pll_held;
+  logic        core_run;
+  logic        soft_reset_seen;
   logic        switched_clk;
-  logic        pll_selected;
   logic        core_clk;
   logic        core_reset_n;
   logic        ring_reset_n;
@@ -93,26 +99,50 @@ module ec_cluster (
   logic [7:0]  ring_data [5];
 
   // PLL
-  assign pll_reset_pin = !rst_n || pll_reset || test_mode;
+  // A stop from the ring reaches the PLL's reset pin only through the clock
+  // switch, once the core runs on the reference. rst_n and test_mode act at
+  // once.
+  assign pll_stop_request = !rst_n || pll_reset || test_mode;
+  assign pll_reset_pin = !rst_n || test_mode || pll_hold;
 
   ec_pll u_pll (
     .ref_clk    (pll_ref_clk),
     .reset      (pll_reset_pin),
-    .multiplier (pll_multiplier),
-    .bandwidth  (pll_bandwidth),
+    .multiplier (pll_multiplier_pin),
+    .bandwidth  (pll_bandwidth_pin),
     .clk_out    (pll_clk),
     .lock       (pll_lock)
   );
 
+  // PLL configuration pins
+  // A new configuration is passed on only once the PLL is seen held in
+  // reset, which comes a few reference cycles after the ring's stop bit.
+  ec_sync u_pll_hold_sync (
+    .clk   (ring_clk),
+    .rst_n (config_reset_n),
+    .d     (pll_hold),
+    .q     (pll_held)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    if (!config_reset_n) begin
+      pll_multiplier_pin <= ec_pkg::RESET_PLL_CONFIG[5:0];
+      pll_bandwidth_pin <= ec_pkg::RESET_PLL_CONFIG[7:6];
+    end else if (pll_held && pll_reset) begin
+      pll_multiplier_pin <= pll_multiplier;
+      pll_bandwidth_pin <= pll_bandwidth;
+    end
+  end
+
   // Core clock
-  // The core runs on the reference until lock, so its resets always act
-  // with a running clock.
   ec_clock_switch u_clock_switch (
     .clk_reference (pll_ref_clk),
     .clk_pll       (pll_clk),
-    .pll_reset     (pll_reset_pin),
+    .stop_request  (pll_stop_request),
     .pll_lock      (pll_lock),
-    .pll_selected  (pll_selected),
+    .pll_reset_pin (pll_reset_pin),
+    .pll_hold      (pll_hold),
+    .core_run      (core_run),
     .clk_out       (switched_clk)
   );
 
@@ -143,43 +173,53 @@ module ec_cluster (
   );
 
   // Core-domain reset
-  // Only rst_n asserts it asynchronously. The soft reset and the PLL leave
-  // it through run, which the synchronizer takes on the running clock.
+  // Only rst_n asserts it asynchronously. The soft reset and the switch's
+  // hand-over to the PLL enter as run, each through its own synchronizer.
+  ec_sync u_soft_reset_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (soft_reset),
+    .q     (soft_reset_seen)
+  );
+
   ec_reset_sync_run u_core_reset (
     .clk        (core_clk),
     .rst_n      (rst_n),
-    .run        (!soft_reset && pll_selected),
+    .run        (core_run && !soft_reset_seen),
     .test_mode  (test_mode),
     .sync_rst_n (core_reset_n)
   );
 
   // Stream pins
+  // The canceled-bin valid is held low while the core is in reset. The out
+  // stations take the reset only at the next edge, which is the edge the
+  // neighbour captures on.
   assign rx_pin_valid[0] = rx0_valid;
   assign rx_pin_data[0] = rx0_data;
   assign ref_pin_valid[0] = ref0_valid;
   assign ref_pin_data[0] = ref0_data;
-  assign out0_valid = out_pin_valid[0];
+  assign out0_valid = out_pin_valid[0] && core_reset_n;
   assign out0_data = out_pin_data[0];
 
   assign rx_pin_valid[1] = rx1_valid;
   assign rx_pin_data[1] = rx1_data;
   assign ref_pin_valid[1] = ref1_valid;
   assign ref_pin_data[1] = ref1_data;
-  assign out1_valid = out_pin_valid[1];
+  assign out1_valid = out_pin_valid[1] && core_reset_n;
   assign out1_data = out_pin_data[1];
 
   assign rx_pin_valid[2] = rx2_valid;
   assign rx_pin_data[2] = rx2_data;
   assign ref_pin_valid[2] = ref2_valid;
   assign ref_pin_data[2] = ref2_data;
-  assign out2_valid = out_pin_valid[2];
+  assign out2_valid = out_pin_valid[2] && core_reset_n;
   assign out2_data = out_pin_data[2];
 
   assign rx_pin_valid[3] = rx3_valid;
   assign rx_pin_data[3] = rx3_data;
   assign ref_pin_valid[3] = ref3_valid;
   assign ref_pin_data[3] = ref3_data;
-  assign out3_valid = out_pin_valid[3];
+  assign out3_valid = out_pin_valid[3] && core_reset_n;
   assign out3_data = out_pin_data[3];
 
   // Stations at edges 0 and 7
