@@ -117,14 +117,26 @@ module ec_cluster_tb;
 
   always #5 pll_ref_clk = ~pll_ref_clk;
 
-  // The ring clock keeps the reference period but starts 3.7 ns late, so its
-  // edges never line up with the reference or with the core clock.
+  // The ring clock keeps the reference period, with its rising edges 3.7 ns
+  // after the reference's, so its edges never line up with the reference or
+  // with the core clock.
+  // A run can move the ring clock against the reference by stretching one
+  // low phase, so that the reference edge falls anywhere in a ring cycle.
+  real ring_stretch_ns = 0.0;
+  real ring_phase_ns = 6.3;
+
   initial begin
     real period_ns;
     period_ns = 10.0;
     if ($value$plusargs("period_ns=%f", period_ns) && period_ns > 0.0) ring_half_ns = period_ns / 2.0;
     #3.7;
-    forever #(ring_half_ns) ring_clk = ~ring_clk;
+    forever begin
+      #(ring_half_ns) ring_clk = ~ring_clk;
+      if (!ring_clk && ring_stretch_ns > 0.0) begin
+        #(ring_stretch_ns);
+        ring_stretch_ns = 0.0;
+      end
+    end
   end
 
   initial begin
@@ -168,7 +180,8 @@ module ec_cluster_tb;
   longint must_drop_until = 0;
   bit unsure = 1'b0;
   bit stream_check_on = 1'b1;
-  bit data_check_on = 1'b1;
+  bit [3:0] data_check_on = '1;
+  bit out_low_forced = 1'b0;
 
   function automatic logic [1:0] stream_class();
     if (in_reset || core_cycle < must_drop_until) return MUST_DROP;
@@ -259,7 +272,7 @@ module ec_cluster_tb;
       beat.rx = rx;
       beat.ref_word = ref_word;
       beat.klass = burst_class[channel];
-      beat.check = data_check_on;
+      beat.check = data_check_on[channel];
       beat.burst = burst_count[channel];
       beat.bin = bin_count[channel];
       beat_queue[channel].push_back(beat);
@@ -310,7 +323,7 @@ module ec_cluster_tb;
 
     if ($isunknown(out_valid[channel]) || (out_valid[channel] && $isunknown(out_data[channel])))
       report_error($sformatf("channel %0d: unknown value on out%0d_valid or out%0d_data", channel, channel, channel));
-    if (out_valid[channel] && out_forbidden())
+    if (out_valid[channel] && (out_forbidden() || out_low_forced))
       report_error($sformatf("out%0d_valid high while the core domain is in reset", channel));
 
     // Beats that should have left by now
@@ -385,6 +398,90 @@ module ec_cluster_tb;
     #0.05;
     if (core_clk_north !== 1'b1) report_error("core_clk_north is not high with core_clk_south");
   end
+
+  // Forwarded clock pulses
+  // No pulse may be shorter than the PLL's half period. The one exception is
+  // the last PLL pulse when rst_n falls, which resets the PLL at once, so
+  // the bench allows one short high pulse at each fall of rst_n and closes
+  // the allowance at the first reference-rate edge after it. A PLL stop
+  // from the ring gets no such allowance.
+  localparam real PLL_PERIOD_NS = 1.0;
+  localparam real REFERENCE_PERIOD_NS = 10.0;
+  localparam real MIN_PULSE_NS = 0.5;
+  localparam real CLOCK_TOLERANCE_NS = 0.002;
+
+  bit clock_check_on = 1'b0;
+  bit clock_cut_allowed = 1'b0;
+  int clock_cuts = 0;
+  int pll_starts = 0;
+  realtime clock_rise = 0.0;
+  realtime clock_fall = 0.0;
+  realtime clock_period = 0.0;
+  realtime clock_previous_period = 0.0;
+  longint pll_start_cycle = 0;
+
+  always @(posedge core_clk_south) begin
+    if (clock_check_on && clock_fall > 0.0 && $realtime - clock_fall < MIN_PULSE_NS - CLOCK_TOLERANCE_NS)
+      report_error($sformatf("core_clk_south low for only %0.3f ns", $realtime - clock_fall));
+    clock_previous_period = clock_period;
+    clock_period = $realtime - clock_rise;
+    clock_rise = $realtime;
+    if (clock_period > 2.0 * PLL_PERIOD_NS) clock_cut_allowed = 1'b0;
+    if (clock_period < 2.0 * PLL_PERIOD_NS && clock_previous_period > 2.0 * PLL_PERIOD_NS) begin
+      pll_starts++;
+      pll_start_cycle = core_cycle;
+    end
+  end
+
+  always @(negedge core_clk_south) begin
+    if (clock_check_on && clock_rise > 0.0 && $realtime - clock_rise < MIN_PULSE_NS - CLOCK_TOLERANCE_NS) begin
+      if (clock_cut_allowed) begin
+        clock_cut_allowed = 1'b0;
+        clock_cuts++;
+      end else begin
+        report_error($sformatf("core_clk_south high for only %0.3f ns", $realtime - clock_rise));
+      end
+    end
+    clock_fall = $realtime;
+  end
+
+  // Check count periods of the forwarded clock, high and low phases included
+  task automatic check_clock(input real period_ns, input int count, input string what);
+    realtime rise;
+    realtime fall;
+    @(posedge core_clk_south);
+    rise = $realtime;
+    repeat (count) begin
+      @(negedge core_clk_south);
+      fall = $realtime;
+      @(posedge core_clk_south);
+      if ($realtime - rise > period_ns + CLOCK_TOLERANCE_NS || $realtime - rise < period_ns - CLOCK_TOLERANCE_NS
+          || fall - rise > period_ns / 2.0 + CLOCK_TOLERANCE_NS || fall - rise < period_ns / 2.0 - CLOCK_TOLERANCE_NS) begin
+        report_error($sformatf("%s: core_clk_south period %0.3f ns, high %0.3f ns, expected %0.3f ns", what,
+                               $realtime - rise, fall - rise, period_ns));
+        return;
+      end
+      rise = $realtime;
+    end
+  endtask
+
+  // The PLL output reaches the core on the first fast edge after slow ones
+  task automatic wait_pll_start(input int seen);
+    wait (pll_starts > seen);
+  endtask
+
+  // Move the ring clock so that a reference edge follows a ring edge by phase_ns
+  task automatic set_ring_phase(input real phase_ns);
+    real stretch;
+    stretch = ring_phase_ns - phase_ns;
+    if (stretch <= 0.0) stretch = stretch + 10.0;
+    if (stretch >= 10.0) stretch = stretch - 10.0;
+    if (stretch > 0.0) begin
+      ring_stretch_ns = stretch;
+      repeat (2) @(posedge ring_clk);
+    end
+    ring_phase_ns = phase_ns;
+  endtask
 
   // Own traffic
   typedef struct packed {
@@ -691,16 +788,30 @@ module ec_cluster_tb;
 
   // Reset inputs change 2 ns after a ring edge. The returned cycle is the ring
   // cycle in which the input rose.
+  bit reset_phase_random = 1'b0;
+
+  // A random reset phase keeps 0.15 ns clear of the ring edges and of the
+  // reference edges 1.3 ns and 6.3 ns after them, so that the bench still
+  // knows the ring cycle and the clocks see no tie.
+  function automatic real reset_delay();
+    real delay;
+    if (!reset_phase_random) return 2.0;
+    do delay = 0.3 + 0.1 * $urandom_range(93);
+    while ((delay > 1.15 && delay < 1.45) || (delay > 6.15 && delay < 6.45));
+    return delay;
+  endfunction
+
   task automatic pulse_resets(input bit full, input bit ring, input int length_ns, output longint rise);
     int window;
     @(posedge ring_clk);
-    #2;
+    #(reset_delay());
     window = window_fall.size();
     window_fall.push_back(ring_cycle);
     window_rise.push_back(OPEN);
     ring_open_cycle = OPEN;
     if (full) begin
       enter_core_reset();
+      clock_cut_allowed = 1'b1;
       rst_n = 1'b0;
       ref_random = 1'b0;
       pll_control = '0;
@@ -713,7 +824,21 @@ module ec_cluster_tb;
     window_rise[window] = rise;
     if (!rst_n || !ring_rst_n) ring_open_cycle = OPEN;
     else ring_open_cycle = rise + 2;
-    if (full) leave_core_reset();
+    if (full) begin
+      leave_core_reset();
+      fork
+        track_pll_start();
+      join_none
+    end
+  endtask
+
+  // The sweep cannot start before the PLL output reaches the core, so the
+  // beats that must be dropped run from there on.
+  task automatic track_pll_start();
+    int seen;
+    seen = pll_starts;
+    wait_pll_start(seen);
+    if (pll_start_cycle + SWEEP_CYCLES > must_drop_until) must_drop_until = pll_start_cycle + SWEEP_CYCLES;
   endtask
 
   task automatic full_reset(input int length_ns, output longint rise);
@@ -783,6 +908,8 @@ module ec_cluster_tb;
 
   // Both resets are low from time zero, so nothing at the ports is judged
   // before they have acted.
+  int power_up_ns = 0;
+
   task automatic start_up(input bit adapt_off);
     window_fall.push_back(0);
     window_rise.push_back(OPEN);
@@ -790,13 +917,21 @@ module ec_cluster_tb;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     enter_core_reset();
-    repeat (10) @(posedge ring_clk);
-    #2;
+    if (power_up_ns > 0) begin
+      #(power_up_ns - $realtime);
+    end else begin
+      repeat (10) @(posedge ring_clk);
+      #2;
+    end
+    clock_check_on = 1'b1;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     window_rise[window_rise.size() - 1] = ring_cycle;
     ring_open_cycle = ring_cycle + 2;
     leave_core_reset();
+    fork
+      track_pll_start();
+    join_none
     wait_ready(100);
     if (adapt_off) adaptation_off();
     wait_core_cycles(16);
@@ -920,8 +1055,15 @@ module ec_cluster_tb;
     longint rise;
     int lost_id;
     int first_id;
+    int read_id;
     bit returned;
     logic [31:0] reply;
+    logic [15:0] value;
+    longint bursts_at_send;
+    longint bursts_at_return;
+    longint bursts_at_end;
+    longint low;
+    longint high;
 
     start_up(1'b1);
     reset_shadow();
@@ -936,31 +1078,61 @@ module ec_cluster_tb;
     random_traffic = 1'b1;
     wait_core_cycles(1500);
 
-    // Ring reset alone: a packet that enters during it is lost, one in the
-    // first cycle after it passes, and the streams go on untouched. Both
-    // packets are sent back to back with the one idle cycle between them.
+    // Ring reset alone. Channels 1 to 3 carry a burst across it, and
+    // channel 0 a single-beat burst every second cycle. A packet that enters
+    // during the reset is lost. The one in the first cycle after it clears
+    // short_bursts of partition 0, so a lost clear reads too high and a
+    // repeated one too low, and a read follows with the one idle cycle.
+    stop_traffic();
+    for (int channel = 1; channel < 4; channel++) push_segment(channel, 700 + 40 * channel, 5);
+    for (int index = 0; index < 500; index++) push_segment(0, 1, 1);
+    wait_core_cycles(100);
     acquire_ring();
     fork
       ring_reset(30, rise);
       ring_send(make_packet(1'b0, 1, ADDR_MU_SHIFT, 16'h0000), 0, lost_id);
     join
-    ring_send(make_packet(1'b0, 2, ADDR_MU_SHIFT, 16'h0000), rise + 2, first_id);
+    bursts_at_send = burst_count[0];
+    ring_send(make_packet(1'b1, 1, ADDR_SHORT_BURSTS, 16'h0000), rise + 2, first_id);
     if (send_entry[first_id] != rise + 2) report_error("packet after the ring reset not sent in its first cycle");
+    fork
+      begin
+        #60;
+        bursts_at_return = burst_count[0];
+      end
+      ring_send(make_packet(1'b0, 2, ADDR_MU_SHIFT, 16'h0000), 0, read_id);
+    join
     ring_wait(lost_id, returned, reply);
     if (returned) report_error("packet sent during the ring reset came back");
     ring_wait(first_id, returned, reply);
+    if (!returned) report_error("write in the first cycle after the ring reset was lost");
+    ring_wait(read_id, returned, reply);
     release_ring();
-    if (!returned) report_error("packet in the first cycle after the ring reset was lost");
+    if (!returned) report_error("read right after the ring reset was lost");
     else if (reply[15:0] !== shadow[2][ADDR_MU_SHIFT])
       report_error($sformatf("mu_shift read right after the ring reset is %h, expected %h", reply[15:0],
                              shadow[2][ADDR_MU_SHIFT]));
+    wait_segments_done();
+    bursts_at_end = burst_count[0];
+    repeat (20) @(posedge ring_clk);
+    reg_read(1, ADDR_SHORT_BURSTS, value);
+    low = bursts_at_end - bursts_at_return - 2;
+    high = bursts_at_end - bursts_at_send + 40;
+    if (value < low || value > high)
+      report_error($sformatf("short_bursts is %0d after a clear in the first cycle after the ring reset, expected %0d to %0d",
+                             value, low, high));
+    counts_exact[0] = 1'b0;
     check_shadow("after the ring reset");
     for (int hop = 1; hop <= 4; hop++) reg_expect(hop, ADDR_STATUS, 16'h0001, "after the ring reset");
+    random_traffic = 1'b1;
     wait_core_cycles(500);
     stop_traffic();
     check_counter_changes("streams across the ring reset");
 
-    // Soft reset alone, held while bursts keep arriving
+    // Soft reset alone, held while bursts keep arriving. Partition 3 adapts
+    // unchecked before it.
+    write_config(4, ADDR_CONTROL, 16'h0001);
+    data_check_on[3] = 1'b0;
     random_traffic = 1'b1;
     wait_core_cycles(700);
     unsure = 1'b1;
@@ -972,25 +1144,39 @@ module ec_cluster_tb;
     stop_traffic();
     short_burst_train(500);
     wait_core_cycles(100);
+
+    // Release, then a configuration write and a read in the next packet slots.
+    // The write turns adaptation off in partition 3, which the bursts at the
+    // end show.
     acquire_ring();
     leave_core_reset();
     pll_control = 16'h0000;
     ring_send(make_packet(1'b1, 0, ADDR_PLL_CONTROL, 16'h0000), 0, first_id);
-    ring_send(make_packet(1'b0, 4, ADDR_BOUND_GAIN, 16'h0000), 0, lost_id);
+    ring_send(make_packet(1'b1, 4, ADDR_CONTROL, 16'h0000), send_entry[first_id] + 5, lost_id);
+    ring_send(make_packet(1'b0, 4, ADDR_BOUND_GAIN, 16'h0000), send_entry[lost_id] + 5, read_id);
     ring_wait(first_id, returned, reply);
     if (!returned) report_error("soft reset release was lost");
     ring_wait(lost_id, returned, reply);
+    if (!returned) report_error("write right after the soft reset was lost");
+    ring_wait(read_id, returned, reply);
     release_ring();
     if (!returned || reply[15:0] !== shadow[4][ADDR_BOUND_GAIN])
       report_error($sformatf("bound_gain read right after the soft reset is %h, expected %h", reply[15:0],
                              shadow[4][ADDR_BOUND_GAIN]));
+    shadow[4][ADDR_CONTROL] = 16'h0000;
     random_traffic = 1'b1;
     wait_ready(20);
+    data_check_on[3] = 1'b1;
     check_shadow("after the soft reset");
+    reg_expect(4, ADDR_STATUS, 16'h0001, "after a write right after the soft reset");
     wait_core_cycles(1500);
+    note("three bursts after the soft reset, adaptation off everywhere");
+    three_bursts(4'b1111);
 
-    // Full reset alone. The core clock stops, and channels 0 and 1 carry a
-    // beat in the first cycle after it restarts, which must be dropped.
+    // Full reset alone. The core clock falls back to the reference until
+    // the PLL locks again, channels 0 and 1 carry a beat in the first cycle
+    // after the reset and through the sweep, and the top's id is read in
+    // the first ring cycle after it.
     stop_traffic();
     short_burst_train(1000);
     wait_core_cycles(50);
@@ -1002,15 +1188,21 @@ module ec_cluster_tb;
       end
     join
     reset_shadow();
-    ring_send(make_packet(1'b0, 0, ADDR_ID, 16'h0000), rise + 2, first_id);
-    ring_wait(first_id, returned, reply);
-    if (!returned || reply !== {8'b0100_0011, ADDR_ID, ID_TOP})
-      report_error($sformatf("top id read in the first cycle after the full reset came back as %h", reply));
+    fork
+      check_clock(REFERENCE_PERIOD_NS, 10, "after the full reset, before lock");
+      begin
+        ring_send(make_packet(1'b0, 0, ADDR_ID, 16'h0000), rise + 2, first_id);
+        ring_wait(first_id, returned, reply);
+        if (!returned || reply !== {8'b0100_0011, ADDR_ID, ID_TOP})
+          report_error($sformatf("top id read in the first cycle after the full reset came back as %h", reply));
+      end
+    join
     ring_wait(lost_id, returned, reply);
     if (returned) report_error("packet sent during the full reset came back");
     reg_expect(0, ADDR_PLL_CONFIG, PLL_CONFIG_RESET, "after the full reset");
     check_shadow("after the full reset");
     wait_ready(100);
+    check_clock(PLL_PERIOD_NS, 20, "after the full reset and lock");
     adaptation_off();
     for (int hop = 1; hop <= 4; hop++) shadow[hop][ADDR_CONTROL] = 16'h0000;
     random_traffic = 1'b1;
@@ -1027,12 +1219,41 @@ module ec_cluster_tb;
     join
   endtask
 
+  // Every node's registers as the shadow holds them, after a core reset
+  task automatic check_after_reset(input string what);
+    reg_expect(0, ADDR_ID, ID_TOP, what);
+    reg_expect(0, ADDR_PLL_CONTROL, 16'h0000, what);
+    reg_expect(0, ADDR_PLL_CONFIG, PLL_CONFIG_RESET, what);
+    reg_expect(0, ADDR_TOP_STATUS, 16'h0001, what);
+    check_shadow(what);
+    for (int hop = 1; hop <= 4; hop++) begin
+      reg_expect(hop, ADDR_STATUS, 16'h0001, what);
+      for (logic [7:0] address = ADDR_SYMBOLS; address <= ADDR_LATE_SELECTIONS; address++)
+        reg_expect(hop, address, 16'h0000, what);
+    end
+  endtask
+
+  // Write in the first ring cycle after a ring-domain reset that rose in rise
+  task automatic write_first_cycle(input longint rise, input int hop, input logic [7:0] address,
+                                   input logic [15:0] data, input string what);
+    int id;
+    bit returned;
+    logic [31:0] reply;
+    ring_send(make_packet(1'b1, hop, address, data), rise + 2, id);
+    if (send_entry[id] != rise + 2) report_error($sformatf("%s: write not sent in the first cycle", what));
+    ring_wait(id, returned, reply);
+    if (!returned) report_error($sformatf("%s: write in the first cycle was lost", what));
+    shadow[hop][address] = data & config_mask(address);
+  endtask
+
   task automatic run_reset_minimum();
     longint rise;
     logic [15:0] value;
 
+    // Power-up with both resets low for 30 ns from time zero
+    power_up_ns = 30;
     start_up(1'b0);
-    check_reset_values("after power-on reset");
+    check_reset_values("after a 30 ns power-on reset");
     reg_expect(1, 8'h07, 16'h0000, "unused address");
     reg_expect(0, 8'h10, 16'h0000, "unused top address");
     reg_write(2, ADDR_ID, 16'h1234);
@@ -1063,42 +1284,57 @@ module ec_cluster_tb;
     reg_expect(3, ADDR_SYMBOLS, 16'h0000, "counter cleared by a write");
     reg_expect(3, ADDR_VALID_MISMATCH, 16'h0000, "counter cleared by a write");
 
-    // Full reset alone
+    // From here on every reset edge falls at a random point of the ring and
+    // reference cycles.
+    reset_phase_random = 1'b1;
+
+    // Full reset alone. The first ring cycle after it carries a write that
+    // turns adaptation off in partition 0, where the reset had turned it on,
+    // and the three bursts at the end show that the core took it.
     random_phase(2500);
     stop_traffic();
+    acquire_ring();
     full_reset(30, rise);
     reset_shadow();
+    write_first_cycle(rise, 1, ADDR_CONTROL, 16'h0000, "after a 30 ns full reset");
+    release_ring();
     wait_ready(100);
-    check_reset_values("after a 30 ns full reset");
-    adaptation_off();
-    for (int hop = 1; hop <= 4; hop++) shadow[hop][ADDR_CONTROL] = 16'h0000;
+    check_after_reset("after a 30 ns full reset");
+    for (int hop = 2; hop <= 4; hop++) write_config(hop, ADDR_CONTROL, 16'h0000);
+    note("three bursts after the full reset, adaptation off everywhere");
+    three_bursts(4'b1111);
 
-    // Ring reset alone, with traffic running on
+    // Ring reset alone, with traffic running on and a write in the first
+    // cycle after it
     random_phase(2500);
     wait_streams_drained();
     snapshot_counters();
     random_traffic = 1'b1;
     wait_core_cycles(300);
+    acquire_ring();
     ring_reset(30, rise);
+    write_first_cycle(rise, 3, ADDR_BOUND_FLOOR, 16'h0123, "after a 30 ns ring reset");
+    release_ring();
     wait_core_cycles(300);
     wait_streams_drained();
     check_shadow("after a 30 ns ring reset");
     for (int hop = 1; hop <= 4; hop++) reg_expect(hop, ADDR_STATUS, 16'h0001, "after a 30 ns ring reset");
     check_counter_changes("across a 30 ns ring reset");
 
-    // Both together
+    // Both together, with a write in the first cycle after them
     random_phase(2500);
     stop_traffic();
     acquire_ring();
     pulse_resets(1'b1, 1'b1, 30, rise);
-    release_ring();
     reset_shadow();
+    write_first_cycle(rise, 2, ADDR_MU_SHIFT, 16'h0007, "after 30 ns full and ring resets together");
+    release_ring();
     wait_ready(100);
-    check_reset_values("after 30 ns full and ring resets together");
+    check_after_reset("after 30 ns full and ring resets together");
     adaptation_off();
     for (int hop = 1; hop <= 4; hop++) shadow[hop][ADDR_CONTROL] = 16'h0000;
 
-    // Ring reset leading the full reset by 10 ns
+    // Ring reset leading the full reset by about 10 ns
     random_phase(2500);
     stop_traffic();
     unsure = 1'b1;
@@ -1123,11 +1359,40 @@ module ec_cluster_tb;
     wait_core_cycles(40);
     soft_reset(0);
     wait_ready(20);
-    check_shadow("after the shortest soft reset");
-    repeat (20) @(posedge ring_clk);
-    for (int hop = 1; hop <= 4; hop++)
-      for (logic [7:0] address = ADDR_SYMBOLS; address <= ADDR_LATE_SELECTIONS; address++)
-        reg_expect(hop, address, 16'h0000, "counters after the soft reset");
+    check_after_reset("after the shortest soft reset");
+
+    // Soft and ring resets together: a 30 ns ring reset between the two
+    // writes of the shortest soft reset
+    random_phase(2500);
+    stop_traffic();
+    wait_core_cycles(40);
+    unsure = 1'b1;
+    write_pll_control(16'h0002);
+    enter_core_reset();
+    acquire_ring();
+    ring_reset(30, rise);
+    release_ring();
+    leave_core_reset();
+    write_pll_control(16'h0000);
+    wait_ready(20);
+    check_after_reset("after soft and ring resets together");
+
+    // Soft and full resets together: rst_n pulsed while the soft reset is
+    // set, which also clears the soft reset bit
+    random_phase(2500);
+    stop_traffic();
+    wait_core_cycles(40);
+    unsure = 1'b1;
+    write_pll_control(16'h0002);
+    enter_core_reset();
+    acquire_ring();
+    pulse_resets(1'b1, 1'b0, 30, rise);
+    release_ring();
+    reset_shadow();
+    wait_ready(100);
+    check_reset_values("after soft and full resets together");
+    adaptation_off();
+    for (int hop = 1; hop <= 4; hop++) shadow[hop][ADDR_CONTROL] = 16'h0000;
     random_phase(1500);
     wait_streams_drained();
   endtask
@@ -1148,6 +1413,8 @@ module ec_cluster_tb;
     longint bursts_at_end;
     longint low;
     longint high;
+    longint base;
+    longint base_late;
 
     start_up(1'b1);
     reset_shadow();
@@ -1246,6 +1513,154 @@ module ec_cluster_tb;
       end
     end
 
+    // Reads of a counter that climbs by one in every core cycle: channel 0
+    // holds ref_valid high alone, so valid_mismatch of partition 0 counts
+    // all the time. Bytes 2 and 3 of a reply carry one value of the
+    // register, so successive reads never go back. The gaps between reads
+    // vary, so that they meet the status handshake at every phase.
+    channel_enable = 4'b0001;
+    ref_extra_cycles[0] = 40000;
+    wait_core_cycles(100);
+    previous = 0;
+    for (int index = 0; index < 100; index++) begin
+      repeat (index % 5) @(posedge ring_clk);
+      reg_read(1, ADDR_VALID_MISMATCH, value);
+      if (value < previous) begin
+        report_error($sformatf("valid_mismatch read as %h after %h while counting", value, previous));
+        break;
+      end
+      previous = value;
+    end
+    ref_extra_cycles[0] = 0;
+    wait_core_cycles(20);
+    counts_exact = '0;
+
+    // Status reads of partition 0 with a ring reset at every ring cycle from
+    // the read's entry on. Channel 0 carries a single-beat burst every second
+    // cycle, so short_bursts climbs all the time. A read that returns must
+    // never go back, and the read after it must be fresh again, so the
+    // status handshake keeps running through the reset.
+    channel_enable = 4'b0001;
+    base = burst_count[0];
+    reg_write(1, ADDR_SHORT_BURSTS, 16'h0000);
+    repeat (10) @(posedge ring_clk);
+    base_late = burst_count[0];
+    previous = 0;
+    for (int offset = -2; offset <= 20; offset++) begin
+      for (int index = 0; index < 300; index++) push_segment(0, 1, 1);
+      wait_core_cycles(100);
+      acquire_ring();
+      fork
+        ring_send(make_packet(1'b0, 1, ADDR_SHORT_BURSTS, 16'h0000), 0, id);
+        begin
+          @(posedge ring_clk);
+          #0.5;
+          repeat (offset + 1) @(posedge ring_clk);
+          ring_reset(30, rise);
+        end
+      join
+      ring_wait(id, returned, reply);
+      release_ring();
+      if (returned && (reply[15:0] < previous || reply[15:0] > burst_count[0] - base))
+        report_error($sformatf("ring reset at offset %0d: short_bursts read as %0d, after %0d and with %0d bursts sent",
+                               offset, reply[15:0], previous, burst_count[0] - base));
+      if (returned) previous = reply[15:0];
+      reg_expect(1, ADDR_STATUS, 16'h0001, $sformatf("status after a ring reset at offset %0d", offset));
+      repeat (10) @(posedge ring_clk);
+      low = burst_count[0] - base_late - 2;
+      repeat (15) @(posedge ring_clk);
+      reg_read(1, ADDR_SHORT_BURSTS, value);
+      if (value < low || value < previous || value > burst_count[0] - base)
+        report_error($sformatf("ring reset at offset %0d: short_bursts read as %0d afterwards, expected %0d to %0d",
+                               offset, value, low > previous ? low : previous, burst_count[0] - base));
+      previous = value;
+      wait_segments_done();
+    end
+
+    // Status reads with the soft reset set at each ring cycle around them.
+    // A read returns the count from before the reset or the cleared one, and
+    // after the release the count restarts from zero.
+    for (int offset = -12; offset <= 12; offset++) begin
+      if (offset > -5 && offset < 5) continue;
+      for (int index = 0; index < 400; index++) push_segment(0, 1, 1);
+      wait_core_cycles(100);
+      reg_read(1, ADDR_SHORT_BURSTS, value);
+      previous = value;
+      unsure = 1'b1;
+      acquire_ring();
+      pll_control = 16'h0002;
+      if (offset < 0) begin
+        ring_send(make_packet(1'b1, 0, ADDR_PLL_CONTROL, 16'h0002), 0, soft_id);
+        ring_send(make_packet(1'b0, 1, ADDR_SHORT_BURSTS, 16'h0000), send_entry[soft_id] - offset, id);
+      end else begin
+        ring_send(make_packet(1'b0, 1, ADDR_SHORT_BURSTS, 16'h0000), 0, id);
+        ring_send(make_packet(1'b1, 0, ADDR_PLL_CONTROL, 16'h0002), send_entry[id] + offset, soft_id);
+      end
+      ring_wait(id, returned, reply);
+      if (!returned) report_error("status read lost during a soft reset");
+      else if (reply[15:0] != 0 && reply[15:0] < previous)
+        report_error($sformatf("soft reset at offset %0d: short_bursts read as %0d, after %0d", offset, reply[15:0],
+                               previous));
+      ring_wait(soft_id, returned, reply);
+      release_ring();
+      enter_core_reset();
+      wait_core_cycles(20);
+      reg_expect(1, ADDR_SHORT_BURSTS, 16'h0000, $sformatf("soft reset set at offset %0d", offset));
+      leave_core_reset();
+      base = burst_count[0];
+      write_pll_control(16'h0000);
+      wait_ready(20);
+      reg_read(1, ADDR_SHORT_BURSTS, value);
+      if (value > burst_count[0] - base)
+        report_error($sformatf("soft reset at offset %0d: short_bursts read as %0d with %0d bursts sent since", offset,
+                               value, burst_count[0] - base));
+      wait_segments_done();
+    end
+    channel_enable = '1;
+
+    // Full reset, alone and with the ring reset, at every ring cycle of a
+    // configuration write and of a status read, at a random phase. A write
+    // that entered before the reset is gone afterwards, and one that entered
+    // after it stands. A second write must then be taken without an overrun,
+    // so no handshake is left hanging. The PLL relocks behind these, and
+    // every reset falls wherever it finds it.
+    reset_phase_random = 1'b1;
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int offset = -2; offset <= 20; offset++) begin
+        acquire_ring();
+        fork
+          if (kind < 2) ring_send(make_packet(1'b1, 4, ADDR_MU_SHIFT, 16'(offset & 15)), 0, id);
+          else ring_send(make_packet(1'b0, 1, ADDR_STATUS, 16'h0000), 0, id);
+          begin
+            @(posedge ring_clk);
+            #0.5;
+            repeat (offset + 1) @(posedge ring_clk);
+            pulse_resets(1'b1, kind[0], 30, rise);
+          end
+        join
+        ring_wait(id, returned, reply);
+        release_ring();
+        reset_shadow();
+        if (send_entry[id] >= rise + 2) begin
+          if (!returned) report_error($sformatf("packet sent after a full reset (offset %0d) was lost", offset));
+          if (kind < 2) shadow[4][ADDR_MU_SHIFT] = 16'(offset & 15);
+        end
+        if (kind >= 2 && returned && reply[15:0] !== 16'h0000 && reply[15:0] !== 16'h0001)
+          report_error($sformatf("full reset at offset %0d: status read as %h", offset, reply[15:0]));
+        reg_expect(4, ADDR_MU_SHIFT, shadow[4][ADDR_MU_SHIFT], $sformatf("full reset at offset %0d", offset));
+        write_config(4, ADDR_BOUND_FLOOR, 16'(16'h0300 + offset));
+        reg_expect(4, ADDR_BOUND_FLOOR, 16'(16'h0300 + offset),
+                   $sformatf("write after a full reset at offset %0d", offset));
+        reg_read(4, ADDR_STATUS, value);
+        if (value[1]) report_error($sformatf("write_overrun set after a full reset at offset %0d", offset));
+      end
+    end
+    reset_phase_random = 1'b0;
+    wait_ready(100);
+    adaptation_off();
+    for (int hop = 1; hop <= 4; hop++) shadow[hop][ADDR_CONTROL] = 16'h0000;
+    check_shadow("after the full reset sweeps");
+
     // The partitions still cancel after all that
     unsure = 1'b1;
     wait_ready(20);
@@ -1255,20 +1670,103 @@ module ec_cluster_tb;
     wait_streams_drained();
   endtask
 
-  // Run: PLL configuration, loss of lock and a write overrun
-  task automatic run_pll_lock();
+  // Two configuration writes to one partition, the second one spacing ring
+  // cycles after the first. A ring reset ahead of them clears write_overrun.
+  task automatic spacing_trial(input int hop, input int spacing, output bit refused);
+    int first_id;
+    int second_id;
+    bit returned;
+    logic [31:0] reply;
     logic [15:0] value;
-    longint cycle_mark;
+    logic [15:0] gain;
     longint rise;
 
-    start_up(1'b1);
+    gain = 16'((shadow[hop][ADDR_BOUND_GAIN] + 1) & 15);
+    acquire_ring();
+    ring_reset(30, rise);
+    ring_send(make_packet(1'b1, hop, ADDR_MU_SHIFT, 16'(spacing)), 0, first_id);
+    ring_send(make_packet(1'b1, hop, ADDR_BOUND_GAIN, gain), send_entry[first_id] + spacing, second_id);
+    if (send_entry[second_id] != send_entry[first_id] + spacing)
+      report_error($sformatf("second write sent %0d ring cycles after the first, meant %0d",
+                             send_entry[second_id] - send_entry[first_id], spacing));
+    ring_wait(first_id, returned, reply);
+    if (!returned) report_error("first write of a spacing trial was lost");
+    ring_wait(second_id, returned, reply);
+    if (!returned) report_error("second write of a spacing trial was lost");
+    release_ring();
+    shadow[hop][ADDR_MU_SHIFT] = 16'(spacing);
+
+    repeat (10) @(posedge ring_clk);
+    reg_read(hop, ADDR_STATUS, value);
+    refused = value[1];
+    if (!refused) shadow[hop][ADDR_BOUND_GAIN] = gain;
+    reg_expect(hop, ADDR_MU_SHIFT, shadow[hop][ADDR_MU_SHIFT], "first write of a spacing trial");
+    reg_expect(hop, ADDR_BOUND_GAIN, shadow[hop][ADDR_BOUND_GAIN],
+               refused ? "write refused as an overrun" : "write accepted without an overrun");
+  endtask
+
+  // Reference edge positions in a ring cycle, in ns after the ring edge.
+  // 0.0 puts both edges at one instant, which stands for a synchronizer
+  // that resolves late.
+  localparam int PHASES = 15;
+  real phases [PHASES] = '{6.3, 0.0, 0.05, 0.5, 1.0, 2.0, 3.0, 4.0, 5.0, 6.0, 7.0, 8.0, 9.0, 9.5, 9.95};
+
+  // Ring write spacing (start to start) that always completes
+  localparam int SPACING_PLL = 5;
+  localparam int SPACING_REFERENCE = 6;
+
+  // Three full bursts on every channel. Channels in checked must leave all
+  // three unchanged. The others must leave the first two unchanged, since
+  // the first adapts nothing and the second reads cleared coefficients.
+  task automatic three_bursts(input bit [3:0] checked);
+    stop_traffic();
+    wait_core_cycles(LATENCY + 4);
+    ref_random = 1'b1;
+    data_check_on = '1;
+    for (int channel = 0; channel < 4; channel++) begin
+      push_segment(channel, 2048, 1000);
+      push_segment(channel, 2048, 20);
+    end
+    wait_segments_done();
+    data_check_on = checked;
+    for (int channel = 0; channel < 4; channel++) push_segment(channel, 2048, 20);
+    wait_segments_done();
+    wait_core_cycles(LATENCY + 4);
+    data_check_on = '1;
+  endtask
+
+  // Run: the clock switch, PLL configuration, a PLL reset in mid-traffic and
+  // the ring write spacing on either clock
+  task automatic run_pll_lock();
+    logic [15:0] value;
+    longint rise;
+    int first_id;
+    int second_id;
+    int seen;
+    int minimum;
+    int worst;
+    int refused_phase;
+    int refused_spacing;
+    bit refused;
+    bit returned;
+    logic [31:0] reply;
+
+    // The reference reaches the core from power-up until lock
+    fork
+      start_up(1'b1);
+      begin
+        wait (clock_check_on);
+        check_clock(REFERENCE_PERIOD_NS, 20, "power-up, before lock");
+      end
+    join
+    check_clock(PLL_PERIOD_NS, 50, "after lock");
     reset_shadow();
 
     // Adapt unchecked for nine symbols, so that the rotation reaches the
     // upper blocks and both memories and the masks hold data before the
     // core reset.
     for (int hop = 1; hop <= 4; hop++) reg_write(hop, ADDR_CONTROL, 16'h0001);
-    data_check_on = 1'b0;
+    data_check_on = '0;
     for (int channel = 0; channel < 4; channel++)
       for (int index = 0; index < 9; index++) push_segment(channel, 2048, 900 + 10 * channel);
     wait_segments_done();
@@ -1278,64 +1776,109 @@ module ec_cluster_tb;
     // Ignored while the PLL runs
     reg_write(0, ADDR_PLL_CONFIG, 16'h008A);
     reg_expect(0, ADDR_PLL_CONFIG, PLL_CONFIG_RESET, "PLL configuration written while running");
+    write_config(2, ADDR_CONTROL, 16'h0000);
     wait_core_cycles(500);
 
-    // Loss of lock in mid-traffic
-    note("loss of lock");
+    // PLL reset in mid-traffic. The last PLL pulse may be cut, then the
+    // reference takes over, and from its third edge the core is in reset.
+    note("PLL reset in mid-traffic");
     unsure = 1'b1;
     write_pll_control(16'h0001);
     enter_core_reset();
-    repeat (10) @(posedge ring_clk);
-    cycle_mark = core_cycle;
-    repeat (10) @(posedge ring_clk);
-    if (core_cycle != cycle_mark) report_error("core clock still running with the PLL in reset");
-
-    // Only bursts shorter than a symbol follow, so no selection is made and
-    // the masks stay clear until the check after relock.
-    random_traffic = 1'b0;
-    for (int channel = 0; channel < 4; channel++) segments[channel].delete();
-    short_burst_train(1000);
+    wait_core_cycles(3);
+    out_low_forced = 1'b1;
+    check_clock(REFERENCE_PERIOD_NS, 20, "PLL in reset");
     reg_expect(0, ADDR_TOP_STATUS, 16'h0000, "lock with the PLL in reset");
 
-    // With the core clock stopped the first write hangs in its handshake, so
-    // the second one is refused and flagged.
-    write_config(2, ADDR_MU_SHIFT, 16'h0009);
-    reg_write(2, ADDR_BOUND_GAIN, 16'h0003);
-    reg_expect(2, ADDR_MU_SHIFT, 16'h0009, "write accepted with the core clock stopped");
-    reg_expect(2, ADDR_BOUND_GAIN, shadow[2][ADDR_BOUND_GAIN], "write refused during a handshake");
-    reg_read(2, ADDR_STATUS, value);
-    if (!value[1]) report_error("write_overrun not set by a refused write");
+    // The configuration handshake runs on the reference clock. The spacing
+    // is swept over the reference phase, and every spacing from
+    // SPACING_REFERENCE on must complete.
+    note("ring write spacing with the PLL in reset");
+    worst = 0;
+    refused_phase = -1;
+    refused_spacing = 0;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      set_ring_phase(phases[phase]);
+      minimum = 0;
+      for (int spacing = 9; spacing >= SPACING_PLL; spacing--) begin
+        spacing_trial(2, spacing, refused);
+        if (refused && minimum == 0) minimum = spacing + 1;
+        if (refused && spacing >= SPACING_REFERENCE)
+          report_error($sformatf("write %0d ring cycles after another refused with the PLL in reset (phase %0.2f ns)",
+                                 spacing, phases[phase]));
+        if (refused) begin
+          refused_phase = phase;
+          refused_spacing = spacing;
+        end
+      end
+      if (minimum == 0) minimum = SPACING_PLL;
+      if (minimum > worst) worst = minimum;
+      note($sformatf("reference edge %0.2f ns after the ring edge: writes complete from %0d ring cycles apart",
+                     phases[phase], minimum));
+    end
+    note($sformatf("with the PLL in reset, writes complete from %0d ring cycles apart at every phase", worst));
+    if (worst < SPACING_REFERENCE)
+      report_error($sformatf("every write %0d ring cycles apart completed, so the stated spacing of %0d is not the limit",
+                             worst, SPACING_REFERENCE));
+
+    // Leave one refused write standing across the relock
+    if (refused_phase >= 0) begin
+      set_ring_phase(phases[refused_phase]);
+      spacing_trial(2, refused_spacing, refused);
+      if (!refused)
+        report_error($sformatf("write %0d ring cycles apart at phase %0.2f ns no longer refused", refused_spacing,
+                               phases[refused_phase]));
+    end
+    set_ring_phase(6.3);
+
+    // Taken by the core on the reference clock while it is in reset
+    write_config(1, ADDR_CONTROL, 16'h0000);
 
     // Taken while the PLL is in reset
     reg_write(0, ADDR_PLL_CONFIG, 16'h008A);
     reg_expect(0, ADDR_PLL_CONFIG, 16'h008A, "PLL configuration written in reset");
     reg_write(0, ADDR_PLL_CONFIG, PLL_CONFIG_RESET);
     reg_expect(0, ADDR_PLL_CONFIG, PLL_CONFIG_RESET, "PLL configuration written in reset");
+    for (int hop = 1; hop <= 4; hop++)
+      for (logic [7:0] address = ADDR_SYMBOLS; address <= ADDR_LATE_SELECTIONS; address++)
+        reg_expect(hop, address, 16'h0000, "counters with the PLL in reset");
 
-    // Lock returns, the partitions sweep and come back ready
+    // Only bursts shorter than a symbol follow, so no selection is made and
+    // the masks stay clear until the checks after relock. They run on
+    // across the release and the sweep.
+    stop_traffic();
+    short_burst_train(2000);
+    wait_core_cycles(20);
+
+    // Release, with a configuration write in the next ring cycle. The core
+    // leaves reset once the PLL output has reached it.
+    note("PLL released");
+    seen = pll_starts;
+    acquire_ring();
+    pll_control = 16'h0000;
+    ring_send(make_packet(1'b1, 0, ADDR_PLL_CONTROL, 16'h0000), 0, first_id);
+    ring_send(make_packet(1'b1, 3, ADDR_CONTROL, 16'h0000), send_entry[first_id] + 5, second_id);
+    ring_wait(first_id, returned, reply);
+    if (!returned) report_error("PLL release was lost");
+    ring_wait(second_id, returned, reply);
+    if (!returned) report_error("write in the first cycle after the PLL release was lost");
+    release_ring();
+    shadow[3][ADDR_CONTROL] = 16'h0000;
+    wait_pll_start(seen);
+    out_low_forced = 1'b0;
     leave_core_reset();
-    write_pll_control(16'h0000);
+    check_clock(PLL_PERIOD_NS, 50, "after relock");
     wait_lock(50);
     wait_ready(20);
     reg_read(2, ADDR_STATUS, value);
-    if (value !== 16'h0003) report_error($sformatf("status of hop 2 after relock is %h, expected 0003", value));
+    if (value !== (refused_phase >= 0 ? 16'h0003 : 16'h0001))
+      report_error($sformatf("status of hop 2 after relock is %h", value));
     check_shadow("after relock");
 
-    // With cleared memories and masks the first burst adapts nothing, and
-    // the second reads only coefficients that are still zero, so both must
-    // leave unchanged although adaptation is on.
-    stop_traffic();
-    wait_core_cycles(LATENCY + 4);
-    note("two bursts after relock, adaptation on");
-    data_check_on = 1'b1;
-    for (int channel = 0; channel < 4; channel++) begin
-      push_segment(channel, 2048, 1000);
-      push_segment(channel, 2048, 20);
-    end
-    wait_segments_done();
-    data_check_on = 1'b0;
-    for (int channel = 0; channel < 4; channel++) push_segment(channel, 2048, 20);
-    wait_segments_done();
+    // Channels 0 to 2 had adaptation turned off before, during and right
+    // after the PLL reset, so all three bursts must leave unchanged.
+    note("three bursts after relock, adaptation on in channel 3 only");
+    three_bursts(4'b0111);
 
     // Soft reset to clear the adapted coefficients, then check again
     adaptation_off();
@@ -1344,9 +1887,18 @@ module ec_cluster_tb;
     soft_reset(100);
     wait_ready(20);
     note("soft reset done, adaptation off");
-    data_check_on = 1'b1;
+    data_check_on = '1;
     random_traffic = 1'b1;
-    wait_core_cycles(1500);
+
+    // With the PLL running, writes five ring cycles apart complete at every phase
+    for (int phase = 0; phase < PHASES; phase++) begin
+      set_ring_phase(phases[phase]);
+      spacing_trial(2, SPACING_PLL, refused);
+      if (refused)
+        report_error($sformatf("write %0d ring cycles after another refused with the PLL running (phase %0.2f ns)",
+                               SPACING_PLL, phases[phase]));
+    end
+    set_ring_phase(6.3);
 
     // A ring reset clears the overrun flag and keeps the configuration
     ring_reset(30, rise);
@@ -1638,8 +2190,8 @@ module ec_cluster_tb;
     repeat (RING_LATENCY + 6) @(posedge ring_clk);
     if (outstanding.size() > 0) report_error("ring packets still outstanding at the end");
 
-    $display("checked %0d, %0d, %0d and %0d out beats and %0d ring packets in %0d core cycles",
-             out_count[0], out_count[1], out_count[2], out_count[3], send_total, core_cycle);
+    $display("checked %0d, %0d, %0d and %0d out beats and %0d ring packets in %0d core cycles, %0d cut PLL pulses",
+             out_count[0], out_count[1], out_count[2], out_count[3], send_total, core_cycle, clock_cuts);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
