@@ -43,7 +43,18 @@ set ring [at_mean_arrival ring_clk]
 # In func the neighbours launch and capture on the forwarded clocks, so the
 # stream budgets count from those pins. In the test modes the tester times
 # them on test_clk from the mean arrival.
-if {$mode eq "func"} {
+if {$mode eq "func" && [info exists ::clock_tree_built] && [info exists ::env(STAGE_INPUT)]} {
+  # The flow's stages load both corners in one session, where a generated
+  # clock's latency mixes them, so they time the same pins by the core
+  # clock's own arrival at each port's driver.
+  foreach port {core_clk_south core_clk_north} {
+    set port_net [[[ord::get_db_block] findBTerm $port] getNet]
+    set forward_pin($port) [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == output"]
+  }
+  set rx_clock [list -clock core_clk -reference_pin $forward_pin(core_clk_south)]
+  set ref_clock [list -clock core_clk -reference_pin $forward_pin(core_clk_north)]
+  set out_clock [list -clock core_clk -reference_pin $forward_pin(core_clk_south)]
+} elseif {$mode eq "func"} {
   set rx_clock [list -clock core_clk_south]
   set ref_clock [list -clock core_clk_north]
   set out_clock [list -clock core_clk_south]
