@@ -21,8 +21,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # PLL configuration
 # u_pll's reset, multiplier and bandwidth pins have no checks in its Liberty.
-# They are written from the ring only while the PLL reset pin is asserted,
-# which the PLL model asserts in simulation, so no constraint is needed here.
+# The multiplier and bandwidth registers beside it load only while the PLL
+# is seen held in reset, which the PLL model asserts in simulation, so no
+# constraint is needed here.
 
 # Port drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
@@ -106,20 +107,19 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Ring to core domain
-# The ring-domain soft_reset and pll_reset bits reach the core domain only
-# through reset synchronizers, here and in the partitions, so their delay
-# is bounded and their hold is not checked. The handshakes between the two
-# domains lie inside the partitions and are constrained there.
+# The soft reset reaches the core domain through an ec_sync in the top, and
+# the partitions' handshakes lie inside the partitions and are constrained
+# there. These paths keep a one-cycle bound and their hold is not checked.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks $core_domain_clock]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks $core_domain_clock]
 
 # PLL lock and the clock switch
 # lock leaves the PLL on its reference clock and enters an ec_sync in the
-# ring domain and both branches of the clock switch. Each branch of the
-# switch also synchronizes the other's enable, and the PLL reset pin, made
-# from rst_n and the ring's pll_reset bit, enters the reference branch.
-# These are all two-flop synchronizers, so their delay is bounded and their
-# hold is not checked.
+# ring domain. The switch's state machine runs on the reference and takes
+# lock directly. Its request enters the PLL branch through two flops, the
+# PLL branch's state and the stop request come back through two flops each,
+# and its run request enters the core reset synchronizer. Each of these
+# crossings keeps a one-cycle bound and its hold is not checked.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pll_ref_clk] -to [get_clocks [list $core_domain_clock ring_clk]]
 set_false_path -hold -from [get_clocks pll_ref_clk] -to [get_clocks [list $core_domain_clock ring_clk]]
 if {$mode eq "func"} {

@@ -15,8 +15,9 @@ set core_clock_source [get_pins u_pll/clk_out]
 # rate over the same tree below the switch, so setup is covered by the
 # 1 GHz timing and hold is the same, and the forwarded clocks come from
 # that tree too. Functional timing therefore cuts the reference gate's
-# clock arc. The bench checks the switch-over itself: no phase of the
-# forwarded clock shorter than 450 ps and no period shorter than 950 ps.
+# clock arc. The testbench checks the hand-overs in every run: no high or
+# low phase of the forwarded clock under 500 ps, but for the one PLL pulse
+# that a falling rst_n may cut.
 set_disable_timing -from CLK -to GCLK [get_cells u_clock_switch.u_reference_gate.u_icg]
 
 # Test controls

@@ -180,12 +180,92 @@ Found during implementation
        keeps a stale valid bit and shows it on the first forwarded edge after
        the restart.
      - medium
-     - ``out*_valid`` is gated until the PLL has restarted.
+     - ``out*_valid`` was gated until the PLL had restarted. The core clock
+       no longer stops, and the gate is now the core reset (C2).
      - pll_lock
    * - I3
      - With the core clock stopped, a configuration write's handshake cannot
        finish, so a second write five ring cycles later overruns.
      - low
-     - None in the design. The interface document states it, and
-       ``status.write_overrun`` reports it.
-     - pll_lock (refused write sets write_overrun)
+     - The core clock now runs on the reference while the PLL is in
+       reset, so the handshake finishes at that rate. The interface
+       document gives the write spacing, and ``status.write_overrun``
+       reports a write that comes sooner.
+     - pll_lock (write spacing at every reference phase)
+
+Clock switch and core reset
+---------------------------
+
+Gate-level simulation from random start states showed core flops keeping
+their power-up values, because the core was held in reset while the PLL
+stopped its clock and its resets were gates of several registers. The core
+clock now comes from a glitch-free switch that runs the core on the
+reference until lock, and only ``rst_n`` asserts the core reset
+asynchronously. That change was reviewed in two rounds before it landed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A PLL reset from the ring bit or from ``rst_n`` forced the PLL output
+       low during a high phase, so the core and forwarded clocks carried a
+       pulse of 0 to 450 ps, followed by two reference edges with the core
+       out of reset.
+     - high
+     - A ring stop raises the PLL reset pin only once the switch has handed
+       the core back to the reference. ``rst_n`` still resets the PLL at
+       once, and the specification requires the neighbours to share it.
+     - pll_lock (phase and period checks on the forwarded clock)
+   * - C2
+     - Without the out-valid gate, the neighbour captured a stale
+       ``out*_valid`` at the first forwarded edge while ``rst_n`` was low.
+     - medium
+     - ``out*_valid`` is held low while the top's core reset is asserted.
+     - pll_lock, resets (outputs checked at every edge in reset)
+   * - C3
+     - The four-state simulation's soft and lock fault copies no longer
+       matched the RTL, so ``make xsim-fault`` stopped.
+     - high
+     - New edits on the run request.
+     - ``make xsim-fault``
+   * - C4
+     - The soft reset, the PLL reset and the PLL branch's state entered one
+       synchronizer stage, and an 80 ps skew between two bits of one
+       ``pll_control`` write released the core at a reference edge.
+     - low
+     - The soft reset has its own synchronizer, and the run request is one
+       register on the reference.
+     - resets, reset_minimum
+   * - C5
+     - A lock drop of 10 ns or less left the core out of reset, and drops of
+       3 to 20 ns opened both gates at once.
+     - low
+     - A state machine hands the clock over, and a lock loss must complete
+       its return to the reference before the PLL branch can open again.
+     - switch review bench; pll_lock
+   * - C6
+     - The crossing declarations still named the removed lock synchronizer
+       and did not list the switch's own synchronizers.
+     - medium
+     - Declarations rewritten from the crossing check on the routed top.
+     - sign-off crossings
+   * - C7
+     - The reason given for cutting the reference gate's clock arc in func
+       was wrong, since the configuration registers run on the reference
+       before lock.
+     - low
+     - Reason rewritten, with the bench's pulse and period checks as its
+       proof.
+     - pll_lock
+   * - C8
+     - The specification, plan and integration notes contradicted the
+       change.
+     - low
+     - Documents updated.
+     - none (documents)

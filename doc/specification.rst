@@ -376,8 +376,9 @@ The core clock comes from a glitch-free switch (``ec_clock_switch``) ahead
 of the bypass mux. It passes ``pll_ref_clk`` until the PLL reports lock,
 then the PLL output, and it goes back to the reference whenever lock drops
 or a PLL stop is requested (``rst_n`` low, ``pll_control.pll_reset`` set or
-``test_mode`` high). The core domain therefore always has a clock, at
-100 MHz before lock and at 1 GHz after it.
+``test_mode`` high). The core domain therefore has a clock whenever it is
+held in reset, apart from the pauses at each hand-over, at 100 MHz before
+lock and at 1 GHz after it.
 
 A small state machine on the reference's falling edge hands the clock over.
 On lock it closes the reference gate, then asks the PLL branch to open,
@@ -385,8 +386,8 @@ which it does on the PLL's second falling edge. On the way back it drops
 the request, waits five reference cycles and until the PLL branch is seen
 closed through two reference stages, and only then opens the reference
 gate. Each gate is a clock gating cell that changes only while its clock
-is low, so no pulse is shortened, and the core clock pauses for about
-10 ns and 50 ns at the two hand-overs. Once the switch is back on the
+is low, so no pulse is shortened. The core clock pauses for about 12 ns
+on the way to the PLL and for 60 to 80 ns on the way back. Once the switch is back on the
 reference after a lock loss, the PLL branch may open again only after the
 reference gate has opened.
 
@@ -395,7 +396,8 @@ back on the reference, at most ten reference cycles after the bit is set, so
 the last PLL pulse is whole. A stop that ends earlier still holds the PLL
 in reset for one reference cycle. The PLL's multiplier and bandwidth pins
 take a new ``pll_config`` only once the PLL is seen held in reset in the
-ring domain. ``rst_n`` and ``test_mode`` reset the PLL at once, so the
+ring domain, and the stop stays requested until then, even if
+``pll_reset`` is cleared sooner. ``rst_n`` and ``test_mode`` reset the PLL at once, so the
 falling edge of ``rst_n`` can cut one PLL pulse short on the core clock and
 on the forwarded clocks. The neighbours must therefore share ``rst_n``.
 
@@ -429,9 +431,10 @@ Only ``rst_n`` asserts the core reset asynchronously. In the top, the
 soft reset passes an ``ec_sync`` on the core clock, and the switch's
 hand-over to the PLL (a register on the reference) enters the core reset
 synchronizer (``ec_reset_sync_run``) as a run request on its data input,
-gated by the synchronized soft reset. The core reset therefore asserts on
-the second core edge after either cause and releases on the second edge
-after both are clear. The top drives each partition's
+gated by the synchronized soft reset. A soft reset therefore asserts the
+core reset on the fourth core edge after the write. The run request rises
+about three reference cycles after the switch passes the PLL output, and
+the core leaves reset two core edges after that. The top drives each partition's
 ``core_rst_n`` from that synchronized reset. A partition synchronizes ``rst_n``, ``ring_rst_n``
 and ``core_rst_n`` into its domains with ``ec_reset_sync``. Its core domain
 resets on ``rst_n`` or ``core_rst_n``, its ring domain on ``rst_n`` or
@@ -452,10 +455,10 @@ soft_reset  one write  the bit holds the core in reset until cleared
 ==========  =========  ===================================================
 
 While the PLL is in reset or unlocked, the core runs on the reference and
-is held in reset, so every core flop sees the reset on a running clock. The
-core leaves reset two core edges after the switch passes the PLL output,
-and a partition's core two edges after that. After a lock loss the core
-runs two reference edges before its reset acts. The partitions'
+is held in reset, so every core flop sees the reset on a running clock. A
+partition's core leaves reset two core edges after the top's. After a lock
+loss or a ring stop the core runs two reference edges before its reset
+acts. The partitions'
 configuration registers and handshakes, which only ``rst_n`` resets, run on
 the reference whenever the PLL is in reset or unlocked.
 
