@@ -400,15 +400,25 @@ module ec_cluster_tb;
   end
 
   // Forwarded clock pulses
-  // No pulse may be shorter than the PLL's half period. The one exception is
+  // Every high pulse is a whole pulse of the PLL or of the reference, and
+  // no low pulse is shorter than the PLL's half period. The one exception is
   // the last PLL pulse when rst_n falls, which resets the PLL at once, so
   // the bench allows one short high pulse at each fall of rst_n and closes
   // the allowance at the first reference-rate edge after it. A PLL stop
-  // from the ring gets no such allowance.
+  // from the ring gets no such allowance. The clock pauses at each
+  // hand-over, for at most 30 ns onto the PLL and for 40 ns to 100 ns back
+  // to the reference.
   localparam real PLL_PERIOD_NS = 1.0;
   localparam real REFERENCE_PERIOD_NS = 10.0;
   localparam real MIN_PULSE_NS = 0.5;
   localparam real CLOCK_TOLERANCE_NS = 0.002;
+  localparam real PLL_PAUSE_MAX_NS = 30.0;
+  localparam real REFERENCE_PAUSE_MIN_NS = 40.0;
+  localparam real REFERENCE_PAUSE_MAX_NS = 100.0;
+
+  function automatic bit near(input real value, input real target);
+    return value > target - CLOCK_TOLERANCE_NS && value < target + CLOCK_TOLERANCE_NS;
+  endfunction
 
   bit clock_check_on = 1'b0;
   bit clock_cut_allowed = 1'b0;
@@ -418,6 +428,8 @@ module ec_cluster_tb;
   realtime clock_fall = 0.0;
   realtime clock_period = 0.0;
   realtime clock_previous_period = 0.0;
+  realtime clock_low = 0.0;
+  realtime clock_previous_low = 0.0;
   longint pll_start_cycle = 0;
 
   always @(posedge core_clk_south) begin
@@ -431,15 +443,27 @@ module ec_cluster_tb;
       pll_starts++;
       pll_start_cycle = core_cycle;
     end
+    clock_previous_low = clock_low;
+    clock_low = $realtime - clock_fall;
+    if (clock_check_on && clock_fall > 0.0) begin
+      if (clock_period < 2.0 * PLL_PERIOD_NS && clock_previous_period > 2.0 * PLL_PERIOD_NS
+          && clock_previous_low > PLL_PAUSE_MAX_NS)
+        report_error($sformatf("core clock paused %0.3f ns before the PLL took over", clock_previous_low));
+      if (clock_period > 2.0 * PLL_PERIOD_NS && clock_previous_period > 0.0
+          && clock_previous_period < 2.0 * PLL_PERIOD_NS
+          && (clock_low < REFERENCE_PAUSE_MIN_NS || clock_low > REFERENCE_PAUSE_MAX_NS))
+        report_error($sformatf("core clock paused %0.3f ns before the reference took over", clock_low));
+    end
   end
 
   always @(negedge core_clk_south) begin
-    if (clock_check_on && clock_rise > 0.0 && $realtime - clock_rise < MIN_PULSE_NS - CLOCK_TOLERANCE_NS) begin
-      if (clock_cut_allowed) begin
+    if (clock_check_on && clock_rise > 0.0 && !near($realtime - clock_rise, PLL_PERIOD_NS / 2.0)
+        && !near($realtime - clock_rise, REFERENCE_PERIOD_NS / 2.0)) begin
+      if (clock_cut_allowed && $realtime - clock_rise < PLL_PERIOD_NS / 2.0) begin
         clock_cut_allowed = 1'b0;
         clock_cuts++;
       end else begin
-        report_error($sformatf("core_clk_south high for only %0.3f ns", $realtime - clock_rise));
+        report_error($sformatf("core_clk_south high for %0.3f ns", $realtime - clock_rise));
       end
     end
     clock_fall = $realtime;
@@ -1630,7 +1654,7 @@ module ec_cluster_tb;
         acquire_ring();
         fork
           if (kind < 2) ring_send(make_packet(1'b1, 4, ADDR_MU_SHIFT, 16'(offset & 15)), 0, id);
-          else ring_send(make_packet(1'b0, 1, ADDR_STATUS, 16'h0000), 0, id);
+          else ring_send(make_packet(1'b0, 1, kind == 2 ? ADDR_SHORT_BURSTS : ADDR_STATUS, 16'h0000), 0, id);
           begin
             @(posedge ring_clk);
             #0.5;
@@ -1645,7 +1669,9 @@ module ec_cluster_tb;
           if (!returned) report_error($sformatf("packet sent after a full reset (offset %0d) was lost", offset));
           if (kind < 2) shadow[4][ADDR_MU_SHIFT] = 16'(offset & 15);
         end
-        if (kind >= 2 && returned && reply[15:0] !== 16'h0000 && reply[15:0] !== 16'h0001)
+        if (kind == 2 && returned && send_entry[id] >= rise + 2 && reply[15:0] !== 16'h0000)
+          report_error($sformatf("full reset at offset %0d: short_bursts read as %h after it", offset, reply[15:0]));
+        if (kind == 3 && returned && reply[15:0] !== 16'h0000 && reply[15:0] !== 16'h0001)
           report_error($sformatf("full reset at offset %0d: status read as %h", offset, reply[15:0]));
         reg_expect(4, ADDR_MU_SHIFT, shadow[4][ADDR_MU_SHIFT], $sformatf("full reset at offset %0d", offset));
         write_config(4, ADDR_BOUND_FLOOR, 16'(16'h0300 + offset));
