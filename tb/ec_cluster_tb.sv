@@ -406,15 +406,15 @@ module ec_cluster_tb;
   // the bench allows one short high pulse at each fall of rst_n and closes
   // the allowance at the first reference-rate edge after it. A PLL stop
   // from the ring gets no such allowance. The clock pauses at each
-  // hand-over, for at most 30 ns onto the PLL and for 40 ns to 100 ns back
+  // hand-over, for at most 30 ns onto the PLL and for 60 ns to 80 ns back
   // to the reference.
   localparam real PLL_PERIOD_NS = 1.0;
   localparam real REFERENCE_PERIOD_NS = 10.0;
   localparam real MIN_PULSE_NS = 0.5;
   localparam real CLOCK_TOLERANCE_NS = 0.002;
   localparam real PLL_PAUSE_MAX_NS = 30.0;
-  localparam real REFERENCE_PAUSE_MIN_NS = 40.0;
-  localparam real REFERENCE_PAUSE_MAX_NS = 100.0;
+  localparam real REFERENCE_PAUSE_MIN_NS = 60.0;
+  localparam real REFERENCE_PAUSE_MAX_NS = 80.0;
 
   function automatic bit near(input real value, input real target);
     return value > target - CLOCK_TOLERANCE_NS && value < target + CLOCK_TOLERANCE_NS;
@@ -1439,6 +1439,9 @@ module ec_cluster_tb;
     longint high;
     longint base;
     longint base_late;
+    int first_id;
+    bit first_returned;
+    logic [31:0] first_reply;
 
     start_up(1'b1);
     reset_shadow();
@@ -1663,6 +1666,13 @@ module ec_cluster_tb;
           end
         join
         ring_wait(id, returned, reply);
+        if (kind == 2) begin
+          ring_send(make_packet(1'b0, 1, ADDR_SHORT_BURSTS, 16'h0000), rise + 2, first_id);
+          ring_wait(first_id, first_returned, first_reply);
+          if (!first_returned || first_reply[15:0] !== 16'h0000)
+            report_error($sformatf("short_bursts read in ring cycle %0d after a full reset is %h",
+                                   send_entry[first_id] - rise, first_reply[15:0]));
+        end
         release_ring();
         reset_shadow();
         if (send_entry[id] >= rise + 2) begin
