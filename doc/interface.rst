@@ -135,8 +135,9 @@ configuration write is still in     is set until a ring or full reset. Packets f
 its handshake                       ring cycles apart always complete while the
                                     core clock runs from the PLL. While the PLL is
                                     in reset or unlocked the core clock runs at the
-                                    reference rate, and packets must then be eight
-                                    ring cycles apart.
+                                    reference rate and pauses at each hand-over,
+                                    and packets must then be eleven ring cycles
+                                    apart.
 ring read of a register being       The read returns the ring node's copy, which
 written                             holds the new value from the write's own
                                     packet on, unless that write was ignored as

@@ -1750,6 +1750,60 @@ module ec_cluster_tb;
   // Ring write spacing (start to start) that always completes
   localparam int SPACING_PLL = 5;
   localparam int SPACING_REFERENCE = 6;
+  localparam int SPACING_HANDOVER = 11;
+
+  // Two writes to the partition at hop, spacing ring cycles apart, around a
+  // PLL stop, so that the first handshake meets the pause of the hand-over
+  // back to the reference. With delay 0 the stop goes five ring cycles after
+  // the first write, otherwise the first write goes delay cycles after the
+  // stop. The PLL is released afterwards, and the trial ends when its output
+  // has reached the core again.
+  task automatic handover_trial(input int hop, input int delay, input int spacing, output bit refused);
+    int stop_id;
+    int first_id;
+    int second_id;
+    int seen;
+    bit returned;
+    logic [31:0] reply;
+    logic [15:0] value;
+    logic [15:0] gain;
+    longint rise;
+
+    gain = 16'((shadow[hop][ADDR_BOUND_GAIN] + 1) & 15);
+    acquire_ring();
+    ring_reset(30, rise);
+    pll_control = 16'h0001;
+    if (delay == 0) begin
+      ring_send(make_packet(1'b1, hop, ADDR_MU_SHIFT, 16'(spacing & 15)), 0, first_id);
+      ring_send(make_packet(1'b1, 0, ADDR_PLL_CONTROL, 16'h0001), send_entry[first_id] + 5, stop_id);
+    end else begin
+      ring_send(make_packet(1'b1, 0, ADDR_PLL_CONTROL, 16'h0001), 0, stop_id);
+      ring_send(make_packet(1'b1, hop, ADDR_MU_SHIFT, 16'(spacing & 15)), send_entry[stop_id] + delay, first_id);
+    end
+    ring_send(make_packet(1'b1, hop, ADDR_BOUND_GAIN, gain), send_entry[first_id] + spacing, second_id);
+    if (send_entry[second_id] != send_entry[first_id] + spacing)
+      report_error("second write of a hand-over trial not sent at its cycle");
+    ring_wait(first_id, returned, reply);
+    if (!returned) report_error("first write of a hand-over trial was lost");
+    ring_wait(stop_id, returned, reply);
+    if (!returned) report_error("PLL stop of a hand-over trial was lost");
+    ring_wait(second_id, returned, reply);
+    if (!returned) report_error("second write of a hand-over trial was lost");
+    release_ring();
+    shadow[hop][ADDR_MU_SHIFT] = 16'(spacing & 15);
+
+    repeat (20) @(posedge ring_clk);
+    reg_read(hop, ADDR_STATUS, value);
+    refused = value[1];
+    if (!refused) shadow[hop][ADDR_BOUND_GAIN] = gain;
+    reg_expect(hop, ADDR_MU_SHIFT, shadow[hop][ADDR_MU_SHIFT], "first write of a hand-over trial");
+    reg_expect(hop, ADDR_BOUND_GAIN, shadow[hop][ADDR_BOUND_GAIN],
+               refused ? "write refused as an overrun" : "write accepted without an overrun");
+
+    seen = pll_starts;
+    write_pll_control(16'h0000);
+    wait_pll_start(seen);
+  endtask
 
   // Three full bursts on every channel. Channels in checked must leave all
   // three unchanged. The others must leave the first two unchanged, since
@@ -1923,6 +1977,47 @@ module ec_cluster_tb;
     soft_reset(100);
     wait_ready(20);
     note("soft reset done, adaptation off");
+    data_check_on = '1;
+    random_traffic = 1'b1;
+
+    // Writes whose handshake meets the hand-over back to the reference. The
+    // spacing grows until the second write is taken, and the largest spacing
+    // needed must be SPACING_HANDOVER. Every hop and placement is tried at
+    // 6.3 ns and 0 ns, and the worst one, a stop between two writes to hop 4,
+    // at every phase.
+    note("ring write spacing across the hand-over to the reference");
+    stop_traffic();
+    wait_streams_drained();
+    unsure = 1'b1;
+    enter_core_reset();
+    worst = 0;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      set_ring_phase(phases[phase]);
+      for (int hop = 1; hop <= 4; hop++) begin
+        for (int delay = 0; delay <= 6; delay++) begin
+          if (delay > 0 && delay < 5) continue;
+          if (phase >= 2 && (hop != 4 || delay != 0)) continue;
+          minimum = 0;
+          for (int spacing = delay == 0 ? 10 : SPACING_PLL; spacing <= 20 && minimum == 0; spacing++) begin
+            handover_trial(hop, delay, spacing, refused);
+            if (!refused) minimum = spacing;
+          end
+          if (minimum == 0) report_error($sformatf("writes to hop %0d refused at every spacing", hop));
+          if (minimum > worst) worst = minimum;
+          note($sformatf("reference edge %0.2f ns after the ring edge, hop %0d, %s: writes complete from %0d apart",
+                         ring_phase_ns, hop,
+                         delay == 0 ? "stop between the writes" : $sformatf("first write %0d after the stop", delay),
+                         minimum));
+        end
+      end
+    end
+    set_ring_phase(6.3);
+    note($sformatf("across the hand-over, writes complete from %0d ring cycles apart", worst));
+    if (worst != SPACING_HANDOVER)
+      report_error($sformatf("writes across the hand-over complete from %0d ring cycles apart, the stated spacing is %0d",
+                             worst, SPACING_HANDOVER));
+    leave_core_reset();
+    wait_ready(20);
     data_check_on = '1;
     random_traffic = 1'b1;
 
