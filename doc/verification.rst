@@ -425,12 +425,12 @@ datapath.
 Results
 -------
 
-On commit 8641e71 (RTL of 8613ef6), ``signoff run signoff/ec_cluster.toml
+On commit cea76e6 (RTL of 8613ef6), ``signoff run signoff/ec_cluster.toml
 --only design,bench`` passes eleven of the twelve runs. ``config_transfer``
 fails on a torn counter read, which is a fault of the RTL (see Known misses).
-Together the runs take about 24 s of CPU time in Verilator, between 0.5 s
-(scan_mode) and 6.0 s (config_transfer) each, and the build takes about
-2 minutes. The workload run prints ``FIGURE latency_cycles 8`` and
+Together the runs take about 27 s of CPU time in Verilator on a loaded
+machine, between 0.4 s (scan_mode) and 6.8 s (config_transfer) each, and
+the build takes about 2 minutes. The workload run prints ``FIGURE latency_cycles 8`` and
 ``FIGURE burst_cycles 2048``, against limits of 10 and 2,048.
 
 In the same runs the rst_n falls cut a PLL pulse 38 times in
@@ -441,7 +441,7 @@ back to the reference.
 
 Sign-off does not count coverage or mutants while a run fails. They were
 therefore measured with ``signoff run signoff/ec_cluster.toml --only
-bench,coverage,mutants`` on an unpublished copy of commit 8641e71 in which
+bench,coverage,mutants`` on an unpublished copy of commit cea76e6 in which
 the three checks that the torn read trips print a note instead of an error,
 and every other check is as committed. All twelve runs pass there.
 
