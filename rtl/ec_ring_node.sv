@@ -51,6 +51,7 @@ module ec_ring_node (
   logic        reading;
   logic [15:0] read_value;
   logic [7:0]  out_byte;
+  logic [7:0]  read_low_byte;
   logic        write_strobe;
   logic        writable;
   logic        handshake_busy;
@@ -136,14 +137,22 @@ module ec_ring_node (
   end
 
   // Output byte
+  // The low byte of a read is held from the cycle of the high byte, so the
+  // reply carries one value even when a counter copy moves between them.
   assign reading = packet_target && !packet_write;
+
+  always_ff @(posedge ring_clk) begin
+    if (byte_position == 2'd2) begin
+      read_low_byte <= read_value[7:0];
+    end
+  end
 
   always_comb begin
     case (byte_position)
       2'd0: out_byte = {byte_data[7], byte_data[6] || header_target, byte_data[5:3], byte_data[2:0] - 3'd1};
       2'd1: out_byte = byte_data;
       2'd2: out_byte = reading ? read_value[15:8] : byte_data;
-      default: out_byte = reading ? read_value[7:0] : byte_data;
+      default: out_byte = reading ? read_low_byte : byte_data;
     endcase
   end
 
