@@ -108,7 +108,12 @@ address  name          reset   function
 0x00     id            0xEC00  read only
 0x01     pll_control   0x0000  bit 0 pll_reset, bit 1 soft_reset
 0x02     pll_config    0x004A  bits 5:0 multiplier (10), bits 7:6 loop bandwidth
-                               (1). Taken only while pll_reset is already 1.
+                               (1). Taken only while pll_reset is already 1,
+                               and passed to the PLL once it is held in reset.
+                               The multiplier must lie from 1 to 10: at 0 the
+                               PLL gives no output and the core clock stops
+                               after lock until a PLL stop or rst_n, and above
+                               10 the core runs faster than it is timed for.
 0x03     status        0x0000  read only: bit 0 pll_lock (synchronized)
 =======  ============  ======  ==================================================
 

@@ -392,7 +392,8 @@ reference after a lock loss, the PLL branch may open again only after the
 reference gate has opened.
 
 A stop from the ring reaches the PLL's reset pin only after the switch is
-back on the reference, at most ten reference cycles after the bit is set, so
+back on the reference, at most 110 ns (a ring and ten reference cycles)
+after the bit is set, so
 the last PLL pulse is whole. A stop that ends earlier still holds the PLL
 in reset for one reference cycle. The PLL's multiplier and bandwidth pins
 take a new ``pll_config`` only once the PLL is seen held in reset in the

@@ -63,7 +63,7 @@ module ec_cluster (
   logic        pll_stop_request;
   logic        pll_hold;
   logic        pll_held;
-  logic        pll_config_pending;
+  logic        pll_stop;
   logic        core_run;
   logic        soft_reset_seen;
   logic        switched_clk;
@@ -103,7 +103,7 @@ module ec_cluster (
   // A stop from the ring reaches the PLL's reset pin only through the clock
   // switch, once the core runs on the reference. rst_n and test_mode act at
   // once.
-  assign pll_stop_request = !rst_n || pll_reset || pll_config_pending || test_mode;
+  assign pll_stop_request = !rst_n || pll_stop || test_mode;
   assign pll_reset_pin = !rst_n || test_mode || pll_hold;
 
   ec_pll u_pll (
@@ -115,10 +115,11 @@ module ec_cluster (
     .lock       (pll_lock)
   );
 
-  // PLL configuration pins
-  // A new configuration is passed on only once the PLL is seen held in
-  // reset, which comes a few reference cycles after the ring's stop bit.
-  // The stop stays pending until then, even if the bit is cleared sooner.
+  // PLL stop and configuration pins
+  // The ring's stop bit is registered once more, so that the switch takes
+  // one stop signal from the ring domain. The stop stays set until the PLL
+  // is seen held in reset, even if the bit is cleared sooner, and a new
+  // configuration is passed on only while it is held.
   ec_sync u_pll_hold_sync (
     .clk   (ring_clk),
     .rst_n (config_reset_n),
@@ -128,16 +129,16 @@ module ec_cluster (
 
   always_ff @(posedge ring_clk) begin
     if (!config_reset_n) begin
-      pll_config_pending <= 1'b0;
+      pll_stop <= 1'b0;
       pll_multiplier_pin <= ec_pkg::RESET_PLL_CONFIG[5:0];
       pll_bandwidth_pin <= ec_pkg::RESET_PLL_CONFIG[7:6];
     end else begin
       if (pll_reset) begin
-        pll_config_pending <= 1'b1;
+        pll_stop <= 1'b1;
       end else if (pll_held) begin
-        pll_config_pending <= 1'b0;
+        pll_stop <= 1'b0;
       end
-      if (pll_held && (pll_reset || pll_config_pending)) begin
+      if (pll_held && pll_stop) begin
         pll_multiplier_pin <= pll_multiplier;
         pll_bandwidth_pin <= pll_bandwidth;
       end

@@ -88,23 +88,52 @@ lib = { slow = "build/ec_partition/views/ec_partition_ss.lib", typical = "build/
 
 # Crossings
 # The handshakes between the ring and core domains lie inside the
-# partitions and are listed in their own configuration.
+# partitions and are listed in their own configuration. The top's core
+# registers sit behind the clock switch and form one domain on core_clk and
+# pll_ref_clk.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_pll.lock"]
-reason = "PLL lock, into one ec_sync in the core domain and one in the ring domain"
+reason = "PLL lock, into an ec_sync in the ring domain; the switch's state machine runs on the PLL's own reference clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.soft_reset"]
+reason = "soft reset bit, into an ec_sync on the core clock ahead of the core reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pll_stop"]
+reason = "the ring's PLL stop, into the clock switch's two-stage synchronizer on the reference"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_switch.pll_request", "u_clock_switch.pll_enable", "u_clock_switch.core_run"]
+reason = "clock switch hand-over: the request into two flops on the PLL clock, the PLL branch's state back into two flops on the reference, and the run request into the core reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_switch.pll_hold"]
+to = ["u_pll_hold_sync.*"]
+reason = "PLL held in reset, into an ec_sync in the ring domain that lets the configuration pins load"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_switch.pll_hold"]
+to = ["u_clock_switch.pll_first_stage", "u_clock_switch.pll_enable"]
+reason = "the PLL reset pin clears the switch's PLL branch while the PLL holds its output low"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "ring_rst_n", "u_ring_node.soft_reset"]
-to = ["u_part*.rst_n", "u_part*.ring_rst_n", "u_part*.core_rst_n"]
+from = ["rst_n", "ring_rst_n"]
+to = ["u_part*.rst_n", "u_part*.ring_rst_n"]
 reason = "resets into the partitions, each synchronized there by ec_reset_sync and checked in the partition's own crossings"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rst_n", "ring_rst_n", "u_ring_node.soft_reset", "u_ring_node.pll_reset"]
-reason = "asynchronous resets and the ring's reset bits, each released through ec_reset_sync"
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous resets, each released through a reset synchronizer"
 
 [[crossing]]
 scheme = "other"
