@@ -21,8 +21,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # PLL configuration
 # u_pll's reset, multiplier and bandwidth pins have no checks in its Liberty.
-# They are written from the ring only while the PLL reset pin is asserted,
-# which the PLL model asserts in simulation, so no constraint is needed here.
+# The multiplier and bandwidth registers beside it load only while the PLL
+# is seen held in reset, which the PLL model asserts in simulation, so no
+# constraint is needed here.
 
 # Port drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
@@ -39,17 +40,36 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival $core_domain_clock]
 set ring [at_mean_arrival ring_clk]
 
-# Receive streams
-set_input_delay {*}$core -max 400 [get_ports rx*]
-set_input_delay {*}$core -min 0 [get_ports rx*]
-
-# Reference streams
-set_input_delay {*}$core -max 500 [get_ports ref*]
-set_input_delay {*}$core -min 0 [get_ports ref*]
-
-# Canceled streams
-set_output_delay {*}$core -max 450 [get_ports out*]
-set_output_delay {*}$core -min 0 [get_ports out*]
+# Streams
+# In func the neighbours launch and capture on the forwarded clocks, so the
+# stream budgets count from those pins. In the test modes the tester times
+# them on test_clk from the mean arrival.
+if {$mode eq "func" && [info exists ::clock_tree_built] && [info exists ::env(STAGE_INPUT)]} {
+  # The flow's stages load both corners in one session, where a generated
+  # clock's latency mixes them, so they time the same pins by the core
+  # clock's own arrival at each port's driver.
+  foreach port {core_clk_south core_clk_north} {
+    set port_net [[[ord::get_db_block] findBTerm $port] getNet]
+    set forward_pin($port) [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == output"]
+  }
+  set rx_clock [list -clock core_clk -reference_pin $forward_pin(core_clk_south)]
+  set ref_clock [list -clock core_clk -reference_pin $forward_pin(core_clk_north)]
+  set out_clock [list -clock core_clk -reference_pin $forward_pin(core_clk_south)]
+} elseif {$mode eq "func"} {
+  set rx_clock [list -clock core_clk_south]
+  set ref_clock [list -clock core_clk_north]
+  set out_clock [list -clock core_clk_south]
+} else {
+  set rx_clock $core
+  set ref_clock $core
+  set out_clock $core
+}
+set_input_delay {*}$rx_clock -max 400 [get_ports rx*]
+set_input_delay {*}$rx_clock -min 0 [get_ports rx*]
+set_input_delay {*}$ref_clock -max 500 [get_ports ref*]
+set_input_delay {*}$ref_clock -min 0 [get_ports ref*]
+set_output_delay {*}$out_clock -max 450 [get_ports out*]
+set_output_delay {*}$out_clock -min 0 [get_ports out*]
 
 # Register ring
 set_input_delay {*}$ring -max 4000 [get_ports ring_in*]
@@ -87,15 +107,22 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Ring to core domain
-# The ring-domain soft_reset and pll_reset bits reach the core domain only
-# through reset synchronizers, here and in the partitions, so their delay
-# is bounded and their hold is not checked. The handshakes between the two
-# domains lie inside the partitions and are constrained there.
+# The soft reset reaches the core domain through an ec_sync in the top, and
+# the partitions' handshakes lie inside the partitions and are constrained
+# there. These paths keep a one-cycle bound and their hold is not checked.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks $core_domain_clock]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks $core_domain_clock]
 
-# PLL lock
-# lock leaves the PLL on its reference clock and enters an ec_sync in each
-# of the core and ring domains.
+# PLL lock and the clock switch
+# lock leaves the PLL on its reference clock and enters an ec_sync in the
+# ring domain. The switch's state machine runs on the reference and takes
+# lock directly. Its request enters the PLL branch through two flops, the
+# PLL branch's state and the stop request come back through two flops each,
+# and its run request enters the core reset synchronizer. Each of these
+# crossings keeps a one-cycle bound and its hold is not checked.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pll_ref_clk] -to [get_clocks [list $core_domain_clock ring_clk]]
 set_false_path -hold -from [get_clocks pll_ref_clk] -to [get_clocks [list $core_domain_clock ring_clk]]
+if {$mode eq "func"} {
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks [list core_clk ring_clk]] -to [get_clocks pll_ref_clk]
+  set_false_path -hold -from [get_clocks [list core_clk ring_clk]] -to [get_clocks pll_ref_clk]
+}

@@ -108,7 +108,12 @@ address  name          reset   function
 0x00     id            0xEC00  read only
 0x01     pll_control   0x0000  bit 0 pll_reset, bit 1 soft_reset
 0x02     pll_config    0x004A  bits 5:0 multiplier (10), bits 7:6 loop bandwidth
-                               (1). Taken only while pll_reset is already 1.
+                               (1). Taken only while pll_reset is already 1,
+                               and passed to the PLL once it is held in reset.
+                               The multiplier must lie from 1 to 10: at 0 the
+                               PLL gives no output and the core clock stops
+                               after lock until a PLL stop or rst_n, and above
+                               10 the core runs faster than it is timed for.
 0x03     status        0x0000  read only: bit 0 pll_lock (synchronized)
 =======  ============  ======  ==================================================
 
@@ -133,8 +138,11 @@ burst start in one cycle            before the cycle, then the beat starts the n
 ring write while the previous       The write is ignored and ``status.write_overrun``
 configuration write is still in     is set until a ring or full reset. Packets five
 its handshake                       ring cycles apart always complete while the
-                                    core clock runs. With the PLL in reset the core
-                                    clock stops, so a second write then overruns.
+                                    core clock runs from the PLL. While the PLL is
+                                    in reset or unlocked the core clock runs at the
+                                    reference rate and pauses at each hand-over,
+                                    and packets must then be eleven ring cycles
+                                    apart.
 ring read of a register being       The read returns the ring node's copy, which
 written                             holds the new value from the write's own
                                     packet on, unless that write was ignored as

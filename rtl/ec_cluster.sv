@@ -58,10 +58,16 @@ module ec_cluster (
   logic        soft_reset;
   logic [5:0]  pll_multiplier;
   logic [1:0]  pll_bandwidth;
+  logic [5:0]  pll_multiplier_pin;
+  logic [1:0]  pll_bandwidth_pin;
+  logic        pll_stop_request;
+  logic        pll_hold;
+  logic        pll_held;
+  logic        pll_stop;
+  logic        core_run;
+  logic        soft_reset_seen;
+  logic        switched_clk;
   logic        core_clk;
-  logic        pll_started;
-  logic        lock_core;
-  logic        core_rst_n;
   logic        core_reset_n;
   logic        ring_reset_n;
   logic        config_reset_n;
@@ -79,7 +85,6 @@ module ec_cluster (
   logic [31:0] out_data [4];
   logic [3:0]  out_pin_valid;
   logic [31:0] out_pin_data [4];
-  logic        out_enable;
 
   // Selector
   logic [3:0]  norm_req;
@@ -95,19 +100,65 @@ module ec_cluster (
   logic [7:0]  ring_data [5];
 
   // PLL
-  assign pll_reset_pin = !rst_n || pll_reset || test_mode;
+  // A stop from the ring reaches the PLL's reset pin only through the clock
+  // switch, once the core runs on the reference. rst_n and test_mode act at
+  // once.
+  assign pll_stop_request = !rst_n || pll_stop || test_mode;
+  assign pll_reset_pin = !rst_n || test_mode || pll_hold;
 
   ec_pll u_pll (
     .ref_clk    (pll_ref_clk),
     .reset      (pll_reset_pin),
-    .multiplier (pll_multiplier),
-    .bandwidth  (pll_bandwidth),
+    .multiplier (pll_multiplier_pin),
+    .bandwidth  (pll_bandwidth_pin),
     .clk_out    (pll_clk),
     .lock       (pll_lock)
   );
 
+  // PLL stop and configuration pins
+  // The ring's stop bit is registered once more, so that the switch takes
+  // one stop signal from the ring domain. The stop stays set until the PLL
+  // is seen held in reset, even if the bit is cleared sooner, and a new
+  // configuration is passed on only while it is held.
+  ec_sync u_pll_hold_sync (
+    .clk   (ring_clk),
+    .rst_n (config_reset_n),
+    .d     (pll_hold),
+    .q     (pll_held)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    if (!config_reset_n) begin
+      pll_stop <= 1'b0;
+      pll_multiplier_pin <= ec_pkg::RESET_PLL_CONFIG[5:0];
+      pll_bandwidth_pin <= ec_pkg::RESET_PLL_CONFIG[7:6];
+    end else begin
+      if (pll_reset) begin
+        pll_stop <= 1'b1;
+      end else if (pll_held) begin
+        pll_stop <= 1'b0;
+      end
+      if (pll_held && pll_stop) begin
+        pll_multiplier_pin <= pll_multiplier;
+        pll_bandwidth_pin <= pll_bandwidth;
+      end
+    end
+  end
+
+  // Core clock
+  ec_clock_switch u_clock_switch (
+    .clk_reference (pll_ref_clk),
+    .clk_pll       (pll_clk),
+    .stop_request  (pll_stop_request),
+    .pll_lock      (pll_lock),
+    .pll_reset_pin (pll_reset_pin),
+    .pll_hold      (pll_hold),
+    .core_run      (core_run),
+    .clk_out       (switched_clk)
+  );
+
   ec_clock_mux u_clock_mux (
-    .clk_pll  (pll_clk),
+    .clk_pll  (switched_clk),
     .clk_test (test_clk),
     .select   (test_mode),
     .clk_out  (core_clk)
@@ -133,66 +184,53 @@ module ec_cluster (
   );
 
   // Core-domain reset
-  // The core clock stops while the PLL is in reset, so the lock synchronizer
-  // cannot clear itself then. pll_started holds the core in reset and clears
-  // that synchronizer in the first edges after the clock restarts, so a stale
-  // high lock never releases the core early.
-  ec_reset_sync u_pll_start (
-    .clk        (core_clk),
-    .rst_n      (!pll_reset_pin),
-    .test_mode  (test_mode),
-    .sync_rst_n (pll_started)
-  );
-
-  ec_sync u_lock_sync (
+  // Only rst_n asserts it asynchronously. The soft reset and the switch's
+  // hand-over to the PLL enter as run, each through its own synchronizer.
+  ec_sync u_soft_reset_sync (
     .clk   (core_clk),
-    .rst_n (pll_started),
-    .d     (pll_lock),
-    .q     (lock_core)
+    .rst_n (1'b1),
+    .d     (soft_reset),
+    .q     (soft_reset_seen)
   );
 
-  assign core_rst_n = rst_n && (test_mode || (!soft_reset && pll_started && lock_core));
-
-  ec_reset_sync u_core_reset (
+  ec_reset_sync_run u_core_reset (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (rst_n),
+    .run        (core_run && !soft_reset_seen),
     .test_mode  (test_mode),
     .sync_rst_n (core_reset_n)
   );
 
   // Stream pins
-  // The canceled-bin valid is gated until two edges after the core clock
-  // restarts. The out station cannot clear its flop while the PLL holds the
-  // clock, and the first forwarded edge would otherwise show the neighbour
-  // a stale beat.
-  assign out_enable = pll_started || test_mode;
-
+  // The canceled-bin valid is held low while the core is in reset. The out
+  // stations take the reset only at the next edge, which is the edge the
+  // neighbour captures on.
   assign rx_pin_valid[0] = rx0_valid;
   assign rx_pin_data[0] = rx0_data;
   assign ref_pin_valid[0] = ref0_valid;
   assign ref_pin_data[0] = ref0_data;
-  assign out0_valid = out_pin_valid[0] && out_enable;
+  assign out0_valid = out_pin_valid[0] && core_reset_n;
   assign out0_data = out_pin_data[0];
 
   assign rx_pin_valid[1] = rx1_valid;
   assign rx_pin_data[1] = rx1_data;
   assign ref_pin_valid[1] = ref1_valid;
   assign ref_pin_data[1] = ref1_data;
-  assign out1_valid = out_pin_valid[1] && out_enable;
+  assign out1_valid = out_pin_valid[1] && core_reset_n;
   assign out1_data = out_pin_data[1];
 
   assign rx_pin_valid[2] = rx2_valid;
   assign rx_pin_data[2] = rx2_data;
   assign ref_pin_valid[2] = ref2_valid;
   assign ref_pin_data[2] = ref2_data;
-  assign out2_valid = out_pin_valid[2] && out_enable;
+  assign out2_valid = out_pin_valid[2] && core_reset_n;
   assign out2_data = out_pin_data[2];
 
   assign rx_pin_valid[3] = rx3_valid;
   assign rx_pin_data[3] = rx3_data;
   assign ref_pin_valid[3] = ref3_valid;
   assign ref_pin_data[3] = ref3_data;
-  assign out3_valid = out_pin_valid[3] && out_enable;
+  assign out3_valid = out_pin_valid[3] && core_reset_n;
   assign out3_data = out_pin_data[3];
 
   // Stations at edges 0 and 7
@@ -273,7 +311,7 @@ module ec_cluster (
     .ring_clk       (ring_clk),
     .rst_n          (rst_n),
     .ring_rst_n     (ring_rst_n),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (core_reset_n),
     .rx_valid       (rx_valid[0]),
     .rx_data        (rx_data[0]),
     .ref_valid      (ref_valid[0]),
@@ -302,7 +340,7 @@ module ec_cluster (
     .ring_clk       (ring_clk),
     .rst_n          (rst_n),
     .ring_rst_n     (ring_rst_n),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (core_reset_n),
     .rx_valid       (rx_valid[1]),
     .rx_data        (rx_data[1]),
     .ref_valid      (ref_valid[1]),
@@ -331,7 +369,7 @@ module ec_cluster (
     .ring_clk       (ring_clk),
     .rst_n          (rst_n),
     .ring_rst_n     (ring_rst_n),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (core_reset_n),
     .rx_valid       (rx_valid[2]),
     .rx_data        (rx_data[2]),
     .ref_valid      (ref_valid[2]),
@@ -360,7 +398,7 @@ module ec_cluster (
     .ring_clk       (ring_clk),
     .rst_n          (rst_n),
     .ring_rst_n     (ring_rst_n),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (core_reset_n),
     .rx_valid       (rx_valid[3]),
     .rx_data        (rx_data[3]),
     .ref_valid      (ref_valid[3]),
