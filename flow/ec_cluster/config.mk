@@ -82,6 +82,7 @@ export DETAIL_TOP_LAYER = M7
 # meets the registers' mean arrival within CTS_BALANCE_TOLERANCE ps. Times
 # are in ps and distances in um.
 export CTS_MODE = shift
+export CTS_MODE_CASE_PINS = u_pll/clk_out
 export CTS_TOP_LAYER = M7
 export CTS_DETACH_MASTERS =
 export CTS_DETACH_PIN = clk

@@ -553,6 +553,13 @@ repair_clock_nets
 if {$::env(CTS_MODE) ne "func"} {
   unset ::env(SIGNOFF_MODE)
   delete_clock -all
+
+  # The test modes cut the clock switch's gate arcs and hold the PLL output
+  # constant, and reading the func constraints does not undo either.
+  unset_disable_timing -from CLK -to GCLK [get_cells -quiet -filter "ref_name =~ ICG*" *]
+  foreach pin $::env(CTS_MODE_CASE_PINS) {
+    unset_case_analysis [get_pins $pin]
+  }
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
