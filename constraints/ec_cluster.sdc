@@ -70,6 +70,12 @@ set_input_delay {*}$ref_clock -max 500 [get_ports ref*]
 set_input_delay {*}$ref_clock -min 0 [get_ports ref*]
 set_output_delay {*}$out_clock -max 450 [get_ports out*]
 set_output_delay {*}$out_clock -min 0 [get_ports out*]
+if {[info exists forward_pin]} {
+  # The test modes time the same ports from the mean arrival, so the flow's
+  # hold repair covers that reference too.
+  set_input_delay {*}$core -min 0 -add_delay [get_ports {rx* ref*}]
+  set_output_delay {*}$core -min 0 -add_delay [get_ports out*]
+}
 
 # Register ring
 set_input_delay {*}$ring -max 4000 [get_ports ring_in*]

@@ -29,6 +29,20 @@ modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
+# The forwarded clocks are the core clock at the cluster's pins, so they
+# take its limits.
+[[timing.clock]]
+name = "core_clk_south"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "core_clk_north"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
 # Port budgets in test modes
 # The functional budgets stand, timed on the test clock.
 [[timing.port]]
