@@ -17,8 +17,7 @@ The cluster was built and timed in R0, with the PLL at the south end of its
 spine. A mirrored copy (MY, MX or R180) has the same wires and the same
 timing. A rotation by 90 degrees would turn the layers' preferred
 directions against the chip's, so it is not allowed. The cluster routes on
-M1 to M7 and leaves M8 and M9 to the chip, although the fix for the top's
-IR drop (see Open items) may take them over the partitions.
+M1 to M7 and leaves M8 and M9 to the chip.
 
 Every signal pin is on M5, on the south or north edge. The east and west
 edges carry no pins, so two clusters can stand side by side with only the
@@ -73,15 +72,30 @@ clock               frequency  use
 The three input clocks are asynchronous to each other, and
 ``pll_ref_clk`` and ``ring_clk`` must run whenever ``rst_n`` is low.
 
-The core clock comes from a glitch-free switch that passes
-``pll_ref_clk`` until the PLL reports lock and the PLL output after it. It
-goes back to the reference when lock drops or the PLL is reset. The
-forwarded clocks are taken from the core clock tree, so they run at
-100 MHz before lock and at 1 GHz after it. The switch never shortens a
-pulse by itself, but a PLL reset from the ring stops the PLL output at
-once, so the last PLL pulse before it can be short. Blocks that run on a
-forwarded clock should therefore be idle or in reset when the chip sets
-``pll_control.pll_reset``.
+The core clock comes from a glitch-free switch. It runs on ``pll_ref_clk``
+until the PLL reports lock and on the PLL output after it, and it goes back
+to the reference when lock drops, when ``pll_control.pll_reset`` is set, or
+when ``rst_n`` or ``test_mode`` is asserted. The forwarded clocks are the
+core clock at the cluster's pins, so a block on them sees the following:
+
+=========================================  ==========================================
+state                                      forwarded clocks
+=========================================  ==========================================
+``rst_n`` low, PLL in reset or unlocked    100 MHz, from ``pll_ref_clk``
+PLL locked and passed to the core          1 GHz
+hand-over to the PLL                       no edge for about 12 ns
+hand-over back to the reference            no edge for 60 to 80 ns
+falling ``rst_n``                          one PLL pulse may be cut short
+=========================================  ==========================================
+
+A hand-over never shortens a pulse. A PLL stop from the ring reaches the
+PLL only once the switch is back on the reference, so the last PLL pulse is
+whole. ``rst_n`` and ``test_mode`` reset the PLL at once, and a falling
+``rst_n`` can cut the PLL pulse that is high at that moment. The stream
+neighbours must therefore take the same ``rst_n`` as the cluster, so that
+they are in reset when that pulse arrives. While the cluster's core is in
+reset, ``out*_valid`` is held low at the pins, so a neighbour that captures
+on a forwarded edge in that time sees no beat.
 
 The stream neighbours run on the forwarded clocks. The receive FFT launches
 ``rx*`` from ``core_clk_south``, the downstream reference path launches
@@ -134,41 +148,45 @@ Start-up and resets
 ============================  =========  ==========================================
 reset                         minimum    effect
 ============================  =========  ==========================================
-``rst_n``                     30 ns      everything, the PLL control included, so
-                                         the PLL restarts with its default
-                                         configuration
-``ring_rst_n``                30 ns      the ring domain alone, while the streams
-                                         continue
+``rst_n``                     30 ns      everything, the PLL control included. The
+                                         PLL is reset at once and restarts with
+                                         its default configuration.
+``ring_rst_n``                30 ns      the ring domain alone, while the PLL and
+                                         the streams keep running
 ``pll_control.soft_reset``    one write  the core domain of the top and all
                                          partitions, until the bit is cleared
-``pll_control.pll_reset``     one write  the PLL, with the core on the reference
-                                         and in reset until lock
+``pll_control.pll_reset``     one write  the PLL, once the switch is back on the
+                                         reference, with the core held in reset
+                                         on the reference until lock
 ============================  =========  ==========================================
 
 The minimum of 30 ns gives three cycles of ``ring_clk`` and ``pll_ref_clk``,
 so every ring-domain flop sees the reset while its clock runs. Only
-``rst_n`` asserts the core reset asynchronously. A soft reset, or the
-switch falling back to the reference, asserts it on the second core edge
-after, and the core leaves reset on the second edge after the soft reset
-is clear and the PLL output is selected.
+``rst_n`` asserts the core reset asynchronously. A soft reset asserts it on
+the fourth core edge after the write. After a lock loss or a PLL stop from
+the ring, the core runs two reference edges before its reset acts. A stop
+reaches the PLL at most about 110 ns after ``pll_reset`` is set.
+
+On the way out of reset the top's core leaves reset about three reference
+cycles and two core edges after the switch passes the PLL output, and each
+partition two core edges after the top. Each partition then clears both
+its memories in 256 core cycles and sets ``status.ready``.
 
 A normal start takes these steps:
 
 #. Hold ``rst_n`` low for at least 30 ns, with ``pll_ref_clk`` and
    ``ring_clk`` running and ``test_mode`` and ``scan_en`` low. The PLL is
-   held in reset, and the core runs on the reference and is held in reset
-   too.
-#. Release ``rst_n``. Ring packets pass from the next ring cycle. The
-   PLL starts at once with its default configuration (``pll_config`` =
+   held in reset, the core and the forwarded clocks run on the reference,
+   the core is held in reset and ``out*_valid`` is low.
+#. Release ``rst_n``. Ring packets pass from the next ring cycle. The PLL
+   starts at once with its default configuration (``pll_config`` =
    0x004A: multiplier 10, loop bandwidth 1), which turns the 100 MHz
    reference into the 1 GHz core clock.
 #. Read the top's ``status`` until ``pll_lock`` is 1. The PLL's datasheet
    gives no lock time, and our model takes 32 reference cycles, so poll
    rather than wait a fixed time.
-#. Once lock is seen, the switch passes the PLL output. The top's core
-   leaves reset two core edges later, and each partition two edges after
-   that. Each partition then clears both its memories in 256 core cycles
-   and sets ``status.ready``.
+#. Once lock is seen, the switch passes the PLL output after a pause of
+   about 12 ns, and the core domains leave reset as above.
 #. Read ``status`` of every partition until ``ready`` is 1, and only then
    start the bursts. A burst that starts before ``ready`` is dropped.
 
@@ -178,6 +196,12 @@ top and 1 to 4 for partitions 0 to 3), the address, and the data's high and
 low bytes. It comes back on ``ring_out`` 11 ring cycles later with bit 6 of
 its header set. For example, the read of partition 2's ``status`` is
 0x03 0x10 0x00 0x00.
+
+Configuration writes to one partition must be spaced as :doc:`interface`
+gives under "Where requests meet". The spacing is longer while the PLL is
+in reset or unlocked, because the core then runs at the reference rate and
+pauses at each hand-over. A write that comes too soon is ignored and sets
+``status.write_overrun``.
 
 To run the PLL with another configuration, hold it in reset while the
 configuration is written:
@@ -191,50 +215,72 @@ step   action                             ring packet to the top
 4      poll ``status.pll_lock``           0x00 0x03 0x00 0x00
 =====  =================================  ========================
 
-After lock the partitions become ready as in a normal start. A write to
-``pll_config`` while ``pll_reset`` is clear is ignored, so the PLL's
-configuration pins never change while it runs. The core is timed at
-1 GHz, so the multiplier times the reference must not exceed 1 GHz. Note
-that a PLL reset also resets the whole core domain, so the memory sweep
-runs again, the coefficients start from zero and adaptation begins anew.
-The configuration registers of the partitions keep their values through
-it, as they do through the soft reset and the ring reset.
+``pll_config`` takes a write only while ``pll_reset`` is already 1, and it
+passes the new value to the PLL's multiplier and bandwidth pins only once
+the PLL is seen held in reset. The stop stays requested until then, even
+when step 3 follows at the minimum packet spacing, so the new
+configuration is always applied and the pins never change while the PLL
+runs. The multiplier must lie within the range that :doc:`interface` gives
+for ``pll_config`` (1 to 10 with the 100 MHz reference). After lock the
+partitions become ready as in a normal start.
+
+Note that a PLL stop also resets the whole core domain, so the memory
+sweep runs again, the coefficients start from zero and adaptation begins
+anew. The configuration registers of the partitions keep their values
+through it, as they do through the soft reset and the ring reset.
 
 Supply
 ------
 
-The core is fed from VDD and VSS bumps onto the top's M7 straps, which are
-0.544 um wide at a 10.8 um pitch. The IR figures assume a feed point on the
-strap under each bump, with each rail's bumps on a square grid 30 um apart
-and the VSS grid offset by 15 um both ways, and no core bump within 5 um
-of the PLL keep-out. That is 68 VDD and 60 VSS points per cluster
-(``signoff/ec_cluster.bumps.toml``, written by ``make bumps``). A coarser
-feed raises the drop.
+The core is fed from VDD and VSS bumps onto the top's M7 straps, which run
+in pairs every 2.16 um over the partitions and every 10.8 um over the
+spine. The package must place the core bumps as follows, because the IR
+figures rest on this map:
+
+* Each rail's bumps are 30 um apart, in columns that carry both rails, with
+  VDD and VSS alternating every 15 um along a column (VDD at y = 7.5 um
+  plus multiples of 30 um, VSS at y = 22.5 um plus multiples of 30 um).
+* The columns stand at x = 15.036, 45.036, 75.036, 105.036, 124.092,
+  143.148, 173.148, 203.148 and 233.148 um. That is one on each partition's
+  vertical centre line (45.036 and 203.148 um), more every 30 um from
+  there, and one on the spine axis.
+* No core bump lies within 5 um of the PLL keep-out.
+
+That gives 66 VDD and 66 VSS bumps per cluster. The analysis takes each pad
+as 10 um wide, feeding every strap of its net under it
+(``signoff/ec_cluster.bumps.toml``, written by ``make bumps``). The columns
+must stay on the partitions' centre lines. With the same grid and the
+columns 7.5 um off them, the top's drop rose from 0.78% to 1.71% on VDD and
+from 0.62% to 1.81% on VSS, over its 1.5% share (run I1). A package that
+cannot hold them there needs wider supply pins in the partition, which has
+not been built or measured.
 
 The PLL has its own pair, ``VDD_PLL`` and ``VSS_PLL``, each from one
-dedicated bump over the PLL at (116.296, 24.990) and (129.320, 24.990).
+dedicated bump over the PLL, at (118.296, 24.990) and (130.296, 24.990).
 They reach only the PLL's own M7 straps inside the keep-out and must not be
 joined to the core supply on the die.
 
-=====================  =========  ============================  =============================
-rail                   power      static drop (limit)           run
-=====================  =========  ============================  =============================
-``VDD``, ``VSS``       110.9 mW   3.93% and 3.62% (1.5%)        T4, workload activity, TT,
-                                                                0.7 V
-``VDD_PLL``,           2.0 mW     1.02% and 0.98% (1.5%)        T4, the specification's PLL
-``VSS_PLL``                                                     power
-=====================  =========  ============================  =============================
+==========================  =========  ===============  =====  =================================
+rail                        power      static drop      limit  run
+==========================  =========  ===============  =====  =================================
+``VDD``, ``VSS``            110.9 mW   0.78% and 0.62%  1.5%   I1, IR only, on T4's netlist,
+                                                               placement and power at TT
+``VDD``, ``VSS``            see R1     see R1           1.5%   R1, routed
+``VDD_PLL``, ``VSS_PLL``    2.0 mW     0.35% and 0.45%  1.5%   I1, the specification's PLL power
+``VDD_PLL``, ``VSS_PLL``    2.0 mW     see R1           1.5%   R1, routed
+==========================  =========  ===============  =====  =================================
 
 Of the core power, each partition takes 26.8 mW (run P3). The drop inside a
-partition (0.32% on VDD, 0.23% on VSS in P3) adds to the top's. The core
-rails are over their 1.5% share, which is an open item below.
+partition (0.32% on VDD, 0.23% on VSS in P3) adds to the top's, and its
+limit is 0.5%.
 
 Test mode and scan
 ------------------
 
 ``test_mode`` is a static strap, high for the whole test session. With it
-high the PLL is held in reset, lock is taken as high, the soft reset is
-masked, both domains take ``rst_n`` straight through the synchronizers'
+high the PLL is held in reset, the clock switch stays on the reference,
+lock and the soft reset are ignored, both domains take ``rst_n`` straight
+through the synchronizers'
 bypass, and ``test_clk`` (100 MHz) drives the core domain through the
 bypass mux, the forwarded clocks included. ``scan_en`` high selects shift.
 The tester must also run ``ring_clk`` for the ring-domain chains and keep
@@ -272,46 +318,65 @@ Timing views
 ``build/<level>/views/``: GDS, abstract LEF, Liberty and SPEF for SS, TT
 and FF, the netlist and the SDC. The views of runs P3 and T4 were written
 before the clock switch and the pin-timed stream constraints, so their
-Liberty times the streams from the mean register arrival. Until the views
-are written from the release database, the stream budgets above are the
-interface to use.
+Liberty times the streams from the mean register arrival. The views of the
+release run R1 are the first with both. Until then, the stream budgets
+above are the interface to use.
 
 We time the whole cluster flat as well (``make -f flow/flat.mk flat``,
-run F1). A chip that times the cluster flat must do the same: read the
-partition netlist for each of ``u_part0`` to ``u_part3`` with its own SPEF
-under the instance's path, then the top's constraints, then
+runs F1 and F2). A chip that times the cluster flat must do the same: read
+the partition netlist for each of ``u_part0`` to ``u_part3`` with its own
+SPEF under the instance's path, then the top's constraints, then
 ``constraints/ec_cluster_flat.sdc``. That file repeats for each partition
 the exceptions of the partition's own constraints (reset paths and ring to
 core crossings) and the 10% derate on the SRAMs, which have a typical view
-only.
+only. In shift it also moves the case analysis of ``scan_en`` off the clock
+gates' test enables, because OpenSTA otherwise leaves the registers behind
+them without a clock.
 
 Open items
 ----------
 
-As of the last sign-off runs of the partition (P3), the top (T4) and the
-flat run (F1), these items are open. The sign-off misses among them stand
-in ``signoff/pending`` with their figures and causes.
+The last routed databases are those of runs P3 (partition) and T4 (top),
+and their flat run is F2. The top was rebuilt through its ECO in run T5,
+with the new clock tree and stream repair but before the clock switch was
+merged and without sign-off. The supply grid of run I1 was judged on T4's
+netlist for IR alone. ``signoff/pending`` was cleared ahead of the release
+run R1, and each miss that R1 shows is entered again with its figure.
 
-========================  ====================================================  =======
-item                      state                                                 run
-========================  ====================================================  =======
-gate-level simulation     Fails from a random power-up state at both levels,    P3, T4
-                          because core reset synchronizers saw no edge while
-                          the PLL held the core clock. The clock switch keeps
-                          the core clocked in reset and is meant to fix it,
-                          but it has not been simulated on a netlist.
-static IR of the top      VDD 3.93% and VSS 3.62% against 1.5%. Bumps at 20 um  T3, T4
-                          still gave 2.15% and 2.37%, so the next step is an
-                          M8 and M9 mesh over the partitions, which would take
-                          those layers over the cluster.
-stream-net slew           13 pins over 320 ps at SS, worst 443.5 ps, on the     T4
-                          north pair's canceled streams to the south stations.
-ring-clock slew           11 ring-clock pins at 97.5 ps at TT against 60 ps.    T4
-flat port skew            Core port registers up to 48.3 ps off their mean      F1
-                          arrival against 30 ps. The south partitions are
-                          clocked about 56 ps after the north ones.
-flat shift timing         OpenSTA left the 7,344 registers behind clock gates   F1
-                          untimed in shift. Sign-off times them at each level.
-clock switch              Not yet in a routed database, so no run has timed     none
-                          the streams against the forwarded clocks.
-========================  ====================================================  =======
+=========================  ====================================================  ===========  ======
+item                       state                                                 last run     R1
+=========================  ====================================================  ===========  ======
+clock switch in layout     Merged in the RTL, with its bench results in          none         see R1
+                           :doc:`verification`. No routed database holds it
+                           yet, so the streams have not been timed against the
+                           forwarded clocks and the PLL's transition at the
+                           switch is not measured.
+gate-level simulation      Failed at both levels from a random power-up state,   P3, T4       see R1
+                           because the core reset synchronizers saw no edge
+                           while the PLL held the core clock. The switch keeps
+                           the core clocked in reset. Not yet simulated on a
+                           netlist.
+static IR of the top       0.78% (VDD) and 0.62% (VSS) against 1.5% with the     I1           see R1
+                           new grid and bump map, IR only on T4's netlist.
+                           Needs the bump columns on the partitions' centre
+                           lines (see Supply).
+stream-net slew            Worst 253.4 ps against 320 ps after the flow's ECO    T4, T5       see R1
+                           (443.5 ps in T4's sign-off).
+ring-clock slew            21.7 ps at TT against 60 ps by the flow's clock       T4, T5       see R1
+                           check (97.5 ps in T4's sign-off).
+flat port skew             Port registers up to 48.3 ps off their mean arrival   F2           see R1
+                           against 30 ps, with the south partitions clocked
+                           56 ps after the north ones. T5 brought the partition
+                           pins within 11 ps of the top's registers.
+forwarded clock offset     ``core_clk_south`` leaves 28 ps and                   T5           see R1
+                           ``core_clk_north`` 14 ps before the stations beside
+                           them at SS. It is timed inside the cluster against
+                           the pin budgets.
+ring write spacing         While the PLL is in reset or unlocked, the spacing    none         .
+                           of configuration writes is the one that
+                           :doc:`interface` gives, which is still being
+                           settled.
+=========================  ====================================================  ===========  ======
+
+Run F2 closed the flat shift item of F1, so every register is now timed
+in shift.

@@ -65,6 +65,13 @@ M7. They pass one station each way at the south edge, the receive
 station before the partition and the output station after it, which the
 latency budget below allows.
 
+These nets run 140 to 200 um without a register. After the first routed
+top their slew came out about half as high again as global routing had
+estimated, up to 443.5 ps against the 320 ps limit (run T4). Repair after
+global routing therefore keeps a 20% margin on slew and capacitance and
+splits every wire longer than 70 um, which brought the worst stream pin to
+253.4 ps in the flow's ECO (run T5).
+
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
@@ -210,13 +217,14 @@ keep-out is the box from (99.252, 0) to (149.310, 50.22), at least 10 um
 from the PLL on every side and widened onto the site and row grid. It holds
 a hard placement blockage and no rows, and it is a voltage area of its own,
 so that the core grid stays out and the PLL's ``VDD_PLL`` and ``VSS_PLL``
-straps (five M7 pairs at a 6 um pitch over the PLL's M6 pins) stay in. Core
+straps (M7 pairs every 3.0 um over the PLL's M6 pins) stay in. Core
 straps on M5 and M6 that pdngen still runs through its margin are cut back
 to its edge. Signal routing is blocked over the keep-out on M1 to M6,
-except above the PLL's pin edge on M2 to M5 where its own nets reach it,
-and on M7 everywhere but on the PLL's straps. The only core shape left on
-the box is the rail on its north edge, which belongs to the row above and
-overlaps it by 9 nm.
+except in a band above the PLL's pin edge where M4 and M5 stay open for
+its own nets, and on M7 everywhere but on the PLL's straps. M4 stays
+blocked in a 1 um strip along the keep-out's edge, so no other net can run
+along it. The only core shape left on the box is the rail on its north
+edge, which belongs to the row above and overlaps it by 9 nm.
 
 The top pins sit on M5, spread evenly within their stretch of edge
 (``reports/pins.rpt`` of the top):
@@ -234,10 +242,7 @@ channels 0 and 1 reference                        50    north, 3.180 to 120.876
 channels 2 and 3 reference                        50    north, 127.308 to 245.004
 ================================================  ====  =========================
 
-The top grid has the partition's rails and M5 and M6 straps in the spine
-and channels, and 0.544 um M7 straps at a 10.8 um pitch over the whole die,
-which join the partitions' M6 pins. The bump feed points are described
-under Power.
+The top's supply grid and bumps are given under Power.
 
 Latency budget
 --------------
@@ -258,55 +263,118 @@ pair's long stream wires is the first use planned for them.
 Clocking
 --------
 
-The core clock leaves the PLL northward through a glitch-free switch
-(``ec_clock_switch``) into the bypass mux (``ec_clock_mux``). Both are
-placed just outside the keep-out, so that the PLL drives only a few
-microns of wire to its first load, the switch's PLL-side clock gate, and
-its transition stays under 30 ps. From the mux a trunk runs up the spine
-axis. It taps off to the four partitions' ``core_clk`` pins and to the
-top's own flops, which are balanced to the partitions' insertion delay as
-the partition timing views give it. The SRAM clock pins are taken off the
-macro tree and hung on the register tree, so the SRAMs are clocked with
-their registers.
+==================  ======  ==============================================
+clock               period  source and loads
+==================  ======  ==============================================
+``core_clk``        1 ns    ``u_pll/clk_out`` through the clock switch and
+                            the bypass mux, to every core register, SRAM,
+                            partition clock pin and forwarded port
+``pll_ref_clk``     10 ns   port, to the PLL reference pin, the switch and,
+                            before lock, the core tree
+``ring_clk``        10 ns   port, to the ring nodes and the PLL control
+``core_clk_south``  1 ns    generated from the core clock at its port
+``core_clk_north``  1 ns    generated from the core clock at its port
+==================  ======  ==============================================
 
-The switch passes ``pll_ref_clk`` until the PLL reports lock and the PLL
-output after it, and it goes back to the reference when lock drops or the
-PLL reset rises, so the core domain always has a clock while it is held in
-reset. In the functional mode the reference gate's clock arc is disabled,
-because the reference reaches the core only while the core is in reset.
-The switch came after runs P3, T4 and F1, so their figures are of the
-design without it, where the mux was the PLL output's first load (8.7 ps
-of transition at SS in F1).
+In the test modes ``test_clk`` (10 ns) takes the place of ``core_clk`` at
+the mux, and the forwarded clocks are generated from it.
 
-The forwarded clocks ``core_clk_south`` and ``core_clk_north`` are taken from
-the trunk at the same depth as the station flops beside them, so they
-leave the die close to the stations' clock. The stream budgets of the top
-are stated at these pins, so whatever skew remains between a forwarded
-pin and the stations is closed inside the cluster.
+The PLL's output leaves its north side into the glitch-free switch
+(``ec_clock_switch``) and then the bypass mux (``ec_clock_mux``). Both stand
+just outside the keep-out, so the PLL drives a few microns of wire to its
+only load, the switch's PLL-side clock gate, which keeps its transition
+under the 30 ps limit at that load.
 
-``ring_clk`` and ``pll_ref_clk`` are small trees. ``pll_ref_clk`` reaches the PLL
-reference pin and the clock switch. In test modes ``test_clk`` replaces the
-core clock at the mux, so the same trunk serves scan.
+The switch runs the core on ``pll_ref_clk`` until the PLL reports lock and
+on the PLL output after it. It goes back to the reference when lock drops,
+when the ring sets ``pll_control.pll_reset``, or when ``rst_n`` or
+``test_mode`` is asserted, so the core domain is clocked whenever it is
+held in reset. The forwarded clocks are the core clock at the pins, so they
+run at 100 MHz before lock as well. A hand-over pauses the clock for about
+12 ns towards the PLL and for 60 to 80 ns back to the reference (12.5 ns and
+63 to 74 ns in the testbench). A stop from the ring reaches the PLL's reset
+pin only once the switch is back on the reference, at most about 110 ns
+after the bit is set, so the last PLL pulse is whole. ``rst_n`` and
+``test_mode`` reset the PLL at once, and a falling ``rst_n`` can cut one
+PLL pulse short. The sequence is specified in :doc:`specification`
+(Clocks).
 
-The trees are built by ``flow/scripts/cts.tcl`` from LVT buffers
-(BUFx12f at the root, BUFx4f to BUFx12f below), with clock wires estimated
-on M5 and routed on M4 to M6 (M7 at the top). Two details of the build are
-worth knowing. The SRAMs and the forwarded clock ports are taken off the
-builder before it runs and joined to the finished tree afterwards, the
-SRAMs on the nearest register leaf and each forwarded port on a buffer of
-its own fed from the net above the nearest leaf. At the top the tree is
-built with the shift-mode constraints, where the core clock enters at
-``test_clk``, because the builder's latency balancer fails on a clock whose
-root is the PLL's output pin. Both modes share every net below the mux, so
-the tree is the same. The routed partition has 250.7 ps of insertion and
-41.3 ps of skew at SS, and the top's flops were balanced to the partitions'
-views at about 627 ps (runs P3 and T2).
+For timing, the reference gate's clock arc is cut in func. Before lock,
+and while the PLL is held in reset, the reference drives the whole core
+tree at a tenth of the rate over the same nets below the switch, so the
+1 GHz analysis covers its setup and its hold is the same. The testbench
+backs this cut at every hand-over: no phase of a forwarded clock may be
+under 500 ps, apart from the one PLL pulse that a falling ``rst_n`` may
+cut. In the test modes both gates' arcs are cut and the PLL output is held
+at 0, since ``test_clk`` enters at the mux. The switch's own crossings
+(lock, the stop request and the PLL branch's state) keep a one-cycle bound
+with hold unchecked, as ``constraints/ec_cluster.sdc`` gives with its
+reasons.
+
+The trees are built by ``flow/scripts/cts.tcl`` from LVT buffers (BUFx4f
+to BUFx12f), with clock wires estimated on M5 and routed on M4 to M6 (M7 at
+the top). The builder clocks the registers only. SRAM clock pins,
+partition clock pins and forwarded ports are taken off it first and hung
+on the finished tree:
+
+* Each SRAM goes on the nearest leaf of its registers' tree, so the SRAMs
+  are clocked with their registers.
+* Each partition clock pin gets a BUFx12f of its own beside it, tapped from
+  the tree net at which its arrival plus the partition's insertion delay
+  best meets the mean arrival of the top's registers. The insertion is
+  taken from the partition's Liberty view, midway between its shortest and
+  longest clock path (197.2 ps for ``core_clk`` at SS).
+* Each forwarded port gets a BUFx6f tapped the same way with no insertion,
+  so it leaves the die with the stations beside it.
+
+The partition's insertion exceeds the depth of the top's own tree, so the
+top's root gets a BUFx12f beside the bypass mux and its register tree a
+chain of BUFx12f ahead of it (seven in run T5), which lets every partition
+pin be tapped between the root and the tree. ``ring_clk`` is built the same
+way. A leaf buffer that the builder leaves more than 20 um from the middle
+of its sinks is moved there, because the ring node's leaf stood 60 um from
+its flops and gave 97.5 ps of clock slew at TT (run T4).
+
+At the top the tree is built with the shift-mode constraints, where the
+core clock enters at ``test_clk``, because the builder's latency balancer
+fails on a clock whose root is an instance pin. Every net below the mux is
+shared, so the func tree is the same. Before the tree stage reads the func
+constraints it lifts the test modes' cut gate arcs and the constant on the
+PLL output. ``flow/scripts/clock_check.tcl`` then reads the database at
+TT, SS and FF, reports the balance of the partition pins, forwarded ports
+and port registers, and fails the stage when a clock pin is over 60 ps at
+TT.
 
 A routed level is finished by an ECO stage (``flow/scripts/eco.tcl``) on
 extracted parasitics. In the partition it gives each SRAM a clock buffer of
 its own above its leaf, because a leaf with an SRAM pin and its long wire
 slowed the clock edge at every flop on it. It then repairs setup, and hold
-with the scan inputs timed, and routes the level again.
+with the scan inputs timed, and routes the level again. The routed
+partition has 250.7 ps of insertion and 41.3 ps of skew at SS (run P3).
+
+The top's tree figures are at SS in func, on extracted parasitics after
+the ECO, with slew at TT. Run T5 was built before the clock switch was
+merged, so its tree starts at the mux. The release run R1 is the first
+with the switch.
+
+===========================================  ===================  ===  ======
+figure                                       measured             run  R1
+===========================================  ===================  ===  ======
+top port registers, mean arrival             363.0 ps             T5   see R1
+partition pin arrival plus insertion         362.4 to 373.6 ps    T5   see R1
+forwarded ports, south / north               335.1 ps / 348.9 ps  T5   see R1
+worst clock-pin slew at TT, core / ring      34.4 ps / 21.7 ps    T5   see R1
+PLL output transition at its first load      8.75 ps              T4   see R1
+===========================================  ===================  ===  ======
+
+In T4 the south pair's pins plus insertion came to 433 ps and the north
+pair's to 388 ps, against 425.9 ps at the top's registers. In T5 all four
+came within 11 ps of the registers. The forwarded ports still leave 28 ps
+(south) and 14 ps (north) before the registers beside them, because each
+hangs on a higher tree level than those registers. The stream budgets are
+stated at these pins, so that offset is timed inside the cluster and
+reaches no neighbour. The T4 transition was measured at the bypass mux,
+which was then the PLL's first load.
 
 Port budgets
 ------------
@@ -412,8 +480,11 @@ The skew term was checked in F1 as well. At func SS the top's stations sat
 at a mean clock arrival of 428.3 ps, the north partitions' port registers
 at about 408 ps and the south ones at about 464 ps, so a station and the
 partition register that it feeds were at most about 36 ps apart, within
-the 60 ps allowed. The common mean of both levels is still missed (48.3 ps
-against 30 ps), which is an open item.
+the 60 ps allowed. The common mean of both levels was missed (48.3 ps
+against 30 ps, F1 and F2), because the south partitions were clocked about
+56 ps after the north ones. The top's tree now balances each partition pin
+against its insertion delay (see Clocking), and the flat figure on the new
+tree comes from run R1.
 
 Flat slack on the partition ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -439,11 +510,11 @@ ports                          budget   u_part0     u_part1     u_part2     u_pa
 ``ref_*``                      400 ps   ≥ 144.7     ≥ 144.7     ≥ 144.7     ≥ 144.7
 ``sel_*``, ``norm_grant``      350 ps   ≥ 144.7     ≥ 144.7     ≥ 144.7     ≥ 144.7
 ``out_*``                      350 ps   ≥ 421.2     381.8       421.2       ≥ 421.2
-``norm_*``                     300 ps   ≥ 421.2     ≥ 421.2     ≥ 421.2     419.0
+``norm_*``                     350 ps   ≥ 421.2     ≥ 421.2     ≥ 421.2     419.0
 ``ring_in_*``                  4 ns     9,585.4     9,406.0     9,522.9     9,380.2
 ``ring_out_*``                 4 ns     9,406.0     9,522.9     9,380.2     9,636.8
-``scan_in``                    4 ns     ≥ 5,508.9   5,382.5     5,508.9     ≥ 5,508.9
-``scan_out``                   4 ns     ≥ 5,518.8   5,518.8     5,455.4     ≥ 5,518.8
+``scan_in``                    4.5 ns   ≥ 5,508.9   5,382.5     5,508.9     ≥ 5,508.9
+``scan_out``                   4.5 ns   ≥ 5,518.8   5,518.8     5,455.4     ≥ 5,518.8
 =============================  =======  ==========  ==========  ==========  ==========
 
 The ring runs from the top to ``u_part0``, through the partitions in
@@ -474,8 +545,8 @@ capture register's required time, taken back to the mean arrival. The
 receive valid of ``u_part2``, which feeds the bank hold gates, uses 315.5 ps
 of its 400 ps. The canceled bit ``out_data[14]`` of ``u_part1`` uses
 236.2 ps of 350 ps, although its unrepeated wire to the south station
-arrives with 452 ps of slew, which is the open slew item of the top. The
-norm bit of ``u_part3`` uses 297.1 ps of 300 ps, as above.
+arrived with 452 ps of slew in T4, before the stream repair given under
+Floorplan. The norm bit of ``u_part3`` uses 297.1 ps of its 350 ps.
 
 Top budgets
 ~~~~~~~~~~~
@@ -498,56 +569,106 @@ ports                         functional mode           budget      test modes
 
 Every minimum is 0 ps. The budgets stand in the top's limits (the stream
 entries with ``against = "pin"``) and in ``constraints/ec_cluster.sdc``.
-What they ask of the chip is given in :doc:`integration`. Runs T4 and F1
-still timed the streams from the mean arrival, where the top had at least
+What they ask of the chip is given in :doc:`integration`.
+
+Sign-off and the flat sessions time the streams on the generated clocks
+``core_clk_south`` and ``core_clk_north``. The flow's own stages load SS
+and FF in one session, where a generated clock's latency mixes the two
+corners, so there the same ports are timed from ``core_clk``'s arrival at
+the forwarded ports' drivers (``-reference_pin``). The flow also adds a
+0 ps minimum from the mean arrival, so its hold repair covers the reference
+that the test modes use.
+
+Runs T4 and F1 timed the streams from the mean arrival, with at least
 55.9 ps of setup slack at SS (``ref3_data[11]``) and 29.7 ps of hold at FF
-(``ref1_data[16]``) on its port paths in the functional mode. No run has
-timed them against the forwarded pins yet.
+(``ref1_data[16]``) on the top's port paths in func. No sign-off has timed
+them against the forwarded pins yet.
+
+================================  ==========  ==========
+stream ports at the pins, func    setup, SS   hold, FF
+================================  ==========  ==========
+``rx*`` (``core_clk_south``)      see R1      see R1
+``ref*`` (``core_clk_north``)     see R1      see R1
+``out*`` (``core_clk_south``)     see R1      see R1
+================================  ==========  ==========
 
 Power
 -----
 
-Each partition has M1 and M2 rails, M5 and M6 straps, and its supply pins
-are its M6 straps. The M5 straps cross the SRAMs' M4 supply pins. The top
-adds M7 straps over the whole die, which join the partitions' M6 pins and
-feed the spine's own grid.
+Each partition has M1 and M2 rails and M5 and M6 straps, and its supply
+pins are its M6 straps. The M5 straps cross the SRAMs' M4 supply pins. The
+top has the same rails and M5 and M6 straps in the spine and channels, and
+M7 straps (0.544 um, VDD and VSS in pairs) in two pitches:
+
+==============================  ===========  ===========================================
+area                            pair pitch   reason
+==============================  ===========  ===========================================
+over each partition column      2.16 um      feeds the thin M6 pins near their middle
+spine                           10.8 um      leaves M7 tracks for the top's own nets and
+                                             the north pair's streams
+PLL (``VDD_PLL``, ``VSS_PLL``)  3.0 um       inside the keep-out only
+==============================  ===========  ===========================================
+
+The partition straps run the full height of the core, through the edge
+channels, and every crossing with a partition's M6 pin carries a V6 array
+(2 x 3 cuts). No M7 signal wire of the top lies over the partitions (3,494 um of
+M7 routing, all in the spine, in run T4), so those tracks are free for
+supply.
+
+The dense pitch follows from how the drop is computed. The IR solver
+joins a hardened partition at one node on each M6 pin, on the partition's
+vertical centre line, and draws the partition's whole current there
+(about 38 mA a rail, 1.8 mA a pin). With straps every 10.8 um and one feed
+point under each bump, that current ran up to 17 um along a 0.288 um M6
+pin, which gave about 18 mV of the 27.5 mV worst drop of run T4 (run I1).
 
 The estimate is about 30 mW per partition (6.5 mW of it in the memories at
 1.5 mW per 256x64 and 0.5 mW per 128x64) and 10 mW at the top with the PLL's
-2 mW, about 130 mW in all. That is about 2.2 W/mm2 over the die and 3 W/mm2
-over a partition. The 2% static-drop budget per rail is shared, because the
-drops of the two levels add: 0.5% inside a partition and 1.5% at the top.
+2 mW, about 130 mW in all. The routed levels measured 26.8 mW per partition
+(run P3) and 112.9 mW for the cluster (run T4), 2 mW of it in the PLL, in
+the bench's workload at TT. That is 2.7 W/mm2 over a partition and
+1.85 W/mm2 over the die. The 2% static-drop budget per rail is shared,
+because the drops of the two levels add: 0.5% inside a partition and 1.5%
+at the top.
 
-The routed levels measured 26.8 mW per partition (run P3) and 112.9 mW for
-the cluster (run T4), 2 mW of it in the PLL, in the bench's workload at TT.
-That is 2.7 W/mm2 over a partition and 1.85 W/mm2 over the die.
+The bumps stand 30 um apart per rail, in columns that carry both rails,
+with VDD and VSS pads alternating every 15 um along a column. A column
+stands on each partition's vertical centre line (x = 45.036 and
+203.148 um), and further columns follow every 30 um out to the die's
+edges. The innermost columns of the two halves are 38 um apart, so one more
+column stands on the spine axis (x = 124.092 um). A pad is taken as 10 um
+wide and feeds every strap of its net under it, and no core pad lies within
+5 um of the PLL keep-out. That gives 66 VDD and 66 VSS bumps. The PLL has
+one bump per rail, 6 um west (``VDD_PLL``) and 6 um east (``VSS_PLL``) of
+its centre. ``make bumps`` writes the feed points into
+``signoff/ec_cluster.bumps.toml`` from the top's grid. The bump map is an
+integration requirement and is stated in :doc:`integration`.
 
-Core bumps are modelled as VDD and VSS feed points on the M7 straps under
-each bump pad. At this density a 50 um pitch per rail drops well over 1.5%,
-so the feed points stand 30 um apart per rail, on two square grids with
-the VSS grid offset by 15 um both ways and none within 5 um of the PLL
-keep-out (``make bumps`` writes them into
-``signoff/ec_cluster.bumps.toml``). The bump pitch is an integration
-requirement and is stated in :doc:`integration`.
+==========================================  =====  ======  ======  ======
+static drop                                 limit  VDD     VSS     run
+==========================================  =====  ======  ======  ======
+partition, routed                           0.5%   0.32%   0.23%   P3
+top, first grid and bumps, routed           1.5%   3.93%   3.62%   T4
+top, present grid on T4's netlist           1.5%   0.78%   0.62%   I1
+as above, columns 7.5 um off the lines      1.5%   1.71%   1.81%   I1
+top, routed                                 1.5%   see R1  see R1  R1
+PLL pair, present grid on T4's netlist      1.5%   0.35%   0.45%   I1
+PLL pair, routed                            1.5%   see R1  see R1  R1
+==========================================  =====  ======  ======  ======
 
-====================================  ==========  ==========  ======
-static drop                           VDD         VSS         run
-====================================  ==========  ==========  ======
-partition, limit 0.5%                 0.32%       0.23%       P3
-top, limit 1.5%                       3.93%       3.62%       T4
-top with bumps at 20 um               2.15%       2.37%       T3
-PLL pair (``VDD_PLL``, ``VSS_PLL``)   1.02%       0.98%       T4
-====================================  ==========  ==========  ======
+The I1 figures come from IR-only runs. The grid was rebuilt on T4's tapcell
+database and its supply wires put into T4's final database, so the netlist,
+placement and power are T4's, and routing, DRC and timing were not run on
+it. The routed figures of run R1 replace them. The partition and the top
+together come to 1.10% on VDD and 0.85% on VSS on these figures, within
+the 2%. Note that the columns must stand on the partitions' centre lines.
+Moved 7.5 um off them, the top exceeds its share. A package that cannot
+place them there needs wider M6 pins in the partition, which reruns the
+partition and has not been measured.
 
-The partition meets its share, but the top does not, even with bumps
-20 um apart. Its worst points lie over the partitions, where each
-partition's current enters its M6 pins from the top's M7 straps, 0.544 um
-wide and 10.8 um apart. The next step is an M8 and M9 mesh over the
-partitions, which has not been tried. This is open.
-
-The PLL has its own ``VDD_PLL`` and ``VSS_PLL`` from one dedicated bump each,
-on its own M7 straps inside the keep-out. No core strap, rail or row enters
-the keep-out.
+The PLL's ``VDD_PLL`` and ``VSS_PLL`` reach only its own M7 straps inside
+the keep-out and its own two bumps. No core strap, rail or row enters the
+keep-out.
 
 Checks
 ------
@@ -695,7 +816,12 @@ to each instance what the partition's own constraints do inside a
 partition and the top's do not: the bounded delay and the unchecked hold
 of the reset pins (``rst_n``, ``ring_rst_n``, ``core_rst_n``) and of the
 crossings between ``ring_clk`` and the core domain, both ways, and the 10%
-derate on the SRAMs. Every clock is propagated.
+derate on the SRAMs. In shift it also moves the case analysis of
+``scan_en`` off the clock gates' SE pins onto the scan flops. With SE held
+at 1, OpenSTA disables the gate's only rising CLK to GCLK arc, which left the
+7,344 registers behind the 24 gates without a ``test_clk`` arrival in run
+F1. Every clock is propagated, and the streams are timed on the forwarded
+clocks as at sign-off.
 
 ===============================  ===========================================
 check                            limit
@@ -734,5 +860,18 @@ left out, for example, the session must fail on annotation.
 ASAP7 has one set of RC rules, so the SPEF differs between corners only if
 extraction is run per corner. The SRAMs have a typical view only, so every
 path through an SRAM is an estimate under the 10% derate. The run has no
-signal integrity or crosstalk analysis. Its results stand in the run
-records (run F1 and later).
+signal integrity or crosstalk analysis.
+
+Run F2 timed every register in all three modes, with no negative setup or
+hold slack at either corner (func setup +14.2 ps at SS, hold +1.6 ps at FF).
+The port register skew was still 48.3 ps against 30 ps. F1 and F2 read the
+views of runs P3 and T4, which predate the clock switch, the balanced
+partition pins and the stream timing at the forwarded pins, so the flat
+figures of the release databases come from run R1.
+
+====  =============  ============  =============  ==================
+run   setup WNS, SS  hold WNS, FF  port skew, SS  PLL transition, SS
+====  =============  ============  =============  ==================
+F2    +14.2 ps       +1.6 ps       48.3 ps        8.7 ps
+R1    see R1         see R1        see R1         see R1
+====  =============  ============  =============  ==================
