@@ -136,13 +136,14 @@ selector                            partition served last; after reset partition
 burst start in one cycle            before the cycle, then the beat starts the new
                                     next mask.
 ring write while the previous       The write is ignored and ``status.write_overrun``
-configuration write is still in     is set until a ring or full reset. Packets five
-its handshake                       ring cycles apart always complete while the
-                                    core clock runs from the PLL. While the PLL is
-                                    in reset or unlocked the core clock runs at the
-                                    reference rate and pauses at each hand-over,
-                                    and packets must then be eleven ring cycles
-                                    apart.
+configuration write is still in     is set until a ring or full reset. Two writes to
+its handshake                       one partition always complete when they start
+                                    five ring cycles apart while the core clock runs
+                                    from the PLL at a multiplier of 2 or more, six
+                                    apart while it runs at the reference rate (PLL
+                                    in reset or unlocked, or a multiplier of 1), and
+                                    eleven apart when a PLL stop may hand the clock
+                                    back to the reference between them.
 ring read of a register being       The read returns the ring node's copy, which
 written                             holds the new value from the write's own
                                     packet on, unless that write was ignored as

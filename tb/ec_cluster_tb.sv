@@ -430,6 +430,7 @@ module ec_cluster_tb;
   realtime clock_previous_period = 0.0;
   realtime clock_low = 0.0;
   realtime clock_previous_low = 0.0;
+  realtime reference_gap = 0.0;
   longint pll_start_cycle = 0;
 
   always @(posedge core_clk_south) begin
@@ -445,6 +446,9 @@ module ec_cluster_tb;
     end
     clock_previous_low = clock_low;
     clock_low = $realtime - clock_fall;
+    if (clock_period > 2.0 * PLL_PERIOD_NS && clock_previous_period > 0.0
+        && clock_previous_period < 2.0 * PLL_PERIOD_NS)
+      reference_gap = clock_period;
     if (clock_check_on && clock_fall > 0.0) begin
       if (clock_period < 2.0 * PLL_PERIOD_NS && clock_previous_period > 2.0 * PLL_PERIOD_NS
           && clock_previous_low > PLL_PAUSE_MAX_NS)
@@ -1752,6 +1756,14 @@ module ec_cluster_tb;
   localparam int SPACING_REFERENCE = 6;
   localparam int SPACING_HANDOVER = 11;
 
+  // Spacing that a write needs when the first core edge after its request
+  // comes gap_ns later, the core answers on the third edge and the answer
+  // passes two ring flops. An edge that meets a ring edge counts as late.
+  // A gap of one reference period gives SPACING_REFERENCE.
+  function automatic int handshake_spacing(input real gap_ns);
+    return int'($floor((gap_ns + 2.0 * REFERENCE_PERIOD_NS) / (2.0 * ring_half_ns))) + 3;
+  endfunction
+
   // Two writes to the partition at hop, spacing ring cycles apart, around a
   // PLL stop, so that the first handshake meets the pause of the hand-over
   // back to the reference. With delay 0 the stop goes five ring cycles after
@@ -1837,6 +1849,10 @@ module ec_cluster_tb;
     int worst;
     int refused_phase;
     int refused_spacing;
+    int worst_after_stop;
+    int bound;
+    real gap_longest;
+    string placement;
     bit refused;
     bit returned;
     logic [31:0] reply;
@@ -1910,6 +1926,9 @@ module ec_cluster_tb;
     if (worst < SPACING_REFERENCE)
       report_error($sformatf("every write %0d ring cycles apart completed, so the stated spacing of %0d is not the limit",
                              worst, SPACING_REFERENCE));
+    if (handshake_spacing(REFERENCE_PERIOD_NS) != worst)
+      report_error($sformatf("the handshake count gives %0d ring cycles on the reference, the runs %0d",
+                             handshake_spacing(REFERENCE_PERIOD_NS), worst));
 
     // Leave one refused write standing across the relock
     if (refused_phase >= 0) begin
@@ -1981,40 +2000,61 @@ module ec_cluster_tb;
     random_traffic = 1'b1;
 
     // Writes whose handshake meets the hand-over back to the reference. The
-    // spacing grows until the second write is taken, and the largest spacing
-    // needed must be SPACING_HANDOVER. Every hop and placement is tried at
-    // 6.3 ns and 0 ns, and the worst one, a stop between two writes to hop 4,
-    // at every phase.
+    // spacing grows until the second write is taken, and no placement may
+    // need more than SPACING_HANDOVER. Every hop and placement is tried at
+    // 6.3 ns and 0 ns. The two that come nearest the start of the pause, a
+    // stop between two writes to hop 4 and a first write to hop 1 five
+    // cycles after the stop, are tried at every phase.
     note("ring write spacing across the hand-over to the reference");
     stop_traffic();
     wait_streams_drained();
     unsure = 1'b1;
     enter_core_reset();
     worst = 0;
+    worst_after_stop = 0;
+    gap_longest = 0.0;
     for (int phase = 0; phase < PHASES; phase++) begin
       set_ring_phase(phases[phase]);
       for (int hop = 1; hop <= 4; hop++) begin
         for (int delay = 0; delay <= 6; delay++) begin
           if (delay > 0 && delay < 5) continue;
-          if (phase >= 2 && (hop != 4 || delay != 0)) continue;
+          if (phase >= 2 && !(hop == 4 && delay == 0) && !(hop == 1 && delay == 5)) continue;
+          placement = delay == 0 ? "stop between the writes" : $sformatf("first write %0d after the stop", delay);
           minimum = 0;
           for (int spacing = delay == 0 ? 10 : SPACING_PLL; spacing <= 20 && minimum == 0; spacing++) begin
+            reference_gap = 0.0;
             handover_trial(hop, delay, spacing, refused);
+            if (reference_gap == 0.0) report_error("no hand-over back to the reference in a hand-over trial");
+            if (reference_gap > gap_longest) gap_longest = reference_gap;
             if (!refused) minimum = spacing;
           end
           if (minimum == 0) report_error($sformatf("writes to hop %0d refused at every spacing", hop));
+          if (minimum > SPACING_HANDOVER)
+            report_error($sformatf("hop %0d, %s, reference edge %0.2f ns after the ring edge: writes complete from %0d ring cycles apart, the stated spacing is %0d",
+                                   hop, placement, ring_phase_ns, minimum, SPACING_HANDOVER));
           if (minimum > worst) worst = minimum;
+          if (delay > 0 && minimum > worst_after_stop) worst_after_stop = minimum;
           note($sformatf("reference edge %0.2f ns after the ring edge, hop %0d, %s: writes complete from %0d apart",
-                         ring_phase_ns, hop,
-                         delay == 0 ? "stop between the writes" : $sformatf("first write %0d after the stop", delay),
-                         minimum));
+                         ring_phase_ns, hop, placement, minimum));
         end
       end
     end
     set_ring_phase(6.3);
-    note($sformatf("across the hand-over, writes complete from %0d ring cycles apart", worst));
-    if (worst != SPACING_HANDOVER)
-      report_error($sformatf("writes across the hand-over complete from %0d ring cycles apart, the stated spacing is %0d",
+    note($sformatf("across the hand-over, writes complete from %0d ring cycles apart, from %0d with the stop ahead of both",
+                   worst, worst_after_stop));
+
+    // The ring's fixed delays keep every write that the ports can place
+    // clear of the first ring cycle of the pause. A write whose request
+    // follows the last PLL edge there needs the figure below, which the
+    // stated spacing must equal, and the ports must come within one cycle.
+    bound = handshake_spacing(gap_longest);
+    note($sformatf("longest gap at the hand-over %0.3f ns, so a request right after the last PLL edge needs %0d ring cycles",
+                   gap_longest, bound));
+    if (bound != SPACING_HANDOVER)
+      report_error($sformatf("a write at the start of the %0.3f ns hand-over gap needs %0d ring cycles, the stated spacing is %0d",
+                             gap_longest, bound, SPACING_HANDOVER));
+    if (worst < SPACING_HANDOVER - 1)
+      report_error($sformatf("writes across the hand-over complete from %0d ring cycles apart, more than one below the stated %0d",
                              worst, SPACING_HANDOVER));
     leave_core_reset();
     wait_ready(20);
@@ -2030,6 +2070,52 @@ module ec_cluster_tb;
                                SPACING_PLL, phases[phase]));
     end
     set_ring_phase(6.3);
+
+    // A multiplier of 1 runs the core at the reference rate on the PLL, so
+    // writes need SPACING_REFERENCE there too
+    note("ring write spacing with the PLL at a multiplier of 1");
+    stop_traffic();
+    wait_streams_drained();
+    unsure = 1'b1;
+    enter_core_reset();
+    write_pll_control(16'h0001);
+    reg_write(0, ADDR_PLL_CONFIG, 16'h0041);
+    write_pll_control(16'h0000);
+    wait_lock(20);
+    check_clock(REFERENCE_PERIOD_NS, 20, "PLL at a multiplier of 1");
+    worst = 0;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      set_ring_phase(phases[phase]);
+      minimum = SPACING_PLL;
+      for (int spacing = SPACING_REFERENCE; spacing >= SPACING_PLL; spacing--) begin
+        spacing_trial(2, spacing, refused);
+        if (refused && minimum == SPACING_PLL) minimum = spacing + 1;
+        if (refused && spacing >= SPACING_REFERENCE)
+          report_error($sformatf("write %0d ring cycles after another refused at a multiplier of 1 (phase %0.2f ns)",
+                                 spacing, phases[phase]));
+        if (refused && spacing < SPACING_REFERENCE)
+          note($sformatf("reference edge %0.2f ns after the ring edge: write %0d ring cycles apart refused at a multiplier of 1",
+                         phases[phase], spacing));
+      end
+      if (minimum > worst) worst = minimum;
+    end
+    set_ring_phase(6.3);
+    note($sformatf("at a multiplier of 1, writes complete from %0d ring cycles apart at every phase", worst));
+    if (worst < SPACING_REFERENCE)
+      report_error($sformatf("every write %0d ring cycles apart completed at a multiplier of 1, the stated spacing is %0d",
+                             worst, SPACING_REFERENCE));
+
+    // Back to the reset configuration
+    write_pll_control(16'h0001);
+    reg_write(0, ADDR_PLL_CONFIG, PLL_CONFIG_RESET);
+    seen = pll_starts;
+    write_pll_control(16'h0000);
+    wait_pll_start(seen);
+    leave_core_reset();
+    check_clock(PLL_PERIOD_NS, 50, "after a multiplier of 1");
+    wait_ready(20);
+    data_check_on = '1;
+    random_traffic = 1'b1;
 
     // A ring reset clears the overrun flag and keeps the configuration
     ring_reset(30, rise);
