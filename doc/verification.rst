@@ -143,8 +143,8 @@ config_transfer   ring, soft, full, and full with ring reset at every ring    E4
                   reads of a counter while it counts                          clocks
 pll_lock          the forwarded clock before and after lock, PLL reset in     E3 (pin rule), R3,
                   mid-traffic, configuration on the reference clock, ring     write spacing in
-                  write spacing at 15 reference phases and across the         :doc:`interface`
-                  hand-over, relock and sweep
+                  write spacing at 15 reference phases, across the            :doc:`interface`
+                  hand-over and at a multiplier of 1, relock and sweep
 scan_mode         the core on ``test_clk`` with ``test_mode`` high, soft      E3
                   reset and PLL reset written without effect, random scan
                   shifting, then a reset and traffic again
@@ -243,8 +243,10 @@ The bench's own runs in more detail:
   then clears channel 3's coefficients. The write spacing across the
   hand-over back to the reference is measured next, with a PLL stop and
   release in every trial, then writes five ring cycles apart must complete
-  at all 15 phases with the PLL running, and a ring reset must clear
-  ``write_overrun``.
+  at all 15 phases with the PLL running. The PLL is then restarted at a
+  multiplier of 1, where writes six apart must complete at all 15 phases,
+  and brought back to its reset configuration. Last, a ring reset must
+  clear ``write_overrun``.
 * **scan_mode** runs with ``test_mode`` high from the start, so the core
   runs on ``test_clk`` at 10 ns. A soft reset and a PLL reset written
   through the ring must not drop a beat. Every scan input is then shifted
@@ -252,8 +254,8 @@ The bench's own runs in more detail:
   scan is inserted. After a reset the partitions must sweep, come back
   ready, read their reset values and cancel again.
 
-Ring write spacing on the reference clock
------------------------------------------
+Ring write spacing
+------------------
 
 A configuration write is refused as an overrun while the previous write to
 the same partition is still in its handshake. The handshake crosses into the
@@ -272,15 +274,21 @@ ring cycles apart. They complete from five cycles apart at every position
 except 0 ns, where both edges fall at one instant and the core samples the
 request one reference cycle late. That is how a synchronizer that resolves
 late behaves, on the request and again on the acknowledge, so in the steady
-state six cycles is the worst case.
+state six cycles is the worst case. The same holds with the PLL running at
+a multiplier of 1, where the PLL edges line up with the reference edges.
+At the default multiplier of 10, five cycles is enough at every position.
 
-Across the hand-over back to the reference the clock pauses for 60 ns to
-80 ns, and a handshake that meets the pause waits for it. The trials put a
-PLL stop from the ring five ring cycles after the first write, or the first
-write five or six cycles after the stop, for each of the four partitions at
-6.3 ns and 0 ns, and the worst of these, a stop between two writes to
-partition 3, at all 15 positions. The PLL is released after each trial and
-the next one starts once its output has reached the core again.
+Across the hand-over back to the reference the clock pauses, and a
+handshake that meets the pause waits for it. Each trial sends a PLL stop
+from the ring, either five ring cycles after the first write (a stop
+between the writes) or five or six cycles ahead of it, and releases the PLL
+afterwards. The next trial starts once the PLL output has reached the core
+again. Every partition and placement is tried at 6.3 ns and 0 ns. The two
+placements that come nearest the start of the pause are tried at all 15
+positions: a stop between two writes to partition 3, and a first write to
+partition 0 five cycles after the stop. The spacing grows from the least
+the ring allows (ten with a stop between the writes, five otherwise) until
+the second write is taken.
 
 =====================================  ====================  ===================
 case                                   reference edge        writes complete
@@ -288,21 +296,44 @@ case                                   reference edge        writes complete
 =====================================  ====================  ===================
 PLL in reset                           0 ns                  6
 PLL in reset                           0.05 ns to 9.95 ns    5
-stop between writes to partition 3     0 ns to 3 ns          11
-stop between writes to partition 3     4 ns to 9.95 ns       10
-stop between writes to partitions 0-2  0 ns and 6.3 ns       10
-write 5 after the stop, partition 0    0 ns                  7
+PLL at a multiplier of 1               0 ns                  6
+PLL at a multiplier of 1               0.05 ns to 9.95 ns    5
+PLL at a multiplier of 10              all 15                5
+stop between writes, every partition   all tried             10
+write 5 after the stop, partition 0    0 ns to 5 ns          8
+write 5 after the stop, partition 0    6 ns to 9.95 ns       7
+write 6 after the stop, partition 0    0 ns                  7
 write 5 or 6 after the stop, others    0 ns                  6
 write 5 or 6 after the stop            6.3 ns                5 or 6
-PLL running                            all 15                5
 =====================================  ====================  ===================
 
-Ten cycles is the least a stop between two writes allows, since packets
-are five cycles apart. Eleven ring cycles is therefore the figure in
-:doc:`interface`. The run fails if the steady state needs other than six
-cycles or the hand-over other than eleven, so a change in either shows.
-The hand-over onto the PLL pauses the clock for only about 12 ns and was
-not swept.
+The ports therefore show ten cycles at most, and only because a stop
+between two writes keeps them ten apart. That is not the worst case of the
+handshake. A write whose request toggles just after the last PLL edge is
+taken by the core on the third reference edge after the pause. The gap
+from the last PLL edge to the first reference edge is 63.5 ns in every
+trial, so the acknowledge comes 83.5 ns after the request. It then passes
+two ring flops, and the next write must start eleven ring cycles after the
+first. The same count with a gap of one reference period gives the six
+cycles measured on the reference. On this RTL the ring's fixed delays keep
+every write that the ports can place out of that window. On the RTL before
+aad7e25 the stop reached the switch one ring cycle earlier, and a stop
+between two writes to partition 3 then needed eleven cycles at 0 ns to
+3 ns (the runs of cea76e6). A change of one register in the stop path moves
+the figure that the ports see, so :doc:`interface` gives the handshake's
+own worst case of eleven ring cycles.
+
+``pll_lock`` fails if a placement needs more than eleven cycles, if the
+count from the longest gap that it measures is not eleven, or if eleven is
+more than one cycle above what the ports reach. The stated figure can
+therefore be neither short nor more than one cycle loose. The steady-state checks fail if a write six cycles
+apart is refused, or if every write five apart is taken at every position.
+
+The hand-over onto the PLL pauses the clock for about 12 ns and was not
+swept. After that pause the core edges come every nanosecond, so a request
+reaches its third core edge sooner than on the reference. Hand-overs at a
+multiplier other than 10 were not swept either. A slower PLL closes its
+branch later, which shortens the gap after the last PLL edge.
 
 Reset tests
 -----------
@@ -425,42 +456,68 @@ datapath.
 Results
 -------
 
-On commit cea76e6 (RTL of 8613ef6), ``signoff run signoff/ec_cluster.toml
---only design,bench`` passes eleven of the twelve runs. ``config_transfer``
-fails on a torn counter read, which is a fault of the RTL (see Known misses).
-Together the runs take about 27 s of CPU time in Verilator on a loaded
-machine, between 0.4 s (scan_mode) and 6.8 s (config_transfer) each, and
-the build takes about 2 minutes. The workload run prints ``FIGURE latency_cycles 8`` and
-``FIGURE burst_cycles 2048``, against limits of 10 and 2,048.
-
-In the same runs the rst_n falls cut a PLL pulse 38 times in
-``config_transfer``, twice in ``reset_minimum`` and once each in
-``reset_traffic`` and ``resets``, and no other pulse was short. The clock
-paused 12.5 ns on every hand-over to the PLL and 63 ns to 74 ns on the way
-back to the reference.
-
-Sign-off does not count coverage or mutants while a run fails. They were
-therefore measured with ``signoff run signoff/ec_cluster.toml --only
-bench,coverage,mutants`` on an unpublished copy of commit cea76e6 in which
-the three checks that the torn read trips print a note instead of an error,
-and every other check is as committed. All twelve runs pass there.
+On commit bbca3c7, whose RTL is that of aad7e25, ``signoff run
+signoff/ec_cluster.toml --only design,bench,coverage,mutants -j 4`` passes
+every check it runs. All twelve runs pass, ``config_transfer`` and ``pll_lock``
+included. Together the runs take 28.8 s in Verilator on a loaded machine,
+between 0.5 s (scan_mode) and 7.5 s (config_transfer) each, and the build
+takes about 2 minutes. The workload run prints ``FIGURE latency_cycles 8``
+and ``FIGURE burst_cycles 2048``, against limits of 10 and 2,048.
 
 =====================  ========================  ==========
 figure                 result                    needed
 =====================  ========================  ==========
-lines                  99.7 % (741 of 743)       90 %
-branches               99.4 % (312 of 314)       90 %
-mutants, all           29 of 30                  26 of 30
-mutants, control       18 of 20                  14 of 20
+runs                   12 of 12 pass
+lines                  99.7 % (744 of 746)       90 %
+branches               99.4 % (314 of 316)       90 %
+mutants, all           30 of 30                  26 of 30
+mutants, control       19 of 20                  14 of 20
 =====================  ========================  ==========
 
 The lines not reached are ``rtl/ec_block_stats.sv`` 283 and 284, and the
 branch not taken besides those is the ``else`` of line 70 of
 ``rtl/ec_clock_switch.sv`` (the lowering count is done but the PLL branch
-is still seen open). The three survivors are listed under Known
-weaknesses. The converge case now catches the coefficient hold gate's
-stuck enable, which survived before, and ``pll_lock`` catches a switch
-that drops its PLL request a reference cycle late.
+is still seen open). The one survivor is mutant 90,
+``norm_read_p2`` stuck at 1 as the load condition of ``norm_data``
+(``rtl/ec_block_stats.sv`` line 314, in ``u_part3``), which is the first
+entry under Known weaknesses.
+
+The torn counter read that failed ``config_transfer`` on cea76e6 is gone
+with fd743d8. The checks that it tripped are errors, as they were there:
+the 100 reads of a counting ``valid_mismatch``, and the ``short_bursts``
+reads of the ring-reset and soft-reset sweeps of the status transfer, none
+of which may go back.
+
+In ``pll_lock`` the hand-over trials see a gap of 63.5 ns from the last PLL
+edge to the first reference edge, the count from it is eleven ring cycles,
+and the ports reach ten (eight with the stop ahead of both writes). At a
+multiplier of 1, a write five cycles after another is refused at 0 ns only.
+
+The rst_n falls cut a PLL pulse 38 times in ``config_transfer``, twice in
+``reset_minimum`` and once each in ``reset_traffic`` and ``resets``, and no
+other pulse was short.
+
+The spacing checks were seen to fail on copies of the bench with one
+constant changed, which were not committed:
+
+==================================  ==========  ==============================================
+change to the bench                 RTL of      first errors in ``pll_lock``
+==================================  ==========  ==============================================
+``SPACING_HANDOVER`` 12             aad7e25     a write at the start of the 63.500 ns
+                                                hand-over gap needs 11 ring cycles, the
+                                                stated spacing is 12; writes complete from
+                                                10, more than one below the stated 12
+``SPACING_HANDOVER`` 10             fd743d8     hop 4, stop between the writes, at 0 ns to
+                                                3 ns: writes complete from 11 ring cycles
+                                                apart, the stated spacing is 10; the gap
+                                                count gives 11
+``SPACING_REFERENCE`` 5, and one    aad7e25     write 5 ring cycles after another refused with
+ring flop less in the handshake                 the PLL in reset (0 ns); the handshake count
+count                                           gives 5 on the reference, the runs 6; a write
+                                                at the start of the gap needs 10, the stated
+                                                spacing is 11; write 5 apart refused at a
+                                                multiplier of 1 (0 ns)
+==================================  ==========  ==============================================
 
 The bench of commit 8641e71 was also run against copies of the RTL of
 8613ef6 with one fault each. Every fault below made a run fail through the
@@ -761,14 +818,18 @@ What is not covered
   registers are read back from the ring node's copy.
 * The ring write spacing is measured at 15 fixed phases with equal ring and
   reference periods, and in zero-delay simulation, where coincident edges
-  stand for a synchronizer that resolves late.
+  stand for a synchronizer that resolves late. The eleven cycles across
+  the hand-over back to the reference cannot be reached from the ports on
+  this RTL. That figure rests on the handshake count from the gap that the
+  bench measures.
 
 Known weaknesses
 ----------------
 
-The mutation runs leave four kinds of fault that no run can catch, because
+Mutation runs have left four kinds of fault that no run can catch, because
 their effect never reaches a port of either level in a way that the
-specification fixes.
+specification fixes. The run of bbca3c7 drew only the first of them, and
+the others come from the draws of earlier runs.
 
 =============================================  ==========================================
 fault                                          why the ports cannot show it
@@ -812,26 +873,3 @@ follows that burst after an idle gap of 4. With the hold gate of bank 1
 forced open in all four partitions, burst 16 leaves bin 2,043 wrong on
 every channel (``out beat 32763 (burst 16, bin 2043) is 0408f9c5, expected
 03ddf9b3`` on channel 3).
-
-Known misses
-------------
-
-``config_transfer`` fails on the current RTL, and stays in as a miss:
-
-.. code-block:: text
-
-   error: 80253.700 ns, core cycle 79836: valid_mismatch read as 0a1b after 0a67 while counting
-
-A ring read of a counter can return a value that the counter never held. A
-partition's node puts bytes 2 and 3 of a read reply on the ring in two
-consecutive ring cycles, and takes each from its live copy of the register.
-When the status transfer updates that copy between the two cycles, the
-reply carries the high byte of the old value and the low byte of the new
-one. In the line above the counter had passed 0x0b00, and the reply holds
-0x0a from below that and 0x1b from above it. The specification has the node
-replace bytes 2 and 3 with the register's value, so the fault lies in the
-RTL. Whether a read is torn depends on where the update falls between the
-two bytes, so the run makes 100 reads at gaps that vary.
-The ring-reset sweep of the status read hit the same fault on an earlier
-version of the run (``short_bursts read as 4611``, 0x1203, while the copy
-went from 4852 to 4867).
