@@ -48,6 +48,19 @@ runs/%.png: FORCE
 	  klayout -zz -r flow/scripts/picture.py >> build/$*/logs/picture.log 2>&1
 	@test $$(stat -c %s $@) -lt 200000 || { echo "$@ is over 200 kB" >&2; exit 1; }
 
+# The cluster is drawn from its merged GDS instead, so the partitions show
+# their own macros and cells. The SRAM and PLL cells are empty there and are
+# drawn at their LEF size.
+CLUSTER_GDS ?= build/ec_cluster/final.gds
+CLUSTER_DEF ?= build/ec_cluster/16_final.def
+MACRO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram7_128x64.lef) views/ec_pll.lef
+
+runs/ec_cluster.png: FORCE
+	@mkdir -p runs
+	PICTURE_GDS=$(CLUSTER_GDS) PICTURE_DEF=$(CLUSTER_DEF) PICTURE_MACRO_LEFS="$(MACRO_LEFS)" PICTURE_OUTPUT=$@ \
+	  klayout -zz -r flow/scripts/picture_gds.py
+	@test $$(stat -c %s $@) -lt 200000 || { echo "$@ is over 200 kB" >&2; exit 1; }
+
 FORCE:
 
 # Sign-off
