@@ -89,6 +89,11 @@ export CTS_DETACH_PIN = clk
 export CTS_BLOCK_MASTERS = ec_partition
 export CTS_BLOCK_CLOCK_PINS = core_clk ring_clk
 export CTS_BLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# The partition's port registers sit later in its tree than the midpoint of
+# its Liberty clock tree paths (211 ps after the pin against 197 ps at SS in
+# the flat run of T5), and flat timing holds them to the top's mean, so the
+# partition counts 14 ps more.
+export CTS_BLOCK_INSERTION_OFFSET = 14
 export CTS_DELAY_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_DELAY_MARGIN = 20
 export CTS_BALANCE_TOLERANCE = 4

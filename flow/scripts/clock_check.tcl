@@ -20,6 +20,7 @@ set limit [expr {[info exists ::env(CHECK_SLEW_LIMIT)] ? $::env(CHECK_SLEW_LIMIT
 set block_masters [expr {[info exists ::env(CHECK_BLOCK_MASTERS)] ? $::env(CHECK_BLOCK_MASTERS) : ""}]
 set block_pins [expr {[info exists ::env(CHECK_BLOCK_CLOCK_PINS)] ? $::env(CHECK_BLOCK_CLOCK_PINS) : ""}]
 set forwarded [expr {[info exists ::env(CHECK_FORWARDED_PORTS)] ? $::env(CHECK_FORWARDED_PORTS) : ""}]
+set offset [expr {[info exists ::env(CHECK_INSERTION_OFFSET)] && $::env(CHECK_INSERTION_OFFSET) ne "" ? $::env(CHECK_INSERTION_OFFSET) : 0.0}]
 
 # One corner alone
 # A generated clock's latency mixes corners when several are loaded, so
@@ -159,7 +160,7 @@ foreach points $searches {
 # Balance
 # Each block's clock pin counts with the block's own insertion delay at
 # this corner, taken midway between the shortest and longest clock tree
-# path of its Liberty view.
+# path of its Liberty view, plus the offset that the flow gives it.
 proc block_insertion {master pin corner} {
   foreach pattern $::env(VIEW_LIBS) {
     set file [string map [list CORNER [string tolower $corner]] $pattern]
@@ -238,7 +239,7 @@ foreach name [dict keys $clock_pins] {
         fail "[get_full_name $pin]: no arrival of $name"
         continue
       }
-      set insertion [block_insertion [[$inst getMaster] getName] $pin_name $corner]
+      set insertion [expr {[block_insertion [[$inst getMaster] getName] $pin_name $corner] + $offset}]
       set total [expr {$time + $insertion}]
       lappend points $total
       puts $report [format "%-40s %10.1f %10.1f %10.1f  slew %.1f" [get_full_name $pin] $time $insertion $total \

@@ -323,7 +323,7 @@ foreach entry $blocks {
   set inst [$iterm getInst]
   set pin_name [[$iterm getMTerm] getName]
   set box [$iterm getBBox]
-  set insertion [block_insertion [[$inst getMaster] getName] $pin_name SS]
+  set insertion [expr {[block_insertion [[$inst getMaster] getName] $pin_name SS] + [setting CTS_BLOCK_INSERTION_OFFSET] + 0.0}]
   lappend sinks [list $iterm $root $insertion $::env(CTS_BLOCK_BUFFER) clkbuf_block \
     "[$inst getName]_${pin_name}_clock" [um [$box xMin]] [um [$box yMin]] "[$inst getName]/$pin_name"]
 }
@@ -614,6 +614,7 @@ if {$limit ne ""} {
   set ::env(CHECK_BLOCK_MASTERS) [setting CTS_BLOCK_MASTERS]
   set ::env(CHECK_BLOCK_CLOCK_PINS) [setting CTS_BLOCK_CLOCK_PINS]
   set ::env(CHECK_FORWARDED_PORTS) $::env(CTS_FORWARDED_PORTS)
+  set ::env(CHECK_INSERTION_OFFSET) [setting CTS_BLOCK_INSERTION_OFFSET]
   foreach corner {TT SS FF} {
     set ::env(CHECK_CORNER) $corner
     set ::env(CHECK_SLEW_LIMIT) [expr {$corner eq "TT" ? $limit : ""}]
