@@ -23,6 +23,10 @@ T2    top route trial              detailed route    +21.8     0.0       +0.2   
 T3    top routed                   sign-off          +65.6     0.0       -2.3   0         0      .
 T4    top after its ECO            sign-off          +64.7     0.0       +11.8  0         0      1232.4
 F1    flat timing, both levels     flat sta          +14.2     0.0       +1.6   .         .      .
+F2    flat, all registers timed    flat sta          +14.2     0.0       +1.6   .         .      .
+I1    top grid, IR alone           sign-off ir       .         .         .      .         .      .
+W1    top with the clock switch    sign-off timing   +43.0     0.0       -4.1   .         .      .
+T5    top tree and stream repair   views             +55.7     0.0       +6.5   0         1      .
 ====  ===========================  ================  ========  ========  =====  ========  =====  ==========
 
 Areas are standard-cell area, partition / top where both are given.
