@@ -38,12 +38,13 @@ module ec_clock_switch (
   logic       pll_first_stage;
   logic       pll_enable;
   logic       pll_active;
+  logic       pll_gate_enable;
   logic       reference_clock;
   logic       pll_clock;
 
   // The PLL output is held low while its reset pin is high, so the branch
   // counts as closed then whatever its flops hold.
-  assign pll_active = pll_enable && !pll_reset_pin;
+  assign pll_active = pll_gate_enable && !pll_reset_pin;
 
   assign want_pll = pll_lock && !stop_seen && !stop_pending && !pll_hold;
 
@@ -112,9 +113,15 @@ module ec_clock_switch (
     .gated_clk   (reference_clock)
   );
 
+  // The PLL branch passes pulses only while the PLL reports lock. Lock is
+  // low for 32 reference cycles after each PLL reset, by which time the
+  // branch's flops have taken the reference's request, whatever state they
+  // powered up in.
+  assign pll_gate_enable = pll_enable && pll_lock;
+
   ec_clock_gate u_pll_gate (
     .clk         (clk_pll),
-    .enable      (pll_enable),
+    .enable      (pll_gate_enable),
     .test_enable (1'b0),
     .gated_clk   (pll_clock)
   );

@@ -106,6 +106,12 @@ lib = { slow = "build/ec_partition/views/ec_partition_ss.lib", typical = "build/
 # registers sit behind the clock switch and form one domain on core_clk and
 # pll_ref_clk.
 [[crossing]]
+scheme = "other"
+from = ["u_pll.lock"]
+to = ["u_clock_switch.u_pll_gate*"]
+reason = "lock enables the PLL branch's clock gate; it rises only after the state machine on the reference has seen it, and falls only with a lock loss or a PLL reset, where the gate's latch holds its enable through a high phase"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_pll.lock"]
 reason = "PLL lock, into an ec_sync in the ring domain; the switch's state machine runs on the PLL's own reference clock"
