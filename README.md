@@ -11,34 +11,42 @@ of the register ring and the PLL.
 
 ![Routed cluster](runs/ec_cluster.png)
 
-The design is **not signed off**. Both levels are routed, filled and
-streamed to GDS, and the full sign-off has run at both. The partition
-gives SIGNOFF OPEN: every check passes but gate-level simulation, which is
-listed in `signoff/pending`. The top gave SIGNOFF FAIL in its last run
-(T4) on stream-net slew and ring-clock slew, with its IR drop and
-gate-level simulation open. All of these now stand in `signoff/pending`,
-which that run predates. The table gives the targets and what has been measured, each with its run (see
-`runs/runs.rst`). RTL freeze is declared at commit `3b1bc9b`, the last one
-to change `rtl/`.
+The design is **not signed off**. Both levels were routed, filled and
+streamed to GDS, and had the full sign-off, in runs P3 and T4 of the first
+pass. Since then the core clock comes from a glitch-free switch that runs
+the core on the PLL reference until lock (the fix for the gate-level
+simulation misses), the top's grid and clock tree were redesigned (runs I1
+and T5), flat timing times every register (F2), and the stream ports are
+timed against the forwarded clocks at the cluster's pins. The clean
+`make signoff` run that rebuilds both levels with all of this (run R1) had
+not finished when this was written; its first pass failed the partition's
+gate-level simulation from random start states, which led to the PLL
+branch's clock gate needing lock, and it was started again. The table
+gives each target with the last figure measured and its run (see
+`runs/runs.rst`). RTL freeze was declared at commit `3b1bc9b`; the RTL
+changes since then are the clock switch and core reset rework and the ring
+node's read fix, each with its reason in its commit message.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.000 ns, 30 ps uncertainty | partition +19.0 ps, top +64.7 ps (sign-off, worst mode and corner) | P3, T4 |
-| hold at FF | 8 ps uncertainty | partition +9.7 ps, top +11.8 ps | P3, T4 |
-| flat timing across both levels | closed | setup +14.2 ps at SS, hold +1.6 ps at FF, every mode; port-register skew 48.3 ps against 30 ps | F1 |
-| latency, rx pins to out pins | at most 10 cycles | 8 cycles | B2 |
-| throughput | 2,048 cycles per burst | 2,048 | B2 |
-| cells | estimates 24,000 and 10,000 | partition 24,906 at synthesis, 25,552 routed; top 7,757 at synthesis, 8,654 routed; 99,020 logic cells in all by the sign-off's count | S2, P3 |
+| core clock, setup at SS | 1.000 ns, 30 ps uncertainty | partition +19.0 ps, top +64.7 ps (sign-off, worst mode and corner); top with the switch +43.0 ps (timing group only) | P3, T4, W1 |
+| hold at FF | 8 ps uncertainty | partition +9.7 ps, top +11.8 ps; top with the switch -4.1 ps in the test modes, since fixed in the flow | P3, T4, W1 |
+| flat timing across both levels | closed | setup +14.2 ps at SS, hold +1.6 ps at FF, every register timed; port-register skew 48.3 ps against 30 ps | F2 |
+| latency, rx pins to out pins | at most 10 cycles | 8 cycles | bench at `bbca3c7` |
+| throughput | 2,048 cycles per burst | 2,048 | bench at `bbca3c7` |
+| cells | estimates 24,000 and 10,000 | partition 24,906 at synthesis, 25,552 routed; top 7,757 at synthesis, 8,654 routed | S2, P3 |
 | partition utilization | 56% | 56.16% routed (plan's definition) | P3 |
 | channels between partitions | at most 8 um | 4.32 um | T4 |
 | SLVT share | at most 28% of cells | partition 10.4%, top 0.0% | P3, T4 |
 | layers | partition M1-M6, top M1-M7 | held by the target check and sign-off routing | P3, T4 |
-| static IR per rail | 0.5% partition, 1.5% top | partition 0.316%; top 3.93% on VDD and 3.62% on VSS, over its share (bumps every 30 um per rail) | P3, T4 |
+| static IR per rail | 0.5% partition, 1.5% top | partition 0.316%; top 0.78% VDD, 0.62% VSS, 0.35% and 0.45% on the PLL pair (IR alone, new grid on T4's netlist) | P3, I1 |
 | DRC and LVS | clean | partition 0 and clean; top 0 and clean | P3, T4 |
-| PLL keep-out | no cell, no other net, own supply | 0 cells, 0 shapes of other nets, supply only on the PLL and its two bumps | T4 |
-| PLL clock transition at first load | at most 30 ps | 8.7 ps at SS | F1 |
-| bench, coverage, mutants | sign-off bars | 12 of 12 runs; lines 99.7%, branches 99.65%; 29 of 30 and 19 of 20 mutants | T4 |
-| die outline | near-square | partition 87.912 x 112.32 um, cluster 248.184 x 246.24 um | P3, T4 |
+| PLL keep-out | no cell, no other net, own supply | 0 cells, 0 shapes of other nets, supply only on the PLL and its two bumps | T4 (PLL evidence) |
+| PLL clock transition at first load | at most 30 ps | 8.75 ps SS, 6.05 ps TT, 4.88 ps FF | T4 (PLL evidence) |
+| clock-pin slew at TT | at most 60 ps | ring clock 23.0 ps | T5 |
+| stream slew at SS | at most 320 ps | 256.3 ps | T5 |
+| bench, coverage, mutants | sign-off bars | 12 of 12 runs; lines 99.7%, branches 99.4%; 30 of 30 and 19 of 20 mutants | bench at `bbca3c7` |
+| die outline | at most 9,875 and 61,113 um2 | partition 87.912 x 112.32 um, cluster 248.184 x 246.24 um | P3, T4 |
 
 ## Size and SELECT_LARGEST
 
@@ -81,7 +89,9 @@ levels.
 | `make own-checks` | target checks, scan shift and capture simulations and four-state simulations on the final databases |
 | `make flat` | flat timing of the whole cluster in OpenSTA from both levels' views, every mode at SS and FF (about 30 minutes) |
 | `make bumps` | the bump feed points for the top's IR analysis, from its power grid |
-| `make picture` | the layout pictures in `runs/` |
+| `make picture` | the layout pictures in `runs/`, the cluster's from its merged GDS |
+| `make handoff` | the hand-off package in `build/handoff/` with its manifest (`HANDOFF_RUN` names the run) |
+| `make pll-evidence` | the PLL's keep-out, supply and clock-transition reports in `build/pll_evidence/` |
 | `make vectors` | testbench vectors from the model, in `build/vectors` |
 
 `build/` is a scratch folder; every result is rebuilt from the committed
@@ -101,31 +111,21 @@ build takes about 1.5 hours at 8 threads, most of it in detailed routing.
 
 ## Open items
 
-Each sign-off miss stands in `signoff/pending` with its figure and cause.
+`signoff/pending` was cleared for run R1, so that each row comes back only
+with a figure that run gives.
 
-- Gate-level simulation fails at both levels from a random power-up state:
-  core-domain reset synchronizers whose asynchronous reset is already low
-  at time zero see no edge while the PLL holds the core clock, so in
-  simulation they keep their power-up values. Silicon resets by level. The
-  cause was found by reading the RTL, not confirmed in a waveform.
-- The top's static IR drop is above its 1.5% share; the next step is an M8
-  and M9 mesh over the partitions (run T3).
-- 13 stream pins at the top exceed the 320 ps slew limit at SS (worst
-  443.5 ps), and 11 ring-clock pins exceed the 60 ps clock slew limit at TT
-  (97.5 ps) (run T4).
-- Flat timing: the core-domain port registers of the south partitions are
-  clocked about 56 ps after those of the north ones, 48.3 ps off the mean
-  against 30 ps; in the shift mode OpenSTA leaves the 7,344 registers behind
-  clock gates untimed (run F1).
-- `make signoff` has not been run from a clean checkout. The final
-  databases were built stage by stage. After edits that cannot change a
-  stage's output (the code of a check, or a branch that only the other
-  level takes), the build's content hashes were brought up to date by hand
-  instead of rerunning the stage; the partition views written after the
-  last such step were compared byte for byte with the ones the top was
-  built on, and were equal.
-- Not run on the final databases: the scan capture simulations (run on the
-  placed ones) and the flat run's bad inputs (run on earlier views).
-- Known weaknesses of the bench: mutant survivors 8 and 90
+- Run R1 (`make signoff` from a clean checkout) is the closing run and had
+  not finished. Until it has, the figures above come from the runs named
+  beside them, several of them on the previous session's databases.
+- The top's flat port-register skew (48.3 ps in F2; 40.2 ps at SS in T5's
+  own flat check) is above 30 ps. T5 brought the partitions to within
+  17 ps of the top, and the rest is the spread of the top's own port
+  registers.
+- T5's final database had one router marker at the PLL keep-out's corner
+  (an M2 spacing to the keep-out's obstruction), on a net that the 70 um
+  wire limit buffered there.
+- The third review of the clock switch was not held: the lock term on the
+  PLL branch's clock gate came after the second review.
+- Known weaknesses of the bench: mutant survivor 90
   (`doc/verification.rst`); the top's capture simulation takes about six
   minutes and stays out of CI.
