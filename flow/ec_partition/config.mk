@@ -26,6 +26,8 @@ export VIEW_LIBS = $(ADDITIONAL_LIBS)
 
 # Floorplan
 export FLOORPLAN_DIE_HEIGHT = 112.32
+# Width fixed at RTL freeze (run P3); the top is built around it.
+export FLOORPLAN_DIE_WIDTH = 87.912
 export FLOORPLAN_GROWTH = 1.14
 export FLOORPLAN_UTILISATION = 0.565
 export FLOORPLAN_CORE_MARGIN = 1.08

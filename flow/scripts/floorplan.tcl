@@ -58,6 +58,13 @@ if {$::env(LEVEL) eq "ec_cluster"} {
   set core_width [expr {($free_needed + $macro_area) / ($die_height - 2 * $margin)}]
   set site_width 0.054
   set die_width [expr {ceil(($core_width + 2 * $margin) / $site_width - 1e-6) * $site_width}]
+  puts [format "width from the synthesized area %.3f um" $die_width]
+
+  # The outline was fixed at RTL freeze, and the top's grid, bumps and PLL
+  # axis follow from it, so a later netlist keeps that width.
+  if {[info exists ::env(FLOORPLAN_DIE_WIDTH)] && $::env(FLOORPLAN_DIE_WIDTH) ne ""} {
+    set die_width $::env(FLOORPLAN_DIE_WIDTH)
+  }
 }
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
