@@ -18,10 +18,12 @@ the core on the PLL reference until lock (the fix for the gate-level
 simulation misses), the top's grid and clock tree were redesigned (runs I1
 and T5), flat timing times every register (F2), and the stream ports are
 timed against the forwarded clocks at the cluster's pins. The clean
-`make signoff` run that rebuilds both levels with all of this (run R1) had
-not finished when this was written; its first pass failed the partition's
-gate-level simulation from random start states, which led to the PLL
-branch's clock gate needing lock, and it was started again. The table
+`make signoff` run that rebuilds both levels with all of this (run R1) was
+started three times and did not finish in this session. Its first pass
+took the partition through its full sign-off, where every check passed but
+gate-level simulation from random start states. That led to the PLL
+branch's clock gate needing lock, and a CI run then led to the partition's
+width being held at its frozen outline (`runs/r1_clean_run.rst`). The table
 gives each target with the last figure measured and its run (see
 `runs/runs.rst`). RTL freeze was declared at commit `3b1bc9b`; the RTL
 changes since then are the clock switch and core reset rework and the ring
@@ -29,8 +31,8 @@ node's read fix, each with its reason in its commit message.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.000 ns, 30 ps uncertainty | partition +19.0 ps, top +64.7 ps (sign-off, worst mode and corner); top with the switch +43.0 ps (timing group only) | P3, T4, W1 |
-| hold at FF | 8 ps uncertainty | partition +9.7 ps, top +11.8 ps; top with the switch -4.1 ps in the test modes, since fixed in the flow | P3, T4, W1 |
+| core clock, setup at SS | 1.000 ns, 30 ps uncertainty | partition +15.8 ps (sign-off, worst mode); top +64.7 ps before the switch, +43.0 ps with it (timing group only) | R1 first pass, T4, W1 |
+| hold at FF | 8 ps uncertainty | partition +4.2 ps; top +11.8 ps before the switch, -4.1 ps in the test modes with it, since repaired in the flow | R1 first pass, T4, W1 |
 | flat timing across both levels | closed | setup +14.2 ps at SS, hold +1.6 ps at FF, every register timed; port-register skew 48.3 ps against 30 ps | F2 |
 | latency, rx pins to out pins | at most 10 cycles | 8 cycles | bench at `bbca3c7` |
 | throughput | 2,048 cycles per burst | 2,048 | bench at `bbca3c7` |
@@ -39,8 +41,8 @@ node's read fix, each with its reason in its commit message.
 | channels between partitions | at most 8 um | 4.32 um | T4 |
 | SLVT share | at most 28% of cells | partition 10.4%, top 0.0% | P3, T4 |
 | layers | partition M1-M6, top M1-M7 | held by the target check and sign-off routing | P3, T4 |
-| static IR per rail | 0.5% partition, 1.5% top | partition 0.316%; top 0.78% VDD, 0.62% VSS, 0.35% and 0.45% on the PLL pair (IR alone, new grid on T4's netlist) | P3, I1 |
-| DRC and LVS | clean | partition 0 and clean; top 0 and clean | P3, T4 |
+| static IR per rail | 0.5% partition, 1.5% top | partition 0.25%; top 0.78% VDD, 0.62% VSS, 0.35% and 0.45% on the PLL pair (IR alone, new grid on T4's netlist) | R1 first pass, I1 |
+| DRC and LVS | clean | partition 0 and clean; top 0 and clean before the switch | R1 first pass, T4 |
 | PLL keep-out | no cell, no other net, own supply | 0 cells, 0 shapes of other nets, supply only on the PLL and its two bumps | T4 (PLL evidence) |
 | PLL clock transition at first load | at most 30 ps | 8.75 ps SS, 6.05 ps TT, 4.88 ps FF | T4 (PLL evidence) |
 | clock-pin slew at TT | at most 60 ps | ring clock 23.0 ps | T5 |
@@ -111,12 +113,14 @@ build takes about 1.5 hours at 8 threads, most of it in detailed routing.
 
 ## Open items
 
-`signoff/pending` was cleared for run R1, so that each row comes back only
-with a figure that run gives.
+Each open sign-off item stands in `signoff/pending` with its last figure.
 
-- Run R1 (`make signoff` from a clean checkout) is the closing run and had
-  not finished. Until it has, the figures above come from the runs named
+- Run R1 (`make signoff` from a clean checkout) is the closing run and did
+  not finish. Until it does, the figures above come from the runs named
   beside them, several of them on the previous session's databases.
+- Gate-level simulation: the partition failed 22 of 24 runs from a random
+  start in R1's first pass. The fix passes the RTL bench and the four-state
+  simulations, and has not been simulated at gate level.
 - The top's flat port-register skew (48.3 ps in F2; 40.2 ps at SS in T5's
   own flat check) is above 30 ps. T5 brought the partitions to within
   17 ps of the top, and the rest is the spread of the top's own port
