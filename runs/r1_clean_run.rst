@@ -41,8 +41,15 @@ both gates passed pulses for a moment. The review of the switch had
 predicted this (finding 10). The fix (``684f05a``) makes the PLL branch's
 clock gate also need lock, which is low for 32 reference cycles after each
 PLL reset, so the branch's flops have taken the reference's request first.
-The RTL bench and the four-state simulations pass with it. It has not been
-simulated at gate level, and no review round covered it.
+The RTL bench and the four-state simulations pass with it, and no review
+round covered it. Gate-level simulation of the partition alone was then
+repeated with the fix (``signoff run`` on a copy of the partition's
+configuration with ``--only gatesim``, on this pass's synthesized netlist
+and final database, which the later passes did not change in function)::
+
+    PASS  gatesim      24 of 24 items passed, 573 s
+
+The top's own gate-level simulation has not been run with the fix.
 
 Second pass, commit ``684f05a``
 -------------------------------

@@ -119,8 +119,8 @@ Each open sign-off item stands in `signoff/pending` with its last figure.
   not finish. Until it does, the figures above come from the runs named
   beside them, several of them on the previous session's databases.
 - Gate-level simulation: the partition failed 22 of 24 runs from a random
-  start in R1's first pass. The fix passes the RTL bench and the four-state
-  simulations, and has not been simulated at gate level.
+  start in R1's first pass, and passed 24 of 24 with the fix on the same
+  netlists. The top's own gate-level simulation has not been run with it.
 - The top's flat port-register skew (48.3 ps in F2; 40.2 ps at SS in T5's
   own flat check) is above 30 ps. T5 brought the partitions to within
   17 ps of the top, and the rest is the spread of the top's own port
