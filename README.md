@@ -11,6 +11,8 @@ of the register ring and the PLL.
 
 ![Routed cluster](runs/ec_cluster.png)
 
+The picture is drawn from the merged GDS of run T4 (`make picture`): SRAMs in blue, the PLL in orange inside its keep-out (red), placed logic in green over the rows, with the spine between the partition pairs.
+
 The design is **not signed off**. Both levels were routed, filled and
 streamed to GDS, and had the full sign-off, in runs P3 and T4 of the first
 pass. Since then the core clock comes from a glitch-free switch that runs
