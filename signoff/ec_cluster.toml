@@ -94,8 +94,16 @@ lef = "views/ec_pll.lef"
 lib = { slow = "views/ec_pll_ss.lib", typical = "views/ec_pll_tt.lib", fast = "views/ec_pll_ff.lib" }
 model = ["views/ec_pll_model.sv"]
 
+# The partition is simulated at the top from its own final netlist, the
+# hardened block that the top places. Its RTL does not serve there: its reset
+# synchronizers are RTL flip-flops whose asynchronous reset is low from time
+# zero, which Verilator takes as no edge, so they keep their random start
+# value up to the first core edge, and the coefficient store's assertion
+# samples that edge (the synthesized top with the partition's RTL failed 4 of
+# 12 runs from three of four starts; with this model all 12 pass).
 [[macro]]
 name = "ec_partition"
+model = ["build/ec_partition/views/ec_partition.v"]
 lef = "build/ec_partition/views/ec_partition.lef"
 gds = "build/ec_partition/views/ec_partition.gds"
 lib = { slow = "build/ec_partition/views/ec_partition_ss.lib", typical = "build/ec_partition/views/ec_partition_tt.lib", fast = "build/ec_partition/views/ec_partition_ff.lib" }
