@@ -26,8 +26,10 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 TIME := /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
 
 # Stages, their scripts and the settings that each one reads
+# The top has one stage more, post-route fixes on the ECO's database.
+FIX_STAGE := $(if $(filter ec_cluster,$(LEVEL)),15_fix)
 STAGES := 2_floorplan 3_macros 4_pins 5_tapcell 6_pdn 7_scan 8_global 9_stitch 10_repair 11_detail \
-  12_cts 13_groute 14_droute 15_eco 16_final
+  12_cts 13_groute 14_droute 15_eco $(FIX_STAGE) 16_final
 stage_name = $(word 2,$(subst _, ,$(1)))
 stage_script = $(firstword $(wildcard flow/scripts/$(call stage_name,$(1))_$(LEVEL).tcl) flow/scripts/$(call stage_name,$(1)).tcl)
 prefix.floorplan := FLOORPLAN_ VIEW_
@@ -44,6 +46,7 @@ prefix.cts := CTS_
 prefix.groute := GROUTE_
 prefix.droute := DROUTE_
 prefix.eco := ECO_
+prefix.fix := FIX_
 prefix.final := FINAL_
 stage_vars = $(filter $(addsuffix %,$(prefix.$(call stage_name,$(1)))),$(CONFIG_VARS))
 SYNTH_VARS := $(filter-out $(foreach s,$(STAGES),$(call stage_vars,$(s))),$(CONFIG_VARS))
@@ -52,7 +55,7 @@ settings = $(foreach v,$(1),$(v)=$($(v)))
 # Timing-driven stages also hash the constraints, with the mode files that
 # the level's SDC sources.
 SDC_FILES := $(sort $(SDC) $(wildcard constraints/$(LEVEL)_*.sdc))
-timing_inputs = $(if $(filter scan global stitch repair detail cts groute eco final,$(call stage_name,$(1))),$(SDC_FILES))
+timing_inputs = $(if $(filter scan global stitch repair detail cts groute eco fix final,$(call stage_name,$(1))),$(SDC_FILES))
 
 # A stage reruns when the hash of its inputs changes, never on dates alone,
 # because the checkout is laid anew in every session.
@@ -62,7 +65,7 @@ define update_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-.PHONY: synth global place abstract cts groute route eco final views FORCE
+.PHONY: synth global place abstract cts groute route eco fix final views FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -73,6 +76,7 @@ cts: $(BUILD)/12_cts.odb
 groute: $(BUILD)/13_groute.odb
 route: $(BUILD)/14_droute.odb
 eco: $(BUILD)/15_eco.odb
+fix: $(BUILD)/15_fix.odb
 final: $(BUILD)/16_final.gds
 views: $(BUILD)/views/$(LEVEL).lef
 
@@ -134,7 +138,10 @@ $(eval $(call stage_rules,12_cts,11_detail,flow/scripts/late.tcl))
 $(eval $(call stage_rules,13_groute,12_cts,flow/scripts/late.tcl))
 $(eval $(call stage_rules,14_droute,13_groute,flow/scripts/late.tcl))
 $(eval $(call stage_rules,15_eco,14_droute,flow/scripts/late.tcl))
-$(eval $(call stage_rules,16_final,15_eco,flow/scripts/late.tcl))
+ifneq ($(FIX_STAGE),)
+$(eval $(call stage_rules,15_fix,15_eco,flow/scripts/late.tcl))
+endif
+$(eval $(call stage_rules,16_final,$(or $(FIX_STAGE),15_eco),flow/scripts/late.tcl))
 
 # GDS
 # The kit's SRAMs have no layout and the PLL is a black box, so their

@@ -143,6 +143,16 @@ export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 12
 export ECO_ROUTE_END_ITERATION = 64
 
+# Post-route fixes (15_fix)
+# Top port registers further than this (ps) from their mean at SS move
+# their clock pin; the flat check allows 30 ps, and placement estimates
+# and the partitions' own port registers take the rest.
+export FIX_PORT_TOLERANCE = 15
+export FIX_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
+export FIX_TOP_LAYER = M7
+export FIX_MARKER_REPORT = build/ec_cluster/reports/eco_drc.rpt
+export FIX_ROUTE_END_ITERATION = 64
+
 # Fill
 # Each Vt flavour needs fill of its own implant.
 export FINAL_FILL_CELLS = $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5))

@@ -1,0 +1,328 @@
+# Post-route fixes of the top, on the ECO's routed database
+#
+# 1. Port-register balance. The flat run measures each port register's
+#    clock arrival against the mean of all port registers of its clock, and
+#    the tree builder leaves a few of the top's own registers 30 to 40 ps
+#    off it (run T5). Each top port register further than FIX_PORT_TOLERANCE
+#    from the mean at SS gets its clock pin moved: to a buffer of its own on
+#    its leaf net, or straight onto the net above its leaf, or to a buffer
+#    there, whichever comes nearest the mean. The choice is made on
+#    placement estimates, counted as a change from the register's
+#    extracted arrival.
+# 2. Router markers. The nets that the ECO's routing report names keep
+#    failing where they lie (run T5: one M2 spacing to the PLL keep-out's
+#    obstruction). Their wires are removed and routed again with the nets
+#    of the moved clock pins, while every other net keeps its wires.
+#
+# A database with nothing to fix is saved unchanged.
+source [file dirname [info script]]/late.tcl
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+  return $::env($name)
+}
+set tolerance [setting FIX_PORT_TOLERANCE]
+set masters [setting FIX_CLOCK_BUFFERS]
+set top [setting FIX_TOP_LAYER]
+set marker_report [setting FIX_MARKER_REPORT]
+
+# SS alone, as the flat run and the clock check take each corner
+read_db $::env(STAGE_INPUT)
+read_corner_libraries {SS}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-$top -clock M4-$top
+
+proc extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  set spef [report_file $name]
+  write_spef $spef
+  read_spef $spef
+}
+
+# Clock arrival midway between early and late, as the flat run takes it
+proc arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]
+      || abs($early) > 1e9 || abs($late) > 1e9} {
+    error "[get_full_name $pin] has no clock arrival"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Port registers of the top
+# Registers that launch or capture a timed path of a top port, or of a
+# partition's signal pin on the top's side, as in the clock check.
+set block_pins {}
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "ec_partition"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend block_pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {![llength $block_pins]} {
+  error "no partition signal pin found"
+}
+set register_cells {}
+foreach pin [all_registers -clock_pins] {
+  dict set register_cells [get_full_name [get_cells -of_objects $pin]] $pin
+}
+proc port_clock_pins {} {
+  global block_pins register_cells
+  set candidates {}
+  set found {}
+  foreach points [list [list -from [all_inputs]] [list -to [all_outputs]] [list -through [get_pins $block_pins]]] {
+    foreach end [find_timing_paths -path_delay max {*}$points -group_path_count 100000 \
+        -endpoint_path_count 64 -unique_paths_to_endpoint] {
+      if {[$end is_path_delay] || [$end is_unconstrained]} {
+        continue
+      }
+      set cells [lmap pin [[$end path] pins] { get_full_name [$pin instance] }]
+      if {[$end is_check]} {
+        lappend cells [get_full_name [[$end pin] instance]]
+      }
+      foreach cell $cells {
+        if {[dict exists $register_cells $cell]} {
+          dict set candidates $cell [dict get $register_cells $cell]
+        }
+      }
+    }
+  }
+  # Clocks are read once the path ends are no longer needed, since a
+  # property query may update the search and free them.
+  dict for {cell pin} $candidates {
+    if {[lsearch -exact [lmap c [get_property $pin clocks] {get_name $c}] core_clk] >= 0} {
+      dict set found $cell $pin
+    }
+  }
+  return $found
+}
+
+extract fix_before.spef
+puts "parasitics read"
+set port_pins [port_clock_pins]
+puts "[dict size $port_pins] port registers"
+if {![dict size $port_pins]} {
+  error "no port register of core_clk found"
+}
+set before {}
+dict for {cell pin} $port_pins {
+  dict set before $cell [arrival $pin]
+}
+set target [mean [dict values $before]]
+set report [open [report_file fix.rpt] w]
+puts $report [format "port registers of core_clk at SS: %d, mean %.1f ps, %.1f to %.1f ps, tolerance %.1f ps" \
+  [dict size $before] $target [tcl::mathfunc::min {*}[dict values $before]] \
+  [tcl::mathfunc::max {*}[dict values $before]] $tolerance]
+
+set outliers {}
+dict for {cell time} $before {
+  if {abs($time - $target) > $tolerance} {
+    lappend outliers $cell
+  }
+}
+puts $report "[llength $outliers] port registers further than [format %.1f $tolerance] ps from the mean"
+puts "[llength $outliers] port registers further than [format %.1f $tolerance] ps from the mean [format %.1f $target] ps"
+flush $report
+
+# Router markers of the ECO's routing
+set marker_nets {}
+if {![file exists $marker_report]} {
+  error "no router report $marker_report"
+}
+set text [exec cat $marker_report]
+set markers [llength [regexp -all -inline {violation type} $text]]
+foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+  if {[lsearch -exact $marker_nets $name] < 0} {
+    lappend marker_nets $name
+  }
+}
+puts $report "$markers router markers in [file tail $marker_report], nets: [join $marker_nets {, }]"
+if {$markers && ![llength $marker_nets]} {
+  error "router markers without a net in $marker_report"
+}
+
+if {![llength $outliers] && ![llength $marker_nets]} {
+  puts $report "nothing to fix"
+  close $report
+  puts [exec cat [report_file fix.rpt]]
+  save_stage
+  return
+}
+
+# Clock pin moves, judged on placement estimates
+global_route -start_incremental
+estimate_parasitics -placement
+
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+set count 0
+set touched {}
+set new_insts {}
+foreach cell $outliers {
+  set pin [dict get $port_pins $cell]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set clock_iterm [sta::sta_to_db_pin $pin]
+  if {$inst eq "NULL" || $clock_iterm eq "NULL"} {
+    error "$cell: no instance or clock pin in the database"
+  }
+  set leaf [$clock_iterm getNet]
+  set driver [leaf_driver $leaf]
+  set options [list [list $leaf {}]]
+  foreach master $masters {
+    lappend options [list $leaf $master]
+  }
+  if {$driver ne {} && [is_tree_buffer $driver] && [$driver findITerm A] ne "NULL"} {
+    set parent [[$driver findITerm A] getNet]
+    lappend options [list $parent {}]
+    foreach master $masters {
+      lappend options [list $parent $master]
+    }
+  }
+  # Every arrival of the comparison is taken on fresh estimates, since a
+  # net whose pins change loses its extracted parasitics.
+  estimate_parasitics -placement
+  set base_estimate [arrival $pin]
+  set extracted [dict get $before $cell]
+  set best {}
+  set location [$inst getLocation]
+  foreach option $options {
+    lassign $option net master
+    set buffer {}
+    set buffer_net {}
+    $clock_iterm disconnect
+    if {$master eq {}} {
+      $clock_iterm connect $net
+    } else {
+      set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $master] fix_clkbuf_try]
+      set buffer_net [odb::dbNet_create [block] fix_clk_try]
+      $buffer_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffer_net
+      $clock_iterm connect $buffer_net
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+    }
+    estimate_parasitics -placement
+    set predicted [expr {$extracted + [arrival $pin] - $base_estimate}]
+    set slew [get_property $pin slew_max_rise]
+    if {$best eq {} || abs($predicted - $target) < abs([lindex $best 2] - $target)} {
+      set best [list [$net getName] $master $predicted $slew]
+    }
+    $clock_iterm disconnect
+    if {$buffer ne {}} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_net
+    }
+    $clock_iterm connect $leaf
+  }
+  lassign $best net_name master predicted slew
+  puts [format "%s: %.1f ps, best %s %s %.1f ps" $cell $extracted $net_name $master $predicted]
+  set net [[block] findNet $net_name]
+  if {$net eq [$clock_iterm getNet] && $master eq {}} {
+    puts $report [format "%-60s %7.1f ps, left on its leaf (best choice)" $cell [dict get $before $cell]]
+    continue
+  }
+  $clock_iterm disconnect
+  if {$master eq {}} {
+    $clock_iterm connect $net
+  } else {
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $master] fix_clkbuf_$count]
+    set buffer_net [odb::dbNet_create [block] fix_clk_$count]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    $clock_iterm connect $buffer_net
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+    lappend touched $buffer_net
+    incr count
+  }
+  lappend touched $leaf $net
+  puts $report [format "%-60s %7.1f ps, to %s%s, %.1f ps predicted" $cell [dict get $before $cell] \
+    $net_name [expr {$master eq {} ? "" : " through $master"}] $predicted]
+}
+estimate_parasitics -placement
+
+# Only the new buffers move in legalisation.
+set locked {}
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+global_route -end_incremental
+
+foreach name $marker_nets {
+  set net [[block] findNet $name]
+  if {$net eq "NULL"} {
+    error "marker net $name not in the database"
+  }
+  lappend touched $net
+}
+set destroyed 0
+foreach net [lsort -unique $touched] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts $report "$count buffers added, wires of $destroyed nets removed and routed again"
+detailed_route -output_drc [report_file fix_drc.rpt] -droute_end_iter $::env(FIX_ROUTE_END_ITERATION) \
+  -or_seed 1 -verbose 1
+set left 0
+if {[file exists [report_file fix_drc.rpt]]} {
+  set left [llength [regexp -all -inline {violation type} [exec cat [report_file fix_drc.rpt]]]]
+}
+puts $report "router markers after the fix: $left"
+
+# The database is written before extraction, as in the ECO.
+save_stage
+extract fix.spef
+set after {}
+dict for {cell pin} $port_pins {
+  dict set after $cell [arrival $pin]
+}
+set after_mean [mean [dict values $after]]
+set worst 0.0
+foreach time [dict values $after] {
+  set worst [expr {max($worst, abs($time - $after_mean))}]
+}
+puts $report [format "after: mean %.1f ps, %.1f to %.1f ps, worst %.1f ps off the mean" $after_mean \
+  [tcl::mathfunc::min {*}[dict values $after]] [tcl::mathfunc::max {*}[dict values $after]] $worst]
+foreach cell $outliers {
+  puts $report [format "%-60s %7.1f -> %7.1f ps" $cell [dict get $before $cell] [dict get $after $cell]]
+}
+close $report
+puts [exec cat [report_file fix.rpt]]
+report_stage "post-route fix"
