@@ -9,10 +9,10 @@
 #    there, whichever comes nearest the mean. The choice is made on
 #    placement estimates, counted as a change from the register's
 #    extracted arrival.
-# 2. Router markers. The nets that the ECO's routing report names keep
-#    failing where they lie (run T5: one M2 spacing to the PLL keep-out's
-#    obstruction). Their wires are removed and routed again with the nets
-#    of the moved clock pins, while every other net keeps its wires.
+# 2. Router markers. Where the ECO's routing left markers (run T5: one M2
+#    spacing to the PLL keep-out's obstruction), or clock pins moved, the
+#    level is routed again, and once more with another seed if markers
+#    remain.
 #
 # A database with nothing to fix is saved unchanged.
 source [file dirname [info script]]/late.tcl
@@ -179,7 +179,6 @@ proc leaf_driver {net} {
 }
 
 set count 0
-set touched {}
 set new_insts {}
 foreach cell $outliers {
   set pin [dict get $port_pins $cell]
@@ -258,10 +257,8 @@ foreach cell $outliers {
     $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
     lappend new_insts $buffer
-    lappend touched $buffer_net
     incr count
   }
-  lappend touched $leaf $net
   puts $report [format "%-60s %7.1f ps, to %s%s, %.1f ps predicted" $cell [dict get $before $cell] \
     $net_name [expr {$master eq {} ? "" : " through $master"}] $predicted]
 }
@@ -284,27 +281,38 @@ global_connect
 global_route -end_incremental
 
 foreach name $marker_nets {
-  set net [[block] findNet $name]
-  if {$net eq "NULL"} {
+  if {[[block] findNet $name] eq "NULL"} {
     error "marker net $name not in the database"
   }
-  lappend touched $net
 }
-set destroyed 0
-foreach net [lsort -unique $touched] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+
+# The router routes every net that has a guide, and would lay the touched
+# nets beside the old wires of the rest (run of this stage on T5's database:
+# 93,000 violations in its first pass), so the whole level is routed again
+# on the updated guides, as in the ECO. Should markers be left, the level is
+# routed once more from scratch with another seed of the router's
+# optimisation.
+proc route_level {seed} {
+  foreach net [[block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  set drc [report_file fix_drc_$seed.rpt]
+  detailed_route -output_drc $drc -droute_end_iter $::env(FIX_ROUTE_END_ITERATION) -or_seed $seed -verbose 1
+  if {![file exists $drc]} {
+    error "the router wrote no report $drc"
+  }
+  return [llength [regexp -all -inline {violation type} [exec cat $drc]]]
 }
-puts $report "$count buffers added, wires of $destroyed nets removed and routed again"
-detailed_route -output_drc [report_file fix_drc.rpt] -droute_end_iter $::env(FIX_ROUTE_END_ITERATION) \
-  -or_seed 1 -verbose 1
-set left 0
-if {[file exists [report_file fix_drc.rpt]]} {
-  set left [llength [regexp -all -inline {violation type} [exec cat [report_file fix_drc.rpt]]]]
+puts $report "$count buffers added; the level is routed again"
+set left [route_level 1]
+puts $report "router markers after routing with seed 1: $left"
+if {$left} {
+  set left [route_level 2]
+  puts $report "router markers after routing with seed 2: $left"
 }
-puts $report "router markers after the fix: $left"
+flush $report
 
 # The database is written before extraction, as in the ECO.
 save_stage
