@@ -144,7 +144,7 @@ export ECO_HOLD_MARGIN = 12
 export ECO_ROUTE_END_ITERATION = 64
 
 # Post-route fixes (15_fix)
-# Top port registers further than this (ps) from their mean at SS move
+# Top port registers more than this (ps) before their mean at SS move
 # their clock pin; the flat check allows 30 ps, and placement estimates
 # and the partitions' own port registers take the rest.
 export FIX_PORT_TOLERANCE = 15

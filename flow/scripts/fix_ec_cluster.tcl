@@ -3,8 +3,8 @@
 # 1. Port-register balance. The flat run measures each port register's
 #    clock arrival against the mean of all port registers of its clock, and
 #    the tree builder leaves a few of the top's own registers 30 to 40 ps
-#    off it (run T5). Each top port register further than FIX_PORT_TOLERANCE
-#    from the mean at SS gets its clock pin moved: to a buffer of its own on
+#    off it (run T5). Each top port register more than FIX_PORT_TOLERANCE
+#    before the mean at SS gets its clock pin moved: to a buffer of its own on
 #    its leaf net, or straight onto the net above its leaf, or to a buffer
 #    there, whichever comes nearest the mean. The choice is made on
 #    placement estimates, counted as a change from the register's
@@ -130,14 +130,25 @@ puts $report [format "port registers of core_clk at SS: %d, mean %.1f ps, %.1f t
   [dict size $before] $target [tcl::mathfunc::min {*}[dict values $before]] \
   [tcl::mathfunc::max {*}[dict values $before]] $tolerance]
 
+# Only early registers are moved, each onto a delay. On R1's top the
+# estimates predicted late registers on a gated clock net 10 ps earlier with
+# a buffer of their own and they came out 30 ps later, while every delay
+# for an early register came within 3 ps of its prediction.
 set outliers {}
+set late {}
 dict for {cell time} $before {
-  if {abs($time - $target) > $tolerance} {
+  if {$time < $target - $tolerance} {
     lappend outliers $cell
+  } elseif {$time > $target + $tolerance} {
+    lappend late $cell
   }
 }
-puts $report "[llength $outliers] port registers further than [format %.1f $tolerance] ps from the mean"
-puts "[llength $outliers] port registers further than [format %.1f $tolerance] ps from the mean [format %.1f $target] ps"
+puts $report "[llength $outliers] port registers more than [format %.1f $tolerance] ps before the mean, moved"
+puts $report "[llength $late] port registers more than [format %.1f $tolerance] ps after the mean, left as they are"
+foreach cell $late {
+  puts $report [format "  %-60s %7.1f ps" $cell [dict get $before $cell]]
+}
+puts "[llength $outliers] port registers more than [format %.1f $tolerance] ps before the mean [format %.1f $target] ps"
 flush $report
 
 # Router markers of the ECO's routing
@@ -227,7 +238,8 @@ foreach cell $outliers {
     estimate_parasitics -placement
     set predicted [expr {$extracted + [arrival $pin] - $base_estimate}]
     set slew [get_property $pin slew_max_rise]
-    if {$best eq {} || abs($predicted - $target) < abs([lindex $best 2] - $target)} {
+    # A move must delay the register, never make it earlier.
+    if {$best eq {} || ($predicted >= $extracted && abs($predicted - $target) < abs([lindex $best 2] - $target))} {
       set best [list [$net getName] $master $predicted $slew]
     }
     $clock_iterm disconnect
