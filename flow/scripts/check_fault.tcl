@@ -69,8 +69,9 @@ switch $::env(FAULT_KIND) {
   }
   chain {
     # Chain 0 cut at its hundredth flop
-    # The port and some links are buffered, so a buffer's output is
-    # followed when no SI pin hangs on the net.
+    # The port and some links are buffered, and hold repair puts delay
+    # cells on them, so a buffer's or delay cell's output is followed when
+    # no SI pin hangs on the net.
     set net [[$block findBTerm {scan_in[0]}] getNet]
     set flops 0
     while {$flops < 100} {
@@ -83,7 +84,7 @@ switch $::env(FAULT_KIND) {
           incr flops
           break
         }
-        if {[string match BUF* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
           set next_net [[$inst findITerm Y] getNet]
         }
       }
