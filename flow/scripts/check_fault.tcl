@@ -71,21 +71,31 @@ switch $::env(FAULT_KIND) {
     # Chain 0 cut at its hundredth flop
     # The port and some links are buffered, and hold repair puts delay
     # cells on them, so a buffer's or delay cell's output is followed when
-    # no SI pin hangs on the net.
+    # no SI pin hangs on the net, along every branch.
     set net [[$block findBTerm {scan_in[0]}] getNet]
     set flops 0
     while {$flops < 100} {
       set next_net NULL
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          set flop $inst
-          set next_net [[$inst findITerm QN] getNet]
-          incr flops
-          break
+      set nets [list $net]
+      set seen {}
+      while {[llength $nets] && $next_net eq "NULL"} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen [$net getName]]} {
+          continue
         }
-        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
-          set next_net [[$inst findITerm Y] getNet]
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[[$iterm getMTerm] getName] eq "SI"} {
+            set flop $inst
+            set next_net [[$inst findITerm QN] getNet]
+            incr flops
+            break
+          }
+          if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+            lappend nets [[$inst findITerm Y] getNet]
+          }
         }
       }
       if {$next_net eq "NULL"} {
