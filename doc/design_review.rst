@@ -269,3 +269,80 @@ asynchronously. That change was reviewed in two rounds before it landed.
      - low
      - Documents updated.
      - none (documents)
+
+Lock term of the PLL gate
+-------------------------
+
+Gate-level simulation from random start states then showed the PLL branch
+passing pulses together with the reference gate when the PLL started after
+``rst_n``, because the branch's flops power up at random and are cleared
+only by an edge of the PLL reset pin, which is high from time zero. The
+PLL branch's gate was given ``pll_lock`` as a second enable term. That
+change was reviewed after it landed, with an Icarus bench of the switch,
+the clock gate and the PLL model in three versions (before the change, the
+change, and the fix proposed under F1), over 240 power-ups, 308 ``rst_n``
+pulses, 308 ring stops and 560 lock drops. F1 to F3 are open: their fixes
+change the RTL and the constraints, and the closing build (run R1) was made
+without them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Lock is launched on the reference and now reaches the PLL gate's
+       latch at any phase of the PLL clock. With multiplier 3, lock fell
+       93 ps before a PLL rising edge, inside the gate's enable setup at SS
+       (57 to 99 ps), so the core and forwarded clocks can carry a short
+       pulse before the core reset acts. This happened in 33 of 560 lock
+       drops, and in none before the change.
+     - medium
+     - Open. Proposed: replace lock in the enable by a flop on the
+       reference's falling edge that is cleared while the PLL reset pin is
+       high and set where the reference gate closes for a hand-over. It
+       then changes only while the branch's enable is low or the PLL output
+       is held low. The review bench passed 1,416 of 1,416 runs with it.
+     - review bench only; a lock-drop sweep at every phase is to be added
+       to pll_lock
+   * - F2
+     - The crossing reason for ``u_pll.lock`` into the PLL gate said that
+       lock rises only after the state machine has seen it. Lock rose
+       again with the branch still enabled in 70 of 112 one-cycle drops.
+     - low
+     - The reason now states what lock does and names F1. The entry moves
+       to the qualifier with F1's fix.
+     - sign-off crossings (scheme other, taken on its reason)
+   * - F3
+     - In func, lock into the gate's enable falls under the reference to
+       core bound of 1 ns with no hold check, whose written reason covers
+       only the switch's synchronizers.
+     - low
+     - Open, with F1. The reason is to name the qualifier.
+     - none yet
+   * - F4
+     - The specification still said that the PLL branch opens and closes
+       only through its two flops on the PLL clock.
+     - low
+     - The clocks section now describes the lock term and F1.
+     - none (documents)
+
+Simulation of the partition at the top
+--------------------------------------
+
+The top's gate-level simulation first ran the partition from its RTL. Its
+reset synchronizers are RTL flip-flops whose asynchronous reset is low from
+time zero, which Verilator takes as no edge, so they kept their random start
+value up to the first core edge, and the coefficient store's assertion
+fired on that edge from three of four starts. A hardened block is simulated
+at the top from its own final netlist, where the cells are cleared at power
+on, and the top's sign-off configuration now gives that netlist as the
+partition's model. The synthesized top then passed 12 of 12 runs from all
+four starts, and R1's top 24 of 24 on both netlists. The partition's RTL
+model at the top remains a known weakness of the RTL bench from random
+start states.
+

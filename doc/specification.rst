@@ -386,7 +386,13 @@ which it does on the PLL's second falling edge. On the way back it drops
 the request, waits five reference cycles and until the PLL branch is seen
 closed through two reference stages, and only then opens the reference
 gate. Each gate is a clock gating cell that changes only while its clock
-is low, so no pulse is shortened. The core clock pauses for about 12 ns
+is low, so no pulse is shortened. The PLL branch's gate also needs
+``pll_lock``, so that a branch whose flops power up enabled passes nothing
+before the reference's request reaches them. Lock changes on the
+reference, not on the PLL clock, so a lock loss that falls within the
+gate's enable setup before a PLL edge can shorten that pulse. This is an
+open review finding (F1 of the lock term's review), and its fix is a
+qualifier on the reference in place of lock. The core clock pauses for about 12 ns
 on the way to the PLL and for 60 to 80 ns on the way back. Once the switch is back on the
 reference after a lock loss, the PLL branch may open again only after the
 reference gate has opened.

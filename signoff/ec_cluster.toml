@@ -117,7 +117,7 @@ lib = { slow = "build/ec_partition/views/ec_partition_ss.lib", typical = "build/
 scheme = "other"
 from = ["u_pll.lock"]
 to = ["u_clock_switch.u_pll_gate*"]
-reason = "lock enables the PLL branch's clock gate; it rises only after the state machine on the reference has seen it, and falls only with a lock loss or a PLL reset, where the gate's latch holds its enable through a high phase"
+reason = "lock is the second enable of the PLL branch's clock gate, so a branch whose flops power up enabled passes nothing before lock; lock is launched on the reference, and a fall within the gate's enable setup before a PLL edge can shorten that pulse (open review finding F1, whose fix moves this entry to a qualifier on the reference)"
 
 [[crossing]]
 scheme = "synchroniser"
