@@ -126,11 +126,32 @@ check_setup -verbose > $out/check_setup.rpt
 # Clock arrival at every register
 # A register that no clock reaches, or whose clock brings no active edge,
 # is not timed at all in this mode. One such register fails the session.
+# A register whose clock pin is a constant and whose asynchronous clear or
+# preset is held active by the mode's case analysis keeps one state, so it
+# is listed as held and not counted (in the test modes, the clock switch's
+# PLL-branch flops, whose clock is the PLL output held low while test_mode
+# holds the PLL in reset).
+proc held_register {clock_pin} {
+  if {[sta::pin_sim_logic_value $clock_pin] ni {0 1}} {
+    return 0
+  }
+  set cell [get_full_name [get_cells -of_objects $clock_pin]]
+  foreach name {RESETN SETN} {
+    set pin [get_pins -quiet $cell/$name]
+    if {$pin ne "" && [sta::pin_sim_logic_value $pin] eq "0"} {
+      return 1
+    }
+  }
+  return 0
+}
 set untimed {}
+set held {}
 set clocked {}
 foreach pin [all_registers -clock_pins] {
   set clocks [get_property $pin clocks]
-  if {![llength $clocks]} {
+  if {![llength $clocks] && [held_register $pin]} {
+    lappend held [format "%-70s %s" [get_full_name $pin] "constant clock, held in reset"]
+  } elseif {![llength $clocks]} {
     lappend untimed [format "%-70s %s" [get_full_name $pin] "no clock"]
   } elseif {[arrival $pin] eq ""} {
     lappend untimed [format "%-70s %s" [get_full_name $pin] "no arrival on [join [lmap clock $clocks { get_name $clock }] {, }]"]
@@ -149,6 +170,11 @@ dict for {clock count} $clocked {
 if {[llength $untimed]} {
   puts $report ""
   puts $report [join $untimed \n]
+}
+puts $report ""
+puts $report "[llength $held] registers held by case analysis"
+if {[llength $held]} {
+  puts $report [join $held \n]
 }
 close $report
 result failures "registers without clock arrival" "[llength $untimed] of $register_count" "none" [expr {[llength $untimed] == 0}]
