@@ -1,19 +1,15 @@
-PLL integration evidence and hand-off package (database of run T4)
-==================================================================
+PLL integration evidence and hand-off package (release databases of run R1)
+===========================================================================
 
 The specification asks us to show three things about the PLL at the top:
 nothing but its own wiring lies in its 10 um keep-out, its supply pair
 reaches only its own pins, straps and bumps, and its clock output has at
 most 30 ps of transition at its first load. ``make pll-evidence`` measures
 all three on the routed top and writes ``build/pll_evidence/*.rpt``. It was
-run on the database of run T4 (``build/ec_cluster/final.odb``, the
-16_final stage after the top's ECO) with the top views written from it
-(``build/ec_cluster/views/ec_cluster.v`` and its SPEF per corner). The
-layout part is one OpenROAD session and the transition part one sta session
-per corner, each at 4 threads, about 35 s in all. Every check passed.
-
-The release databases come later. This record will then be refreshed from
-them by running the same target.
+run on the final database of run R1 (``build/ec_cluster/final.odb``, the
+16_final stage after the top's ECO and post-route fix) with the top views
+written from it (``build/ec_cluster/views/ec_cluster.v`` and its SPEF per
+corner). Every check passed.
 
 Keep-out
 --------
@@ -31,23 +27,23 @@ listed by their cut layer. From ``keepout.rpt``::
     M4                1              0            0             0
     M5               13              0            0             0
     M6                0              0            0             0
-    M7                0              0           30             0
+    M7                0              0           54             0
     V1                0              0            0             0
     V2                0              0            0             0
     V3                0              0            0             0
     V4                2              0            0             0
     V5                0              0            0             0
-    V6                0              0           40             0
-    total            16              0           70             0
+    V6                0              0           72             0
+    total            16              0          126             0
 
     other signal nets in the keep-out: 0
     cells in the keep-out, the PLL aside: 0
     rows in the keep-out: 0
 
 The 16 signal shapes belong to the PLL's 12 signal nets, which run north
-from its pins on M5 (13 shapes, with one M4 segment and two V4 vias). The 70
-supply shapes are the five M7 straps of each PLL rail, their port pins and
-the M6 to M7 vias onto the PLL's own M6 pins.
+from its pins on M5 (13 shapes, with one M4 segment and two V4 vias). The
+126 supply shapes are the M7 straps of each PLL rail at a 3.0 um pitch,
+their port pins and the M6 to M7 vias onto the PLL's own M6 pins.
 
 PLL supply
 ----------
@@ -59,55 +55,62 @@ it, edges included), for shapes outside the keep-out's placement blockage
 sign-off reads from ``signoff/ec_cluster.toml`` and its includes. From
 ``supply.rpt`` and ``results.rpt``::
 
-    core supply: VDD, VSS, 54875 shapes, 5938 within 10.0 um of the keep-out
+    core supply: VDD, VSS, 61051 shapes, 5938 within 10.0 um of the keep-out
 
     net      pins              shapes   vias  outside contacts  own feed
-    VDD_PLL  u_pll/VDD_PLL         39     20        0        0  1, 0 off
+    VDD_PLL  u_pll/VDD_PLL         67     36        0        0  4, 0 off
+      feed point M7 122.296 24.99
+      feed point M7 119.296 24.99
       feed point M7 116.296 24.99
-    VSS_PLL  u_pll/VSS_PLL         39     20        0        0  1, 0 off
+      feed point M7 113.296 24.99
+    VSS_PLL  u_pll/VSS_PLL         67     36        0        0  3, 0 off
+      feed point M7 132.32 24.99
       feed point M7 129.32 24.99
+      feed point M7 126.32 24.99
 
     PLL pins on a core supply: 0
 
-Each rail has one pin, the PLL's own, and one feed point, on its own M7
-strap. No core feed point lies on a PLL strap, and no PLL pin is on VDD or
+Each rail has one pin, the PLL's own, and its feed points (four for
+``VDD_PLL``, three for ``VSS_PLL``) lie on its own M7 straps. No core feed point lies on a PLL strap, and no PLL pin is on VDD or
 VSS. The M7 straps end at 50.22 um, 0.23 um past the 10 um keep-out, on the
 edge of its blockage, and touch no core shape there.
 
 Clock transition at the first load
 ----------------------------------
 
-The PLL clock (``pll_clk``) has one load, the bypass mux, which synthesis
-mapped to ``_13125_`` (AO21x1). The top netlist and SPEF of each corner
-were read with the kit's first-release libraries of that corner, the
-partition's Liberty view and the PLL's own, as the late stages read them.
-From ``transition_<corner>.rpt``:
+The PLL clock (``pll_clk``) has two loads since the clock switch: the
+PLL branch's clock gate (``u_clock_switch.u_pll_gate.u_icg``, ICGx1) and an
+inverter that clocks the branch's falling-edge flops (``_13856_``). The top
+netlist and SPEF of each corner were read with the kit's first-release
+libraries of that corner, the partition's Liberty view and the PLL's own,
+as the late stages read them. From ``transition_<corner>.rpt``:
 
-======  ====================  ================  ==========  ==========
-corner  pin                   wire capacitance  rise (ps)   fall (ps)
-======  ====================  ================  ==========  ==========
-SS      ``_13125_/A2``        0.71 fF           8.52        8.75
-TT      ``_13125_/A2``        0.71 fF           6.05        5.87
-FF      ``_13125_/A2``        0.71 fF           4.88        4.71
-======  ====================  ================  ==========  ==========
+======  ===========================  ================  ==========  ==========
+corner  pin                          wire capacitance  rise (ps)   fall (ps)
+======  ===========================  ================  ==========  ==========
+SS      ``u_pll_gate.u_icg/CLK``     2.55 fF           14.64       13.83
+SS      ``_13856_/A``                2.55 fF           14.62       13.81
+TT      ``u_pll_gate.u_icg/CLK``     2.55 fF           11.03
+FF      ``u_pll_gate.u_icg/CLK``     2.55 fF           9.48
+======  ===========================  ================  ==========  ==========
 
-The limit is 30 ps. The SS figure agrees with the flat run F1 (8.7 ps).
-Note that the three SPEF files are extracted with the same RC rules, so
-the wire is the same at every corner and only the cells change.
+The limit is 30 ps. The flat run of R1 reads 14.6 ps at SS and 9.5 ps at
+FF. The three SPEF files are extracted with the same RC rules, so the wire
+is the same at every corner and only the cells change.
 
 Bad inputs
 ----------
 
 ``make pll-evidence-fault`` writes a scratch copy of the database in
-``build/pll_evidence/fault/`` with the mux moved 5 um into the keep-out and
+``build/pll_evidence/fault/`` with the clock's inverter moved 5 um into the keep-out and
 a core VDD shape on M7 laid across a VDD_PLL strap, and a copy of the SS
 SPEF with the capacitance of ``pll_clk`` scaled by 40. Both runs exit
 non-zero, each on its own checks::
 
-    keep-out cells               1 cells _13125_                                   FAIL
+    keep-out cells               1 cells _13856_                                   FAIL
     keep-out core supply         1 shapes                                          FAIL
     VDD_PLL core contact         2 contacts {VDD M7 at 133.024 44.990} {...}       FAIL
-    SS transition at _13125_/A2  45.10 ps, limit 30 ps                             FAIL
+    SS transition at u_clock_switch.u_pll_gate.u_icg/CLK 173.54 ps, limit 30 ps    FAIL
 
 The VDD shape counts twice because it touches both the strap and the port
 pin drawn on it.
