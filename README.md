@@ -11,46 +11,46 @@ of the register ring and the PLL.
 
 ![Routed cluster](runs/ec_cluster.png)
 
-The picture is drawn from the merged GDS of run T4 (`make picture`): SRAMs in blue, the PLL in orange inside its keep-out (red), placed logic in green over the rows, with the spine between the partition pairs.
+The picture is drawn from the merged GDS of run R1 (`make picture`): SRAMs in blue, the PLL in orange inside its keep-out (red), placed logic in green over the rows, with the spine between the partition pairs.
 
-The design is **not signed off**. Both levels were routed, filled and
-streamed to GDS, and had the full sign-off, in runs P3 and T4 of the first
-pass. Since then the core clock comes from a glitch-free switch that runs
-the core on the PLL reference until lock (the fix for the gate-level
-simulation misses), the top's grid and clock tree were redesigned (runs I1
-and T5), flat timing times every register (F2), and the stream ports are
-timed against the forwarded clocks at the cluster's pins. The clean
-`make signoff` run that rebuilds both levels with all of this (run R1) was
-started three times and did not finish in this session. Its first pass
-took the partition through its full sign-off, where every check passed but
-gate-level simulation from random start states. That led to the PLL
-branch's clock gate needing lock, and a CI run then led to the partition's
-width being held at its frozen outline (`runs/r1_clean_run.rst`). The table
-gives each target with the last figure measured and its run (see
-`runs/runs.rst`). RTL freeze was declared at commit `3b1bc9b`; the RTL
-changes since then are the clock switch and core reset rework and the ring
-node's read fix, each with its reason in its commit message.
+**Release 1.0** is commit `RELEASE_COMMIT`. Both levels are signed off on
+the databases of run R1, a `make signoff` from a clean checkout, and again
+with `signoff run --release`:
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, setup at SS | 1.000 ns, 30 ps uncertainty | partition +15.8 ps (sign-off, worst mode); top +64.7 ps before the switch, +43.0 ps with it (timing group only) | R1 first pass, T4, W1 |
-| hold at FF | 8 ps uncertainty | partition +4.2 ps; top +11.8 ps before the switch, -4.1 ps in the test modes with it, since repaired in the flow | R1 first pass, T4, W1 |
-| flat timing across both levels | closed | setup +14.2 ps at SS, hold +1.6 ps at FF, every register timed; port-register skew 48.3 ps against 30 ps | F2 |
-| latency, rx pins to out pins | at most 10 cycles | 8 cycles | bench at `bbca3c7` |
-| throughput | 2,048 cycles per burst | 2,048 | bench at `bbca3c7` |
-| cells | estimates 24,000 and 10,000 | partition 24,906 at synthesis, 25,552 routed; top 7,757 at synthesis, 8,654 routed | S2, P3 |
-| partition utilization | 56% | 56.16% routed (plan's definition) | P3 |
-| channels between partitions | at most 8 um | 4.32 um | T4 |
-| SLVT share | at most 28% of cells | partition 10.4%, top 0.0% | P3, T4 |
-| layers | partition M1-M6, top M1-M7 | held by the target check and sign-off routing | P3, T4 |
-| static IR per rail | 0.5% partition, 1.5% top | partition 0.25%; top 0.78% VDD, 0.62% VSS, 0.35% and 0.45% on the PLL pair (IR alone, new grid on T4's netlist) | R1 first pass, I1 |
-| DRC and LVS | clean | partition 0 and clean; top 0 and clean before the switch | R1 first pass, T4 |
-| PLL keep-out | no cell, no other net, own supply | 0 cells, 0 shapes of other nets, supply only on the PLL and its two bumps | T4 (PLL evidence) |
-| PLL clock transition at first load | at most 30 ps | 8.75 ps SS, 6.05 ps TT, 4.88 ps FF | T4 (PLL evidence) |
-| clock-pin slew at TT | at most 60 ps | ring clock 23.0 ps | T5 |
-| stream slew at SS | at most 320 ps | 256.3 ps | T5 |
-| bench, coverage, mutants | sign-off bars | 12 of 12 runs; lines 99.7%, branches 99.4%; 30 of 30 and 19 of 20 mutants | bench at `bbca3c7` |
-| die outline | at most 9,875 and 61,113 um2 | partition 87.912 x 112.32 um, cluster 248.184 x 246.24 um | P3, T4 |
+    SIGNOFF PASS ec_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ec_cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+`signoff/pending` is empty. One review finding is open (F1 of the PLL
+gate's lock term, medium, see below). The table gives each target with
+R1's figure (`runs/r1_clean_run.rst`; the release record is
+`runs/release_1_0.rst`). RTL freeze was declared at commit `3b1bc9b`; the
+RTL changes since then are the clock switch and core reset rework, the PLL
+gate's lock term and the ring node's read fix, each with its reason in its
+commit message.
+
+| target | limit | measured (R1) |
+|---|---|---|
+| core clock, setup at SS | 1.000 ns, 30 ps uncertainty | partition +16.9 ps, top +51.0 ps (func); shift and capture +441.1 and +66.6 ps |
+| hold at FF | 8 ps uncertainty | partition +6.4 ps, top +11.2 ps (worst mode) |
+| flat timing across both levels | closed, every register timed | setup +17.5 ps at SS, hold +6.5 ps at FF, 0 untimed in every mode and corner |
+| port-register skew | 30 ps (flat), 5% of the period (level) | flat 29.6 ps SS, 23.7 ps FF; partition 26.8 ps, top 22.7 ps |
+| latency, rx pins to out pins | at most 10 cycles | 8 cycles |
+| throughput | 2,048 cycles per burst | 2,048 |
+| cells | estimates 24,000 and 10,000 | partition 24,634 at synthesis, 25,448 routed; top 8,146 at synthesis, 9,567 routed (logic cells, without taps and fill) |
+| partition utilization | 56% | 56.07% routed (plan's definition) |
+| channels between partitions | at most 8 um | 4.32 um |
+| SLVT share | at most 28% of cells | partition 10.0%, top 0.0% |
+| layers | partition M1-M6, top M1-M7 | held (sign-off routing, target check) |
+| static IR per rail | 0.5% partition, 1.5% top | partition 0.28% VDD, 0.22% VSS; top 0.78% VDD, 0.64% VSS, 0.35% VDD_PLL, 0.45% VSS_PLL |
+| power at TT | none | partition 26.6 mW, cluster 112.3 mW |
+| DRC and LVS | clean | 0 markers and clean at both levels |
+| PLL keep-out | no cell, no other net, own supply | 0 cells, 0 shapes of other nets, supply only on the PLL and its own straps and bumps |
+| PLL clock transition at first load | at most 30 ps | 14.6 ps SS, 11.0 ps TT, 9.5 ps FF |
+| clock-pin slew at TT | at most 60 ps | partition 33.7 ps, top 28.4 ps |
+| signal slew at SS | at most 320 ps | partition 302.7 ps, top 259.8 ps |
+| gate-level simulation | every run from four starts | 24 of 24 at each level |
+| bench, coverage, mutants | sign-off bars | pass at both levels |
+| die outline | at most 9,875 and 61,113 um2 | partition 87.912 x 112.32 um, cluster 248.184 x 246.24 um |
 
 ## Size and SELECT_LARGEST
 
@@ -100,7 +100,7 @@ levels.
 
 `build/` is a scratch folder; every result is rebuilt from the committed
 files, and a stage reruns when the content of its inputs changes. A full
-build takes about 1.5 hours at 8 threads, most of it in detailed routing.
+build took about 80 minutes at 12 threads in run R1 (partition 32, top 45), most of it in detailed routing.
 
 ## Documents
 
@@ -115,23 +115,18 @@ build takes about 1.5 hours at 8 threads, most of it in detailed routing.
 
 ## Open items
 
-Each open sign-off item stands in `signoff/pending` with its last figure.
-
-- Run R1 (`make signoff` from a clean checkout) is the closing run and did
-  not finish. Until it does, the figures above come from the runs named
-  beside them, several of them on the previous session's databases.
-- Gate-level simulation: the partition failed 22 of 24 runs from a random
-  start in R1's first pass, and passed 24 of 24 with the fix on the same
-  netlists. The top's own gate-level simulation has not been run with it.
-- The top's flat port-register skew (48.3 ps in F2; 40.2 ps at SS in T5's
-  own flat check) is above 30 ps. T5 brought the partitions to within
-  17 ps of the top, and the rest is the spread of the top's own port
-  registers.
-- T5's final database had one router marker at the PLL keep-out's corner
-  (an M2 spacing to the keep-out's obstruction), on a net that the 70 um
-  wire limit buffered there.
-- The third review of the clock switch was not held: the lock term on the
-  PLL branch's clock gate came after the second review.
+- Review finding F1 of the PLL gate's lock term (medium,
+  `doc/design_review.rst`): lock is launched on the reference and reaches
+  the PLL branch's clock gate at any phase of the PLL clock, so a lock fall
+  within the gate's enable setup before a PLL edge can shorten a core clock
+  pulse (33 of 560 lock drops in the review's bench). The proposed fix, a
+  qualifier flop on the reference in place of lock, changes the RTL and is
+  not in the released design. F3 (the exception reason on that path) goes
+  with it.
+- The partition's RTL, simulated at the top from random start states,
+  fails at the first core edge, since its reset synchronizers get no reset
+  edge at time zero in Verilator. Sign-off simulates the partition from its
+  netlist there.
 - Known weaknesses of the bench: mutant survivor 90
   (`doc/verification.rst`); the top's capture simulation takes about six
   minutes and stays out of CI.
