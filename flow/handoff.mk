@@ -12,10 +12,12 @@ HANDOFF_PLL_VIEWS ?= views
 HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := ss tt ff
 
-# The newest flat timing record and its path excerpt, by run number
+# Flat timing record and path excerpt of the handed-off run, where it has
+# its own (runs/r1_*.rst for R1), else the newest flat run's by number
 newest = $(or $(shell ls -v $(1) 2>/dev/null | tail -1),$(1))
-HANDOFF_FLAT_RECORD := $(call newest,runs/f*_flat_timing.rst)
-HANDOFF_FLAT_PATHS := $(call newest,runs/f*_worst_paths.rst)
+handoff_run_name := $(shell echo '$(HANDOFF_RUN)' | tr A-Z a-z)
+HANDOFF_FLAT_PATHS ?= $(or $(wildcard runs/$(handoff_run_name)_worst_paths.rst),$(call newest,runs/f*_worst_paths.rst))
+HANDOFF_FLAT_RECORD ?= $(or $(firstword $(filter-out %_worst_paths.rst,$(wildcard runs/$(handoff_run_name)_*.rst))),$(call newest,runs/f*_flat_timing.rst))
 HANDOFF_FLAT_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(mode)_SS $(mode)_FF)
 
 # Files of one hardened level: name, then views folder
