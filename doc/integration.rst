@@ -265,14 +265,16 @@ rail                        power      static drop      limit  run
 ==========================  =========  ===============  =====  =================================
 ``VDD``, ``VSS``            110.9 mW   0.78% and 0.62%  1.5%   I1, IR only, on T4's netlist,
                                                                placement and power at TT
-``VDD``, ``VSS``            see R1     see R1           1.5%   R1, routed
+``VDD``, ``VSS``            110.3 mW   0.78% and 0.64%  1.5%   R1, routed, power at TT (112.3 mW
+                                                               in all, less the PLL's 2.0 mW)
 ``VDD_PLL``, ``VSS_PLL``    2.0 mW     0.35% and 0.45%  1.5%   I1, the specification's PLL power
-``VDD_PLL``, ``VSS_PLL``    2.0 mW     see R1           1.5%   R1, routed
+``VDD_PLL``, ``VSS_PLL``    2.0 mW     0.35% and 0.45%  1.5%   R1, routed, the specification's
+                                                               PLL power
 ==========================  =========  ===============  =====  =================================
 
-Of the core power, each partition takes 26.8 mW (run P3). The drop inside a
-partition (0.32% on VDD, 0.23% on VSS in P3) adds to the top's, and its
-limit is 0.5%.
+Of the core power, each partition takes 26.6 mW (run R1, 26.8 mW in P3).
+The drop inside a partition (0.28% on VDD and 0.22% on VSS in R1) adds to
+the top's, and its limit is 0.5%.
 
 Test mode and scan
 ------------------
@@ -304,7 +306,7 @@ chains   owner            domain  clock         flops
 =======  ===============  ======  ============  ======
 
 The lengths are those of the stitch reports of both levels, and all 14
-chains shifted end to end in the netlist simulation of run T4's database.
+chains shifted end to end in the netlist simulations of runs T4 and R1.
 A load takes 1,442 shift cycles, 14.4 us at 100 MHz. ``scan_in`` may
 arrive up to 4 ns after the edge of its chain's clock and ``scan_out`` is
 driven within 6 ns, both from the mean clock arrival. In the test modes the
@@ -319,13 +321,13 @@ Timing views
 and FF, the netlist and the SDC. The views of runs P3 and T4 were written
 before the clock switch and the pin-timed stream constraints, so their
 Liberty times the streams from the mean register arrival. The views of the
-release run R1 are the first with both. Until then, the stream budgets
-above are the interface to use.
+release run R1 are the first with both, so a chip should take R1's views
+and none of the earlier ones.
 
 We time the whole cluster flat as well (``make -f flow/flat.mk flat``,
-runs F1 and F2). A chip that times the cluster flat must do the same: read
-the partition netlist for each of ``u_part0`` to ``u_part3`` with its own
-SPEF under the instance's path, then the top's constraints, then
+runs F1, F2 and R1). A chip that times the cluster flat must do the same:
+read the partition netlist for each of ``u_part0`` to ``u_part3`` with its
+own SPEF under the instance's path, then the top's constraints, then
 ``constraints/ec_cluster_flat.sdc``. That file repeats for each partition
 the exceptions of the partition's own constraints (reset paths and ring to
 core crossings) and the 10% derate on the SRAMs, which have a typical view
@@ -336,47 +338,53 @@ them without a clock.
 Open items
 ----------
 
-The last routed databases are those of runs P3 (partition) and T4 (top),
-and their flat run is F2. The top was rebuilt through its ECO in run T5,
-with the new clock tree and stream repair but before the clock switch was
-merged and without sign-off. The supply grid of run I1 was judged on T4's
-netlist for IR alone. ``signoff/pending`` was cleared ahead of the release
-run R1, and each miss that R1 shows is entered again with its figure.
+The release databases are those of run R1, the clean ``make signoff``.
+Both levels gave SIGNOFF PASS, flat timing passed in every mode at SS and
+FF, and ``signoff/pending`` holds no entry. The table keeps the items that
+earlier runs left open, with R1's figure for each.
 
-=========================  ====================================================  ===========  ======
-item                       state                                                 last run     R1
-=========================  ====================================================  ===========  ======
-clock switch in layout     Merged in the RTL, with its bench results in          none         see R1
-                           :doc:`verification`. No routed database holds it
-                           yet, so the streams have not been timed against the
-                           forwarded clocks and the PLL's transition at the
-                           switch is not measured.
-gate-level simulation      Failed at both levels from a random power-up state,   P3, T4       see R1
-                           because the core reset synchronizers saw no edge
-                           while the PLL held the core clock. The switch keeps
-                           the core clocked in reset. Not yet simulated on a
-                           netlist.
-static IR of the top       0.78% (VDD) and 0.62% (VSS) against 1.5% with the     I1           see R1
-                           new grid and bump map, IR only on T4's netlist.
-                           Needs the bump columns on the partitions' centre
-                           lines (see Supply).
-stream-net slew            Worst 253.4 ps against 320 ps after the flow's ECO    T4, T5       see R1
-                           (443.5 ps in T4's sign-off).
-ring-clock slew            21.7 ps at TT against 60 ps by the flow's clock       T4, T5       see R1
+=========================  ====================================================  ===========  ===================================
+item                       state before R1                                       last run     R1
+=========================  ====================================================  ===========  ===================================
+clock switch in layout     Merged in the RTL, with its bench results in          none         Built and signed off. The streams
+                           :doc:`verification`. No routed database held it,                   meet their pin budgets at the
+                           so the streams had not been timed against the                      forwarded clocks, and the PLL's
+                           forwarded clocks and the PLL's transition at the                   transition is 14.6 ps at SS.
+                           switch was not measured.
+gate-level simulation      Failed at both levels from a random power-up state,   P3, T4       Passes 24 of 24 runs at both
+                           because the core reset synchronizers saw no edge                   levels. At the top the partition
+                           while the PLL held the core clock. The switch keeps                is simulated from its own netlist.
+                           the core clocked in reset.
+static IR of the top       0.78% (VDD) and 0.62% (VSS) against 1.5% with the     I1           0.78% (VDD) and 0.64% (VSS),
+                           new grid and bump map, IR only on T4's netlist.                    routed. The bump columns must
+                           Needs the bump columns on the partitions' centre                   still stand on the partitions'
+                           lines (see Supply).                                                centre lines.
+stream-net slew            Worst 253.4 ps against 320 ps after the flow's ECO    T4, T5       Worst pin of the top 259.8 ps at
+                           (443.5 ps in T4's sign-off).                                       SS in sign-off.
+ring-clock slew            21.7 ps at TT against 60 ps by the flow's clock       T4, T5       19.3 ps at TT by the same check.
                            check (97.5 ps in T4's sign-off).
-flat port skew             Port registers up to 48.3 ps off their mean arrival   F2           see R1
+flat port skew             Port registers up to 48.3 ps off their mean arrival   F2           29.6 ps at SS and 23.7 ps at FF.
                            against 30 ps, with the south partitions clocked
                            56 ps after the north ones. T5 brought the partition
                            pins within 11 ps of the top's registers.
-forwarded clock offset     ``core_clk_south`` leaves 28 ps and                   T5           see R1
-                           ``core_clk_north`` 14 ps before the stations beside
-                           them at SS. It is timed inside the cluster against
-                           the pin budgets.
-ring write spacing         While the PLL is in reset or unlocked, the spacing    none         .
-                           of configuration writes is the one that
+forwarded clock offset     ``core_clk_south`` leaves 28 ps and                   T5           14.7 ps (south) and 15.8 ps
+                           ``core_clk_north`` 14 ps before the stations beside                (north) before the top's port
+                           them at SS. It is timed inside the cluster against                 register mean at SS, timed
+                           the pin budgets.                                                   against the pin budgets.
+ring write spacing         While the PLL is in reset or unlocked, the spacing    none         Settled. :doc:`interface` gives it
+                           of configuration writes is the one that                            under "Where requests meet".
                            :doc:`interface` gives, which is still being
                            settled.
-=========================  ====================================================  ===========  ======
+=========================  ====================================================  ===========  ===================================
 
-Run F2 closed the flat shift item of F1, so every register is now timed
-in shift.
+One item is open on the built design. Review finding F1 of
+:doc:`design_review` (medium, under "Lock term of the PLL gate") shows
+that a fall of ``pll_lock`` can land inside the PLL gate's enable setup
+before a PLL edge, so the core and forwarded clocks can carry a short pulse
+before the core reset acts. The fix replaces lock in the gate's enable by a qualifier on
+the reference. It changes the RTL and the constraints and is not in R1's
+databases, so no sign-off or flat session has been run with it.
+
+Run F2 closed the flat shift item of run F1. In R1 every register is timed
+in shift and capture apart from the clock switch's two PLL-branch flops,
+which the test modes hold cleared with the PLL in reset.

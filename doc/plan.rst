@@ -70,7 +70,8 @@ top their slew came out about half as high again as global routing had
 estimated, up to 443.5 ps against the 320 ps limit (run T4). Repair after
 global routing therefore keeps a 20% margin on slew and capacitance and
 splits every wire longer than 70 um, which brought the worst stream pin to
-253.4 ps in the flow's ECO (run T5).
+253.4 ps in the flow's ECO (run T5). The worst pin of R1's top is at
+259.8 ps at SS in its sign-off.
 
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
@@ -357,15 +358,15 @@ the ECO, with slew at TT. Run T5 was built before the clock switch was
 merged, so its tree starts at the mux. The release run R1 is the first
 with the switch.
 
-===========================================  ===================  ===  ======
+===========================================  ===================  ===  ===================
 figure                                       measured             run  R1
-===========================================  ===================  ===  ======
-top port registers, mean arrival             363.0 ps             T5   see R1
-partition pin arrival plus insertion         362.4 to 373.6 ps    T5   see R1
-forwarded ports, south / north               335.1 ps / 348.9 ps  T5   see R1
-worst clock-pin slew at TT, core / ring      34.4 ps / 21.7 ps    T5   see R1
-PLL output transition at its first load      8.75 ps              T4   see R1
-===========================================  ===================  ===  ======
+===========================================  ===================  ===  ===================
+top port registers, mean arrival             363.0 ps             T5   414.0 ps
+partition pin arrival plus insertion         362.4 to 373.6 ps    T5   426.3 to 429.2 ps
+forwarded ports, south / north               335.1 ps / 348.9 ps  T5   399.3 ps / 398.2 ps
+worst clock-pin slew at TT, core / ring      34.4 ps / 21.7 ps    T5   28.4 ps / 19.3 ps
+PLL output transition at its first load      8.75 ps              T4   14.6 ps
+===========================================  ===================  ===  ===================
 
 In T4 the south pair's pins plus insertion came to 433 ps and the north
 pair's to 388 ps, against 425.9 ps at the top's registers. In T5 all four
@@ -374,7 +375,17 @@ came within 11 ps of the registers. The forwarded ports still leave 28 ps
 hangs on a higher tree level than those registers. The stream budgets are
 stated at these pins, so that offset is timed inside the cluster and
 reaches no neighbour. The T4 transition was measured at the bypass mux,
-which was then the PLL's first load.
+which was then the PLL's first load. In R1 it is the clock-gate pin of the
+switch's PLL gate.
+
+The R1 column comes from ``flow/scripts/clock_check.tcl`` run on R1's final
+top with the SPEF of its views at SS and TT. The insertion there includes
+the 14 ps that the flow adds to the Liberty midpoint (198.9 ps at SS in
+R1's view), because the partition's port registers sit later in its tree.
+The partition pins then land 12 to 15 ps after the mean of the top's port
+registers, and the forwarded ports leave 14.7 ps (south) and 15.8 ps
+(north) before it. Flat timing holds every port register within 29.6 ps of the mean in
+R1 (see Checks).
 
 Port budgets
 ------------
@@ -483,8 +494,8 @@ partition register that it feeds were at most about 36 ps apart, within
 the 60 ps allowed. The common mean of both levels was missed (48.3 ps
 against 30 ps, F1 and F2), because the south partitions were clocked about
 56 ps after the north ones. The top's tree now balances each partition pin
-against its insertion delay (see Clocking), and the flat figure on the new
-tree comes from run R1.
+against its insertion delay (see Clocking), and on that tree run R1 held
+every port register of both levels within 29.6 ps of the common mean.
 
 Flat slack on the partition ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -581,16 +592,18 @@ that the test modes use.
 
 Runs T4 and F1 timed the streams from the mean arrival, with at least
 55.9 ps of setup slack at SS (``ref3_data[11]``) and 29.7 ps of hold at FF
-(``ref1_data[16]``) on the top's port paths in func. No sign-off has timed
-them against the forwarded pins yet.
+(``ref1_data[16]``) on the top's port paths in func. R1's sign-off of the
+top is the first to time them against the forwarded pins. The table gives
+the worst slack of each group in its func sessions, with the port that sets
+it.
 
-================================  ==========  ==========
-stream ports at the pins, func    setup, SS   hold, FF
-================================  ==========  ==========
-``rx*`` (``core_clk_south``)      see R1      see R1
-``ref*`` (``core_clk_north``)     see R1      see R1
-``out*`` (``core_clk_south``)     see R1      see R1
-================================  ==========  ==========
+================================  ===============================  ==============================
+stream ports at the pins, R1      setup, SS                        hold, FF
+================================  ===============================  ==============================
+``rx*`` (``core_clk_south``)      +268.1 ps (``rx3_data[0]``)      +34.1 ps (``rx0_valid``)
+``ref*`` (``core_clk_north``)     +76.2 ps (``ref0_data[6]``)      +37.0 ps (``ref2_data[1]``)
+``out*`` (``core_clk_south``)     +51.0 ps (``out3_valid``)        +53.8 ps (``out2_data[9]``)
+================================  ===============================  ==============================
 
 Power
 -----
@@ -627,9 +640,9 @@ The estimate is about 30 mW per partition (6.5 mW of it in the memories at
 2 mW, about 130 mW in all. The routed levels measured 26.8 mW per partition
 (run P3) and 112.9 mW for the cluster (run T4), 2 mW of it in the PLL, in
 the bench's workload at TT. That is 2.7 W/mm2 over a partition and
-1.85 W/mm2 over the die. The 2% static-drop budget per rail is shared,
-because the drops of the two levels add: 0.5% inside a partition and 1.5%
-at the top.
+1.85 W/mm2 over the die. Run R1 measured 26.6 mW and 112.3 mW in the same
+workload. The 2% static-drop budget per rail is shared, because the drops
+of the two levels add: 0.5% inside a partition and 1.5% at the top.
 
 The bumps stand 30 um apart per rail, in columns that carry both rails,
 with VDD and VSS pads alternating every 15 um along a column. A column
@@ -648,21 +661,22 @@ integration requirement and is stated in :doc:`integration`.
 static drop                                 limit  VDD     VSS     run
 ==========================================  =====  ======  ======  ======
 partition, routed                           0.5%   0.32%   0.23%   P3
+partition, routed                           0.5%   0.28%   0.22%   R1
 top, first grid and bumps, routed           1.5%   3.93%   3.62%   T4
 top, present grid on T4's netlist           1.5%   0.78%   0.62%   I1
 as above, columns 7.5 um off the lines      1.5%   1.71%   1.81%   I1
-top, routed                                 1.5%   see R1  see R1  R1
+top, routed                                 1.5%   0.78%   0.64%   R1
 PLL pair, present grid on T4's netlist      1.5%   0.35%   0.45%   I1
-PLL pair, routed                            1.5%   see R1  see R1  R1
+PLL pair, routed                            1.5%   0.35%   0.45%   R1
 ==========================================  =====  ======  ======  ======
 
 The I1 figures come from IR-only runs. The grid was rebuilt on T4's tapcell
 database and its supply wires put into T4's final database, so the netlist,
 placement and power are T4's, and routing, DRC and timing were not run on
 it. The routed figures of run R1 replace them. The partition and the top
-together come to 1.10% on VDD and 0.85% on VSS on these figures, within
-the 2%. Note that the columns must stand on the partitions' centre lines.
-Moved 7.5 um off them, the top exceeds its share. A package that cannot
+together come to 1.06% on VDD and 0.86% on VSS in R1 (1.10% and 0.85% on
+the P3 and I1 figures), within the 2%. Note that the columns must stand on
+the partitions' centre lines. Moved 7.5 um off them, the top exceeds its share. A package that cannot
 place them there needs wider M6 pins in the partition, which reruns the
 partition and has not been measured.
 
@@ -873,5 +887,11 @@ figures of the release databases come from run R1.
 run   setup WNS, SS  hold WNS, FF  port skew, SS  PLL transition, SS
 ====  =============  ============  =============  ==================
 F2    +14.2 ps       +1.6 ps       48.3 ps        8.7 ps
-R1    see R1         see R1        see R1         see R1
+R1    +17.5 ps       +6.5 ps       29.6 ps        14.6 ps
 ====  =============  ============  =============  ==================
+
+Every session of R1 passed at both corners. The only registers without an
+arrival were the clock switch's two PLL-branch flops in shift and capture,
+where the PLL is held in reset and the flops are held cleared. R1's port
+skew is 23.7 ps at FF, and the 29.6 ps at SS is set by the port registers
+inside ``u_part0``.
