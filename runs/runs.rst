@@ -27,7 +27,8 @@ F2    flat, all registers timed    flat sta          +14.2     0.0       +1.6   
 I1    top grid, IR alone           sign-off ir       .         .         .      .         .      .
 W1    top with the clock switch    sign-off timing   +43.0     0.0       -4.1   .         .      .
 T5    top tree and stream repair   views             +55.7     0.0       +6.5   0         1      .
-R1    clean make signoff, 1st      part. sign-off    +15.8     0.0       +4.2   .         0      .
+R1    clean make signoff           sign-off, flat    +16.9     0.0       +6.4   0         0      3469.3 / 1327.6
+Rel   release 1.0 on R1            sign-off release  +16.9     0.0       +6.4   .         0      3469.3 / 1327.6
 ====  ===========================  ================  ========  ========  =====  ========  =====  ==========
 
 Areas are standard-cell area, partition / top where both are given.

@@ -13,7 +13,7 @@ of the register ring and the PLL.
 
 The picture is drawn from the merged GDS of run R1 (`make picture`): SRAMs in blue, the PLL in orange inside its keep-out (red), placed logic in green over the rows, with the spine between the partition pairs.
 
-**Release 1.0** is commit `RELEASE_COMMIT`. Both levels are signed off on
+**Release 1.0** is commit `1768634`. Both levels are signed off on
 the databases of run R1, a `make signoff` from a clean checkout, and again
 with `signoff run --release`:
 
