@@ -118,7 +118,7 @@ pin drawn on it.
 Hand-off package
 ----------------
 
-``make handoff HANDOFF_RUN=test`` collected 45 files (232 MB) into
+``make handoff HANDOFF_RUN=R1`` collected 45 files (234 MB) into
 ``build/handoff/``: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist
 and the constraint set of both levels, the PLL's LEF, Liberty and model,
 the budget sections of the plan, the flat timing record and summaries, and
