@@ -14,6 +14,11 @@ ci:
 ci-function: vectors
 	$(MAKE) --no-print-directory xsim xsim-fault
 	signoff run signoff/ec_partition.toml --only lock,design -j 2 --out $(CI_OUT)/function-ec_partition
+	@# The top's configuration models the partition by its final netlist,
+	@# which CI does not build, so CI gives an empty stand-in and the
+	@# partition's RTL serves, as it did before that model was named.
+	@test -s build/ec_partition/views/ec_partition.v || { mkdir -p build/ec_partition/views; \
+	  echo "// CI stand-in: the partition's RTL is its model here" > build/ec_partition/views/ec_partition.v; }
 	signoff run signoff/ec_cluster.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) \
 	  --out $(CI_OUT)/function-ec_cluster
 
