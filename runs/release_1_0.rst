@@ -38,3 +38,9 @@ Open at the release: review finding F1 of the PLL gate's lock term
 (medium, ``doc/design_review.rst``). A lock fall within the gate's enable
 setup before a PLL edge can shorten a core clock pulse. Its fix changes the
 RTL and is not in this release.
+
+CI on the release commit itself fails. Its function checks of the top stop
+on the partition's netlist model, which CI does not build. Commit
+``f05e463`` gives CI an empty stand-in for that file, so that the
+partition's RTL serves there as before, and the CI result is that of the
+stop after it.

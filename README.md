@@ -20,7 +20,7 @@ with `signoff run --release`:
     SIGNOFF PASS ec_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS ec_cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-`signoff/pending` is empty. One review finding is open (F1 of the PLL
+CI on the release commit fails on the partition model that CI does not build, and `f05e463` mends CI (see the release record). `signoff/pending` is empty. One review finding is open (F1 of the PLL
 gate's lock term, medium, see below). The table gives each target with
 R1's figure (`runs/r1_clean_run.rst`; the release record is
 `runs/release_1_0.rst`). RTL freeze was declared at commit `3b1bc9b`; the
