@@ -39,6 +39,7 @@ module ec_clock_switch (
   logic       pll_enable;
   logic       pll_active;
   logic       pll_gate_enable;
+  logic       pll_allowed;
   logic       reference_clock;
   logic       pll_clock;
 
@@ -113,11 +114,23 @@ module ec_clock_switch (
     .gated_clk   (reference_clock)
   );
 
-  // The PLL branch passes pulses only while the PLL reports lock. Lock is
-  // low for 32 reference cycles after each PLL reset, by which time the
-  // branch's flops have taken the reference's request, whatever state they
-  // powered up in.
-  assign pll_gate_enable = pll_enable && pll_lock;
+  // PLL branch qualifier
+  // The branch's flops are cleared only by the PLL reset pin, which can be
+  // high from power-up with no edge, so the branch also needs this flop on
+  // the reference, which runs through reset. It falls only while the reset
+  // pin holds the PLL output low, and rises where the reference gate closes,
+  // a reference cycle before the request, so it never moves the gate's
+  // enable near a PLL edge. Lock itself must stay out of the enable: it
+  // changes on the reference at any phase of the PLL clock.
+  always_ff @(negedge clk_reference) begin
+    if (pll_reset_pin) begin
+      pll_allowed <= 1'b0;
+    end else if (reference_enable && want_pll) begin
+      pll_allowed <= 1'b1;
+    end
+  end
+
+  assign pll_gate_enable = pll_enable && pll_allowed;
 
   ec_clock_gate u_pll_gate (
     .clk         (clk_pll),
