@@ -115,7 +115,21 @@ module ec_cluster_tb;
   real ring_half_ns = 5.0;
   bit test_clock_on = 1'b0;
 
-  always #5 pll_ref_clk = ~pll_ref_clk;
+  // A run can delay one rising edge of the reference by stretching the low
+  // phase before it. The PLL model takes that as a disturbance and drops
+  // lock at the late edge.
+  real reference_stretch_ns = 0.0;
+
+  initial begin
+    forever begin
+      #5 pll_ref_clk = 1'b1;
+      #5 pll_ref_clk = 1'b0;
+      if (reference_stretch_ns > 0.0) begin
+        #(reference_stretch_ns);
+        reference_stretch_ns = 0.0;
+      end
+    end
+  end
 
   // The ring clock keeps the reference period, with its rising edges 3.7 ns
   // after the reference's, so its edges never line up with the reference or
@@ -394,9 +408,28 @@ module ec_cluster_tb;
   end
 
   // Both forwarded clocks come from one tree
-  always @(posedge core_clk_south) begin
+  // core_clk_north must take every edge of core_clk_south at the same
+  // instant and no other, so the phase checks below cover both.
+  int south_edges = 0;
+  int north_edges = 0;
+  realtime south_edge = 0.0;
+  realtime north_edge = 0.0;
+
+  always @(core_clk_south) begin
+    south_edges++;
+    south_edge = $realtime;
+  end
+
+  always @(core_clk_north) begin
+    north_edges++;
+    north_edge = $realtime;
+  end
+
+  always @(core_clk_south) begin
     #0.05;
-    if (core_clk_north !== 1'b1) report_error("core_clk_north is not high with core_clk_south");
+    if (core_clk_north !== core_clk_south || north_edges != south_edges || north_edge != south_edge)
+      report_error($sformatf("core_clk_north does not follow core_clk_south (south edge at %0.3f ns, north at %0.3f ns)",
+                             south_edge, north_edge));
   end
 
   // Forwarded clock pulses
@@ -431,6 +464,10 @@ module ec_cluster_tb;
   realtime clock_low = 0.0;
   realtime clock_previous_low = 0.0;
   realtime reference_gap = 0.0;
+  realtime reference_pause = 0.0;
+  realtime pll_pause = 0.0;
+  realtime pll_last_rise = 0.0;
+  int reference_returns = 0;
   longint pll_start_cycle = 0;
 
   always @(posedge core_clk_south) begin
@@ -447,8 +484,14 @@ module ec_cluster_tb;
     clock_previous_low = clock_low;
     clock_low = $realtime - clock_fall;
     if (clock_period > 2.0 * PLL_PERIOD_NS && clock_previous_period > 0.0
-        && clock_previous_period < 2.0 * PLL_PERIOD_NS)
+        && clock_previous_period < 2.0 * PLL_PERIOD_NS) begin
       reference_gap = clock_period;
+      reference_pause = clock_low;
+      pll_last_rise = $realtime - clock_period;
+      reference_returns++;
+    end
+    if (clock_period < 2.0 * PLL_PERIOD_NS && clock_previous_period > 2.0 * PLL_PERIOD_NS)
+      pll_pause = clock_previous_low;
     if (clock_check_on && clock_fall > 0.0) begin
       if (clock_period < 2.0 * PLL_PERIOD_NS && clock_previous_period > 2.0 * PLL_PERIOD_NS
           && clock_previous_low > PLL_PAUSE_MAX_NS)
@@ -1817,6 +1860,93 @@ module ec_cluster_tb;
     wait_pll_start(seen);
   endtask
 
+  // Lock drops at every phase of the PLL clock
+  // Each drop delays one reference edge so that the PLL model drops lock
+  // there, and the steps move that edge across the PLL period. The bench
+  // cannot see the PLL gate's enable, so it judges it by the pulses: if the
+  // PLL pulses stop at the first rising edge after the lock fall and that
+  // edge comes less than 100 ps later, the enable has moved inside the
+  // gate's setup window (57 to 99 ps for ICGx1 at SS). The core must be
+  // held in reset with the streams drained.
+  localparam int LOCK_DROP_PHASES = 25;
+  localparam real ENABLE_SETUP_NS = 0.1;
+
+  task automatic lock_drop_sweep();
+    realtime reference_rise;
+    realtime lock_fall;
+    realtime next_edge;
+    real phase;
+    real offset;
+    real stretch;
+    real shift;
+    real pll_pause_max;
+    real reference_pause_min;
+    real reference_pause_max;
+    int returns;
+    int seen;
+    int window_hits;
+
+    note($sformatf("lock drops at %0d phases of the PLL clock", LOCK_DROP_PHASES));
+    shift = 0.0;
+    window_hits = 0;
+    pll_pause_max = 0.0;
+    reference_pause_min = 1000.0;
+    reference_pause_max = 0.0;
+    for (int step = 0; step < LOCK_DROP_PHASES; step++) begin
+      phase = (step + 0.25) * PLL_PERIOD_NS / LOCK_DROP_PHASES;
+      returns = reference_returns;
+      seen = pll_starts;
+
+      // Late reference edge, phase after a PLL rising edge
+      @(posedge pll_ref_clk);
+      reference_rise = $realtime;
+      offset = reference_rise + REFERENCE_PERIOD_NS - clock_rise;
+      offset = offset - PLL_PERIOD_NS * $floor(offset / PLL_PERIOD_NS);
+      stretch = phase - offset;
+      while (stretch < 0.2) stretch = stretch + PLL_PERIOD_NS;
+      reference_stretch_ns = stretch;
+      lock_fall = reference_rise + REFERENCE_PERIOD_NS + stretch;
+      shift = shift + stretch;
+
+      // Back to the reference
+      repeat (20) begin
+        if (reference_returns > returns) break;
+        @(posedge pll_ref_clk);
+      end
+      if (reference_returns == returns) begin
+        report_error($sformatf("no return to the reference after the lock fall at %0.3f ns", lock_fall));
+        return;
+      end
+      next_edge = pll_last_rise + PLL_PERIOD_NS;
+      if (next_edge > lock_fall - CLOCK_TOLERANCE_NS && next_edge - lock_fall < ENABLE_SETUP_NS) begin
+        window_hits++;
+        report_error($sformatf("lock fell %0.3f ns after a PLL rising edge, and the PLL pulses stopped at the next edge %0.3f ns later, inside the clock gate's enable setup",
+                               phase, next_edge - lock_fall));
+      end
+      if (reference_pause < reference_pause_min) reference_pause_min = reference_pause;
+      if (reference_pause > reference_pause_max) reference_pause_max = reference_pause;
+
+      // Relock and back to the PLL
+      repeat (60) begin
+        if (pll_starts > seen) break;
+        @(posedge pll_ref_clk);
+      end
+      if (pll_starts == seen) begin
+        report_error($sformatf("no return to the PLL after the lock fall at %0.3f ns", lock_fall));
+        return;
+      end
+      if (pll_pause > pll_pause_max) pll_pause_max = pll_pause;
+      check_clock(PLL_PERIOD_NS, 10, $sformatf("after the lock drop at phase %0.3f ns", phase));
+    end
+    note($sformatf("%0d lock drops, %0d inside the gate's setup window; pauses %0.3f to %0.3f ns back to the reference, at most %0.3f ns to the PLL",
+                   LOCK_DROP_PHASES, window_hits, reference_pause_min, reference_pause_max, pll_pause_max));
+
+    // The reference now lags the ring by the stretches
+    ring_phase_ns = ring_phase_ns + shift;
+    ring_phase_ns = ring_phase_ns - 10.0 * $floor(ring_phase_ns / 10.0);
+    set_ring_phase(6.3);
+  endtask
+
   // Three full bursts on every channel. Channels in checked must leave all
   // three unchanged. The others must leave the first two unchanged, since
   // the first adapts nothing and the second reads cleared coefficients.
@@ -1837,8 +1967,8 @@ module ec_cluster_tb;
     data_check_on = '1;
   endtask
 
-  // Run: the clock switch, PLL configuration, a PLL reset in mid-traffic and
-  // the ring write spacing on either clock
+  // Run: the clock switch, PLL configuration, a PLL reset in mid-traffic,
+  // lock drops at every phase and the ring write spacing on either clock
   task automatic run_pll_lock();
     logic [15:0] value;
     longint rise;
@@ -2071,13 +2201,14 @@ module ec_cluster_tb;
     end
     set_ring_phase(6.3);
 
-    // A multiplier of 1 runs the core at the reference rate on the PLL, so
-    // writes need SPACING_REFERENCE there too
-    note("ring write spacing with the PLL at a multiplier of 1");
+    // Lock drops, then a multiplier of 1, which runs the core at the
+    // reference rate on the PLL, so writes need SPACING_REFERENCE there too
     stop_traffic();
     wait_streams_drained();
     unsure = 1'b1;
     enter_core_reset();
+    lock_drop_sweep();
+    note("ring write spacing with the PLL at a multiplier of 1");
     write_pll_control(16'h0001);
     reg_write(0, ADDR_PLL_CONFIG, 16'h0041);
     write_pll_control(16'h0000);

@@ -17,6 +17,7 @@ module ec_pll (
   bit      ref_seen;
   realtime ref_last_edge;
   realtime ref_period;
+  realtime ref_measured;
   logic    oscillator;
   int      lock_count;
 
@@ -24,13 +25,28 @@ module ec_pll (
     ref_seen = 1'b0;
     ref_last_edge = 0.0;
     ref_period = 0.0;
+    ref_measured = 0.0;
     oscillator = 1'b0;
   end
+
+  // Reference disturbance
+  // A reference period more than 1% away from the one before drops lock at
+  // that edge and starts the lock count again. The output keeps its
+  // frequency, so such a period is not taken for it.
+  function automatic bit disturbed();
+    realtime period;
+    period = $realtime - ref_last_edge;
+    return ref_seen && (ref_measured > 0.0)
+           && ((period > 1.01 * ref_measured) || (period < 0.99 * ref_measured));
+  endfunction
 
   // Reference period
   always @(posedge ref_clk) begin
     if (ref_seen) begin
-      ref_period <= $realtime - ref_last_edge;
+      if (!disturbed()) begin
+        ref_period <= $realtime - ref_last_edge;
+      end
+      ref_measured <= $realtime - ref_last_edge;
     end
     ref_seen <= 1'b1;
     ref_last_edge <= $realtime;
@@ -49,7 +65,7 @@ module ec_pll (
 
   // Lock
   always @(posedge ref_clk or posedge reset) begin
-    if (reset) begin
+    if (reset || disturbed()) begin
       lock_count <= 0;
       lock <= 1'b0;
     end else if (lock_count < LOCK_CYCLES) begin
