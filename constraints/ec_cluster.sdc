@@ -125,7 +125,12 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks $core_domain_cl
 # lock directly. Its request enters the PLL branch through two flops, the
 # PLL branch's state and the stop request come back through two flops each,
 # and its run request enters the core reset synchronizer. Each of these
-# crossings keeps a one-cycle bound and its hold is not checked.
+# crossings keeps a one-cycle bound and its hold is not checked. The PLL
+# branch's qualifier (pll_allowed) also reaches the enable of the PLL gate
+# from the reference. It changes only while the branch's flops hold that
+# enable low or the PLL reset pin holds the PLL output low, so the gate's
+# setup and hold do not apply to it, and the bench's lock-drop sweep at
+# every PLL phase checks the gate's enable against the PLL edges.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pll_ref_clk] -to [get_clocks [list $core_domain_clock ring_clk]]
 set_false_path -hold -from [get_clocks pll_ref_clk] -to [get_clocks [list $core_domain_clock ring_clk]]
 if {$mode eq "func"} {

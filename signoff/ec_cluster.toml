@@ -115,9 +115,9 @@ lib = { slow = "build/ec_partition/views/ec_partition_ss.lib", typical = "build/
 # pll_ref_clk.
 [[crossing]]
 scheme = "other"
-from = ["u_pll.lock"]
+from = ["u_clock_switch.pll_allowed"]
 to = ["u_clock_switch.u_pll_gate*"]
-reason = "lock is the second enable of the PLL branch's clock gate, so a branch whose flops power up enabled passes nothing before lock; lock is launched on the reference, and a fall within the gate's enable setup before a PLL edge can shorten that pulse (open review finding F1, whose fix moves this entry to a qualifier on the reference)"
+reason = "the PLL branch's qualifier, launched on the reference, is the second enable of the branch's clock gate; it rises only at the edge where the reference gate closes, a reference cycle before the request, while the branch's two flops on the PLL clock hold the gate's enable low, and it falls only at an edge where the PLL reset pin has held the PLL output low and cleared those flops, so it never changes the gate's enable near a PLL edge (the bench's lock drops at 25 phases of the PLL clock check this)"
 
 [[crossing]]
 scheme = "synchroniser"
