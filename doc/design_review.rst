@@ -281,9 +281,11 @@ PLL branch's gate was given ``pll_lock`` as a second enable term. That
 change was reviewed after it landed, with an Icarus bench of the switch,
 the clock gate and the PLL model in three versions (before the change, the
 change, and the fix proposed under F1), over 240 power-ups, 308 ``rst_n``
-pulses, 308 ring stops and 560 lock drops. F1 to F3 are open: their fixes
-change the RTL and the constraints, and the closing build (run R1) was made
-without them.
+pulses, 308 ring stops and 560 lock drops. F1 to F3 are now fixed in the
+RTL, the crossing declarations and the constraints' reasons. The closing
+build (run R1) was made before the fix, so its netlists still carry the
+lock term, and the gate-level runs and the crossing check on the new
+qualifier wait for the next build.
 
 .. list-table::
    :header-rows: 1
@@ -302,28 +304,37 @@ without them.
        pulse before the core reset acts. This happened in 33 of 560 lock
        drops, and in none before the change.
      - medium
-     - Open. Proposed: replace lock in the enable by a flop on the
-       reference's falling edge that is cleared while the PLL reset pin is
-       high and set where the reference gate closes for a hand-over. It
-       then changes only while the branch's enable is low or the PLL output
-       is held low. The review bench passed 1,416 of 1,416 runs with it.
-     - review bench only; a lock-drop sweep at every phase is to be added
-       to pll_lock
+     - Lock is out of the enable. A flop on the reference's falling edge
+       (``pll_allowed``) takes its place. It is cleared while the PLL reset
+       pin is high and set where the reference gate closes for a hand-over,
+       so it changes only while the branch's enable is low or the PLL
+       output is held low. The review bench, run again with the RTL,
+       passed 1,416 of 1,416 runs (no short phase, no window hit, both
+       gates never open together, every run back on the PLL), and the
+       unchanged switch had 33 window hits in its 560 lock drops.
+     - pll_lock (lock drops at 25 phases of the PLL clock, 40 ps apart,
+       with the window check, which fails 2 of 25 drops on the switch with
+       the lock term); review bench
    * - F2
      - The crossing reason for ``u_pll.lock`` into the PLL gate said that
        lock rises only after the state machine has seen it. Lock rose
        again with the branch still enabled in 70 of 112 one-cycle drops.
      - low
-     - The reason now states what lock does and names F1. The entry moves
-       to the qualifier with F1's fix.
-     - sign-off crossings (scheme other, taken on its reason)
+     - The entry now runs from ``u_clock_switch.pll_allowed`` to the PLL
+       gate, with the reason that the qualifier rises only while the
+       branch's flops hold the enable low and falls only after the PLL
+       reset pin has held the output low.
+     - pll_lock (lock drops); sign-off crossings on the next build
    * - F3
      - In func, lock into the gate's enable falls under the reference to
        core bound of 1 ns with no hold check, whose written reason covers
        only the switch's synchronizers.
      - low
-     - Open, with F1. The reason is to name the qualifier.
-     - none yet
+     - The path now starts at the qualifier. The exception's reason says
+       that the qualifier changes only while the branch's enable is low or
+       the PLL output is held low, so the gate's setup and hold do not
+       apply. The bound itself is unchanged.
+     - pll_lock (lock drops)
    * - F4
      - The specification still said that the PLL branch opens and closes
        only through its two flops on the PLL clock.

@@ -385,14 +385,19 @@ On lock it closes the reference gate, then asks the PLL branch to open,
 which it does on the PLL's second falling edge. On the way back it drops
 the request, waits five reference cycles and until the PLL branch is seen
 closed through two reference stages, and only then opens the reference
-gate. Each gate is a clock gating cell that changes only while its clock
-is low, so no pulse is shortened. The PLL branch's gate also needs
-``pll_lock``, so that a branch whose flops power up enabled passes nothing
-before the reference's request reaches them. Lock changes on the
-reference, not on the PLL clock, so a lock loss that falls within the
-gate's enable setup before a PLL edge can shorten that pulse. This is an
-open review finding (F1 of the lock term's review), and its fix is a
-qualifier on the reference in place of lock. The core clock pauses for about 12 ns
+gate. Each gate is a clock gating cell whose enable changes only while its
+clock is low, so no pulse is shortened. The PLL branch's flops are cleared
+only by the PLL reset pin, which can be high from power-up with no edge, so
+its gate also takes a qualifier (``pll_allowed``), a flop on the
+reference's falling edge. The qualifier is cleared while the PLL reset pin
+is high and set at the edge where the reference gate closes for a
+hand-over. It therefore rises a reference cycle before the request, while
+the branch's flops are still low. It falls only at an edge where the reset
+pin has held the PLL output low and cleared the branch, so it never moves
+the gate's enable near a PLL edge. Lock itself
+stays out of that enable. It changes on the reference at any phase of the
+PLL clock, and a lock fall inside the gate's enable setup would shorten a
+pulse (the design review, Lock term of the PLL gate, F1). The core clock pauses for about 12 ns
 on the way to the PLL and for 60 to 80 ns on the way back. Once the switch is back on the
 reference after a lock loss, the PLL branch may open again only after the
 reference gate has opened.

@@ -25,7 +25,10 @@ of the reference comes 6.3 ns after each rising edge of the ring clock, so
 the two never line up with each other or with the core clock. Only
 ``pll_lock`` moves the ring clock, by stretching one of its low phases, to
 put the reference edge at other points of the ring cycle, and it puts it
-back at 6.3 ns afterwards. ``test_clk`` runs only in the test-mode run and is
+back at 6.3 ns afterwards. ``pll_lock`` also delays single rising edges of
+the reference. The PLL model drops lock at a reference period more than 1%
+away from the one before and keeps its output frequency, so the bench can
+drop lock at a chosen instant through the reference pin alone. ``test_clk`` runs only in the test-mode run and is
 held low otherwise. The ``+period_ns`` argument that the sign-off tool
 appends sets the ring clock period.
 
@@ -86,7 +89,9 @@ run.
   unchanged. No packet appears that was not sent, none is cut short except
   by a ring-domain reset, and ``ring_out_valid`` stays low while the ring
   domain is in reset.
-* ``core_clk_north`` is high with every rising edge of ``core_clk_south``.
+* ``core_clk_north`` changes at every edge of ``core_clk_south``, at the
+  same instant, and at no other time, so the checks below hold for both
+  forwarded clocks.
 * Every high pulse of ``core_clk_south`` is a whole pulse of the PLL or of
   the reference (0.5 ns or 5 ns, and ``test_clk`` has the reference's), and
   no low pulse is shorter than 0.5 ns. Only a fall of ``rst_n`` may cut the
@@ -144,7 +149,8 @@ config_transfer   ring, soft, full, and full with ring reset at every ring    E4
 pll_lock          the forwarded clock before and after lock, PLL reset in     E3 (pin rule), R3,
                   mid-traffic, configuration on the reference clock, ring     write spacing in
                   write spacing at 15 reference phases, across the            :doc:`interface`
-                  hand-over and at a multiplier of 1, relock and sweep
+                  hand-over and at a multiplier of 1, relock and sweep,
+                  lock drops at 25 phases of the PLL clock
 scan_mode         the core on ``test_clk`` with ``test_mode`` high, soft      E3
                   reset and PLL reset written without effect, random scan
                   shifting, then a reset and traffic again
@@ -243,7 +249,19 @@ The bench's own runs in more detail:
   then clears channel 3's coefficients. The write spacing across the
   hand-over back to the reference is measured next, with a PLL stop and
   release in every trial, then writes five ring cycles apart must complete
-  at all 15 phases with the PLL running. The PLL is then restarted at a
+  at all 15 phases with the PLL running. With the streams drained and the
+  core held in reset, lock is then dropped 25 times, each time by delaying
+  one rising edge of the reference, so that the lock fall lands 10 ps to
+  970 ps after a PLL rising edge in steps of 40 ps. Every drop must take
+  the core back to the reference and, once lock returns, on to the PLL,
+  with the pauses above and ten periods of 1 ns after it. The bench cannot
+  see the PLL gate's enable, so it judges the enable by the pulses. If the
+  PLL pulses stop at the first rising edge after the lock fall, and that
+  edge comes less than 100 ps later, the lock fall has reached the gate's
+  enable inside its setup window (57 to 99 ps for ICGx1 at SS), and the
+  run fails. On the switch as it stood before the qualifier, whose gate
+  enable took lock directly, this run fails 2 of the 25 drops (lock falls
+  70 ps and 30 ps before a PLL edge). The PLL is then restarted at a
   multiplier of 1, where writes six apart must complete at all 15 phases,
   and brought back to its reset configuration. Last, a ring reset must
   clear ``write_overrun``.
