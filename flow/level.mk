@@ -105,9 +105,16 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.hash
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
 # Placement stages
+# The first stage after synthesis hashes the netlist's content, not the
+# synthesis inputs, so that an RTL change elsewhere (every rtl/*.sv is read,
+# but only the level's own modules are kept) rebuilds nothing when the
+# netlist comes out the same.
+prev_hash = $(if $(filter 1_synth,$(1)),sha256sum $(BUILD)/1_synth.v,cat $(BUILD)/$(1).hash)
+prev_target = $(if $(filter 1_synth,$(1)),$(BUILD)/1_synth.v,$(BUILD)/$(1).hash)
+
 define stage_rules
-$(BUILD)/$(1).hash: $(BUILD)/$(2).hash $(call timing_inputs,$(1)) FORCE
-	$$(call update_hash,{ cat $(BUILD)/$(2).hash; sha256sum flow/scripts/common.tcl $(call stage_script,$(1)) $(call timing_inputs,$(1)) $(3); echo '$(call settings,$(call stage_vars,$(1)))'; })
+$(BUILD)/$(1).hash: $(call prev_target,$(2)) $(call timing_inputs,$(1)) FORCE
+	$$(call update_hash,{ $(call prev_hash,$(2)); sha256sum flow/scripts/common.tcl $(call stage_script,$(1)) $(call timing_inputs,$(1)) $(3); echo '$(call settings,$(call stage_vars,$(1)))'; })
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).hash $(BUILD)/$(2).$(if $(filter 1_synth,$(2)),v,odb)
 	@mkdir -p $(BUILD)/logs
