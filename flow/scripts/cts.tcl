@@ -140,6 +140,55 @@ if {$reach ne ""} {
   }
 }
 
+# Registers on branch nets
+# The builder can hang a lone register on a branch net, whose wire runs to
+# several leaf buffers. The register then sees the branch's slew: in the
+# first pass of run R2, a top station flop placed 70 um from the rest of its
+# station sat on a 115 um branch with 62.6 ps at TT, against 31 ps at the
+# leaves, and the core reset's second stage sat on another, 92 um from the
+# nearest leaf below it. Each such register (a flop's CLK pin) gets a leaf
+# buffer of its own beside it, so that it sees a leaf's short wire and a
+# leaf's delay. Clock gates, macros and repair buffers stay where they are,
+# since what hangs below them was balanced there.
+set count 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver {}
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[is_tree_buffer [$iterm getInst]]} {
+      incr buffers
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]
+              && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {$driver eq {} || ![is_tree_buffer $driver] || !$buffers || ![llength $registers]} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [lmap value [[$iterm getInst] getLocation] {um $value}] x y
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]] \
+      clkbuf_branch_leaf_$count]
+    $buffer setLocation [dbu [snap_x $x]] [dbu [snap_y $y]]
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create [block] clknet_branch_leaf_$count]
+    $leaf setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $leaf
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    puts [format "%s/%s on branch %s gets leaf buffer %s" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$net getName] [$buffer getName]]
+    incr count
+  }
+}
+
 # SRAMs onto the register tree
 foreach entry $detached {
   lassign $entry iterm root
