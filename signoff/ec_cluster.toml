@@ -119,6 +119,15 @@ from = ["u_clock_switch.pll_allowed"]
 to = ["u_clock_switch.u_pll_gate*"]
 reason = "the PLL branch's qualifier, launched on the reference, is the second enable of the branch's clock gate; it rises only at the edge where the reference gate closes, a reference cycle before the request, while the branch's two flops on the PLL clock hold the gate's enable low, and it falls only at an edge where the PLL reset pin has held the PLL output low and cleared those flops, so it never changes the gate's enable near a PLL edge (the bench's lock drops at 25 phases of the PLL clock check this)"
 
+# The qualifier's clear is the PLL reset pin, which carries rst_n
+# unsynchronized (design review, Lock term of the PLL gate, F5).
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_clock_switch.pll_allowed"]
+reason = "rst_n reaches the PLL branch's qualifier through the PLL reset pin (!rst_n || test_mode || pll_hold), whose high level clears it at the next reference edge; a fall of rst_n can land at that edge, but the pin then holds the PLL output low, so the gate's clock stays low, and forces the branch's active term low ahead of the selected synchronizer, so neither takes the qualifier before it settles; rst_n stays low at least 30 ns, three reference edges, each of which clears it again; a rise of rst_n leaves the qualifier low, since it can rise only once the PLL has locked, at least 32 reference cycles later"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_pll.lock"]

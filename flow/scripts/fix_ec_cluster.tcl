@@ -9,6 +9,8 @@
 #    there, whichever comes nearest the mean. The choice is made on
 #    placement estimates, counted as a change from the register's
 #    extracted arrival.
+#    Hold is then repaired again at SS, since the moves come after the ECO's
+#    hold repair.
 # 2. Router markers. Where the ECO's routing left markers (run T5: one M2
 #    spacing to the PLL keep-out's obstruction), or clock pins moved, the
 #    level is routed again, and once more with another seed if markers
@@ -275,6 +277,31 @@ foreach cell $outliers {
     $net_name [expr {$master eq {} ? "" : " through $master"}] $predicted]
 }
 estimate_parasitics -placement
+
+# Hold after the moves
+# A register moved onto a delay captures later, and the ECO's hold repair
+# came before the move: in run R2 a station register on a delay missed hold
+# from its port by 0.8 ps in the test modes at SS. Hold is repaired again
+# here at SS, on the func constraints, whose minimum port delays also count
+# from the mean arrival as the test modes' do. The new hold buffers move in
+# legalisation with the clock buffers.
+if {[llength $outliers]} {
+  set names_before {}
+  foreach inst [[block] getInsts] {
+    dict set names_before [$inst getName] 1
+  }
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use [get_lib_cells */SDFH*]
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin [setting FIX_HOLD_MARGIN] -setup_margin 0
+  foreach inst [[block] getInsts] {
+    if {![dict exists $names_before [$inst getName]]} {
+      lappend new_insts $inst
+    }
+  }
+  puts $report "[expr {[llength $new_insts] - $count}] hold buffers added after the moves"
+  estimate_parasitics -placement
+}
 
 # Only the new buffers move in legalisation.
 set locked {}
