@@ -4,8 +4,8 @@ set block [ord::get_db_block]
 set chain $::env(FAULT_CHAIN)
 set cut_at $::env(FAULT_FLOP)
 
-# Walk the chain from its port, through buffers where no SI pin hangs on
-# the net, to the flop whose SI is then disconnected
+# Walk the chain from its port, through buffers and hold delay cells where
+# no SI pin hangs on the net, to the flop whose SI is then disconnected
 set bterm [$block findBTerm "scan_in\[$chain\]"]
 if {$bterm eq "NULL"} {
   error "no port scan_in\[$chain\]"
@@ -23,7 +23,7 @@ while {$flops < $cut_at} {
       incr flops
       break
     }
-    if {[string match BUF* $master] && [$iterm isInputSignal]} {
+    if {([string match BUF* $master] || [string match HB* $master]) && [$iterm isInputSignal]} {
       set next_net [[$inst findITerm Y] getNet]
     }
   }
