@@ -341,6 +341,26 @@ qualifier wait for the next build.
      - low
      - The clocks section now describes the lock term and F1.
      - none (documents)
+   * - F5
+     - Found by the crossings check of run R2, the first build with the
+       qualifier: its clear is the PLL reset pin, ``!rst_n || test_mode ||
+       pll_hold``, so the qualifier samples ``rst_n`` on the reference with
+       no synchronizer, and a fall of ``rst_n`` at a reference edge can
+       leave it metastable.
+     - low
+     - Accepted with a crossing entry and its reason, not changed in the
+       RTL. While the pin is high the PLL output is held low, so the gate's
+       latch has no clock edge to pass, and the branch's active term, the
+       only other load, is forced low ahead of the selected synchronizer.
+       ``rst_n`` stays low for at least three reference edges, each of
+       which clears the qualifier again, and after its rise the qualifier
+       stays low until the PLL has locked, at least 32 reference cycles
+       later. A structural alternative, a clear from ``pll_hold`` and a
+       reset synchronizer of ``rst_n`` and ``test_mode`` on the reference,
+       was not built.
+     - sign-off crossings (the entry's reason is listed there, not
+       proven); the review bench's 308 ``rst_n`` pulses (RTL, which
+       models no metastability)
 
 Simulation of the partition at the top
 --------------------------------------
