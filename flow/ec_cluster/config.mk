@@ -149,6 +149,7 @@ export ECO_ROUTE_END_ITERATION = 64
 # and the partitions' own port registers take the rest.
 export FIX_PORT_TOLERANCE = 15
 export FIX_HOLD_MARGIN = 10
+export FIX_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export FIX_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
 export FIX_TOP_LAYER = M7
 export FIX_MARKER_REPORT = build/ec_cluster/reports/eco_drc.rpt

@@ -9,8 +9,8 @@
 #    there, whichever comes nearest the mean. The choice is made on
 #    placement estimates, counted as a change from the register's
 #    extracted arrival.
-#    Hold is then repaired again at SS, since the moves come after the ECO's
-#    hold repair.
+#    A moved register near a hold miss at SS then gets a delay cell on its
+#    data pin, since the moves come after the ECO's hold repair.
 # 2. Router markers. Where the ECO's routing left markers (run T5: one M2
 #    spacing to the PLL keep-out's obstruction), or clock pins moved, the
 #    level is routed again, and once more with another seed if markers
@@ -281,27 +281,63 @@ estimate_parasitics -placement
 # Hold after the moves
 # A register moved onto a delay captures later, and the ECO's hold repair
 # came before the move: in run R2 a station register on a delay missed hold
-# from its port by 0.8 ps in the test modes at SS. Hold is repaired again
-# here at SS, on the func constraints, whose minimum port delays also count
-# from the mean arrival as the test modes' do. The new hold buffers move in
-# legalisation with the clock buffers.
-if {[llength $outliers]} {
-  set names_before {}
-  foreach inst [[block] getInsts] {
-    dict set names_before [$inst getName] 1
+# from its port by 0.8 ps in the test modes at SS, where repair_timing at
+# this stage had found no violation (the estimate read +1.2 ps, the
+# extraction -5.1 ps on these func constraints, whose minimum port delays
+# also count from the mean arrival as the test modes' do). So each moved
+# register whose data pin is within FIX_HOLD_MARGIN of a hold miss at SS
+# gets a delay cell of its own on that pin, the first of FIX_HOLD_CELLS that
+# lifts it over the margin, provided setup keeps the margin too.
+proc pin_slack {pin kind} {
+  set value [get_property $pin slack_$kind]
+  if {![string is double -strict $value] || abs($value) > 1e9} {
+    return 1e9
   }
-  set_dont_use $::env(DONT_USE_CELLS)
-  unset_dont_use [get_lib_cells */SDFH*]
-  unset_dont_use [get_lib_cells */HB*]
-  repair_timing -hold -hold_margin [setting FIX_HOLD_MARGIN] -setup_margin 0
-  foreach inst [[block] getInsts] {
-    if {![dict exists $names_before [$inst getName]]} {
-      lappend new_insts $inst
-    }
-  }
-  puts $report "[expr {[llength $new_insts] - $count}] hold buffers added after the moves"
-  estimate_parasitics -placement
+  return $value
 }
+set hold_margin [setting FIX_HOLD_MARGIN]
+set hold_cells [setting FIX_HOLD_CELLS]
+set hold_count 0
+estimate_parasitics -placement
+foreach cell $outliers {
+  set data_pin [get_pins -quiet $cell/D]
+  if {$data_pin eq {}} {
+    error "$cell has no data pin D"
+  }
+  set hold [pin_slack $data_pin min]
+  if {$hold >= $hold_margin} {
+    continue
+  }
+  set name fix_holdbuf_$hold_count
+  # insert_buffer appends a number to the names that it is given.
+  set made [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $data_pin -buffer_name $name \
+    -net_name fix_hold_net_$hold_count]
+  set buffer [sta::sta_to_db_inst $made]
+  if {$buffer eq "NULL" || ![string match $name* [$buffer getName]]} {
+    error "insert_buffer made no $name"
+  }
+  set inst [sta::sta_to_db_inst [get_cells $cell]]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend new_insts $buffer
+  estimate_parasitics -placement
+  foreach master [lrange $hold_cells 1 end] {
+    if {[pin_slack $data_pin min] >= $hold_margin} {
+      break
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+  }
+  set after_hold [pin_slack $data_pin min]
+  set after_setup [pin_slack $data_pin max]
+  puts $report [format "%-60s hold %.1f ps -> %.1f ps through %s, setup %.1f ps" $cell $hold $after_hold \
+    [[$buffer getMaster] getName] $after_setup]
+  if {$after_hold < $hold_margin || $after_setup < $hold_margin} {
+    error "$cell: hold $after_hold ps, setup $after_setup ps after its delay cell"
+  }
+  incr hold_count
+}
+puts $report "$hold_count delay cells added for hold after the moves"
 
 # Only the new buffers move in legalisation.
 set locked {}
