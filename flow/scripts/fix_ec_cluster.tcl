@@ -9,8 +9,9 @@
 #    there, whichever comes nearest the mean. The choice is made on
 #    placement estimates, counted as a change from the register's
 #    extracted arrival.
-#    A moved register near a hold miss at SS then gets a delay cell on its
-#    data pin, since the moves come after the ECO's hold repair.
+#    A moved register near a hold miss at SS on the extracted level then
+#    gets a delay cell on its data pin, since the moves come after the
+#    ECO's hold repair, and the level is routed again.
 # 2. Router markers. Where the ECO's routing left markers (run T5: one M2
 #    spacing to the PLL keep-out's obstruction), or clock pins moved, the
 #    level is routed again, and once more with another seed if markers
@@ -278,81 +279,23 @@ foreach cell $outliers {
 }
 estimate_parasitics -placement
 
-# Hold after the moves
-# A register moved onto a delay captures later, and the ECO's hold repair
-# came before the move: in run R2 a station register on a delay missed hold
-# from its port by 0.8 ps in the test modes at SS, where repair_timing at
-# this stage had found no violation (the estimate read +1.2 ps, the
-# extraction -5.1 ps on these func constraints, whose minimum port delays
-# also count from the mean arrival as the test modes' do). So each moved
-# register whose data pin is within FIX_HOLD_MARGIN of a hold miss at SS
-# gets a delay cell of its own on that pin, the first of FIX_HOLD_CELLS that
-# lifts it over the margin, provided setup keeps the margin too.
-proc pin_slack {pin kind} {
-  set value [get_property $pin slack_$kind]
-  if {![string is double -strict $value] || abs($value) > 1e9} {
-    return 1e9
-  }
-  return $value
-}
-set hold_margin [setting FIX_HOLD_MARGIN]
-set hold_cells [setting FIX_HOLD_CELLS]
-set hold_count 0
-estimate_parasitics -placement
-foreach cell $outliers {
-  set data_pin [get_pins -quiet $cell/D]
-  if {$data_pin eq {}} {
-    error "$cell has no data pin D"
-  }
-  set hold [pin_slack $data_pin min]
-  if {$hold >= $hold_margin} {
-    continue
-  }
-  set name fix_holdbuf_$hold_count
-  # insert_buffer appends a number to the names that it is given.
-  set made [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $data_pin -buffer_name $name \
-    -net_name fix_hold_net_$hold_count]
-  set buffer [sta::sta_to_db_inst $made]
-  if {$buffer eq "NULL" || ![string match $name* [$buffer getName]]} {
-    error "insert_buffer made no $name"
-  }
-  set inst [sta::sta_to_db_inst [get_cells $cell]]
-  $buffer setLocation {*}[$inst getLocation]
-  $buffer setPlacementStatus PLACED
-  lappend new_insts $buffer
-  estimate_parasitics -placement
-  foreach master [lrange $hold_cells 1 end] {
-    if {[pin_slack $data_pin min] >= $hold_margin} {
-      break
+# Only the new cells move in legalisation.
+proc legalise {new_insts} {
+  set locked {}
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
-    $buffer swapMaster [[ord::get_db] findMaster $master]
-    estimate_parasitics -placement
   }
-  set after_hold [pin_slack $data_pin min]
-  set after_setup [pin_slack $data_pin max]
-  puts $report [format "%-60s hold %.1f ps -> %.1f ps through %s, setup %.1f ps" $cell $hold $after_hold \
-    [[$buffer getMaster] getName] $after_setup]
-  if {$after_hold < $hold_margin || $after_setup < $hold_margin} {
-    error "$cell: hold $after_hold ps, setup $after_setup ps after its delay cell"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-  incr hold_count
+  check_placement -verbose
+  global_connect
 }
-puts $report "$hold_count delay cells added for hold after the moves"
-
-# Only the new buffers move in legalisation.
-set locked {}
-foreach inst [[block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+legalise $new_insts
 global_route -end_incremental
 
 foreach name $marker_nets {
@@ -405,6 +348,96 @@ puts $report [format "after: mean %.1f ps, %.1f to %.1f ps, worst %.1f ps off th
   [tcl::mathfunc::min {*}[dict values $after]] [tcl::mathfunc::max {*}[dict values $after]] $worst]
 foreach cell $outliers {
   puts $report [format "%-60s %7.1f -> %7.1f ps" $cell [dict get $before $cell] [dict get $after $cell]]
+}
+
+# Hold after the moves, on the extracted level
+# A register moved onto a delay captures later, and the ECO's hold repair
+# came before the move: in run R2 a station register on a delay missed hold
+# from its port by 0.8 ps in the test modes at SS. Neither repair_timing
+# nor a check on placement estimates at this stage saw it (estimates gave
+# over +10 ps where the extraction gives -5.1 ps on these func constraints,
+# whose minimum port delays also count from the mean arrival as the test
+# modes' do). So each moved register whose data pin is within
+# FIX_HOLD_MARGIN of a hold miss on the extracted level gets a delay cell of
+# its own on that pin: the first of FIX_HOLD_CELLS whose change on
+# estimates lifts the extracted slack over the margin with setup kept. The
+# level is then routed and extracted again.
+proc pin_slack {pin kind} {
+  set value [get_property $pin slack_$kind]
+  if {![string is double -strict $value] || abs($value) > 1e9} {
+    return 1e9
+  }
+  return $value
+}
+set hold_margin [setting FIX_HOLD_MARGIN]
+set hold_cells [setting FIX_HOLD_CELLS]
+set short {}
+foreach cell $outliers {
+  set data_pin [get_pins -quiet $cell/D]
+  if {$data_pin eq {}} {
+    error "$cell has no data pin D"
+  }
+  set hold [pin_slack $data_pin min]
+  set setup [pin_slack $data_pin max]
+  if {$hold < $hold_margin} {
+    lappend short [list $cell $hold $setup]
+  }
+}
+puts $report "[llength $short] moved registers within [format %.1f $hold_margin] ps of a hold miss at SS, extracted"
+if {[llength $short]} {
+  global_route -start_incremental
+  estimate_parasitics -placement
+  set hold_insts {}
+  set hold_count 0
+  foreach entry $short {
+    lassign $entry cell hold setup
+    set data_pin [get_pins $cell/D]
+    set base_hold [pin_slack $data_pin min]
+    set base_setup [pin_slack $data_pin max]
+    set name fix_holdbuf_$hold_count
+    # insert_buffer appends a number to the names that it is given.
+    set made [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $data_pin -buffer_name $name \
+      -net_name fix_hold_net_$hold_count]
+    set buffer [sta::sta_to_db_inst $made]
+    if {$buffer eq "NULL" || ![string match $name* [$buffer getName]]} {
+      error "insert_buffer made no $name"
+    }
+    $buffer setLocation {*}[[sta::sta_to_db_inst [get_cells $cell]] getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend hold_insts $buffer
+    foreach master $hold_cells {
+      if {[[$buffer getMaster] getName] ne $master} {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+      }
+      estimate_parasitics -placement
+      set predicted_hold [expr {$hold + [pin_slack $data_pin min] - $base_hold}]
+      set predicted_setup [expr {$setup + [pin_slack $data_pin max] - $base_setup}]
+      if {$predicted_hold >= $hold_margin} {
+        break
+      }
+    }
+    puts $report [format "%-60s hold %.1f ps, %.1f ps predicted through %s, setup %.1f ps predicted" \
+      $cell $hold $predicted_hold $master $predicted_setup]
+    if {$predicted_hold < $hold_margin || $predicted_setup < $hold_margin} {
+      error "$cell: hold $predicted_hold ps, setup $predicted_setup ps predicted with its delay cell"
+    }
+    incr hold_count
+  }
+  legalise $hold_insts
+  global_route -end_incremental
+  set left [route_level 1]
+  puts $report "$hold_count delay cells added; router markers after routing again with seed 1: $left"
+  if {$left} {
+    set left [route_level 2]
+    puts $report "router markers after routing with seed 2: $left"
+  }
+  save_stage
+  extract fix_hold.spef
+  foreach entry $short {
+    set cell [lindex $entry 0]
+    puts $report [format "%-60s hold %.1f ps, setup %.1f ps, extracted" $cell \
+      [pin_slack [get_pins $cell/D] min] [pin_slack [get_pins $cell/D] max]]
+  }
 }
 close $report
 puts [exec cat [report_file fix.rpt]]
