@@ -282,10 +282,10 @@ change was reviewed after it landed, with an Icarus bench of the switch,
 the clock gate and the PLL model in three versions (before the change, the
 change, and the fix proposed under F1), over 240 power-ups, 308 ``rst_n``
 pulses, 308 ring stops and 560 lock drops. F1 to F3 are now fixed in the
-RTL, the crossing declarations and the constraints' reasons. The closing
-build (run R1) was made before the fix, so its netlists still carry the
-lock term, and the gate-level runs and the crossing check on the new
-qualifier wait for the next build.
+RTL, the crossing declarations and the constraints' reasons. Run R1 was
+made before the fix and still carries the lock term; run R2 is the first
+build with the qualifier, and its sign-off ran the gate-level simulations
+and the crossing check on it. That crossing check found F5.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +324,7 @@ qualifier wait for the next build.
        gate, with the reason that the qualifier rises only while the
        branch's flops hold the enable low and falls only after the PLL
        reset pin has held the output low.
-     - pll_lock (lock drops); sign-off crossings on the next build
+     - pll_lock (lock drops); sign-off crossings (R2)
    * - F3
      - In func, lock into the gate's enable falls under the reference to
        core bound of 1 ns with no hold check, whose written reason covers
