@@ -60,3 +60,65 @@ own checks  scan shift fault test: chain 12 ends        the test's chain walk pa
 The first top sign-off (at ``59cc15c``, ``-j 8 --record``) was stopped
 once those two checks had failed; the other checks it had finished by then
 passed.
+
+Top sign-off
+------------
+
+The top was built again from its fix stage at ``600ffb5``. That stage
+moved 47 early port registers onto delays, found the station register
+``g_channel[3].u_ref_station.out_data[1]`` at +7.7 ps of hold on the
+extracted level, gave it a delay cell (+29.1 ps after routing and
+extraction again) and left 0 router markers. Sign-off of the top at
+``f70f161`` with ``--record`` (``runs/signoff.csv`` from it is committed in
+``785a82c``), then both levels with the release bars from the project's
+checkout with ``build/`` on R2's build folder, the partition at
+``3cddf31`` and the top at ``785a82c``::
+
+    SIGNOFF PASS ec_cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS ec_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ec_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Worst slack by mode from the top's recorded figures, in ps (the
+partition's are R1's):
+
+=================  ==========  ==========  ==========  ==========
+top, mode          setup SS    setup FF    hold SS     hold FF
+=================  ==========  ==========  ==========  ==========
+func               +80.7       +296.7      +25.5       +2.5
+shift              +74.7       +302.6      +21.5       +2.5
+capture            +74.7       +302.6      +21.5       +2.5
+=================  ==========  ==========  ==========  ==========
+
+Other figures of the top: 7,818 cells at synthesis, 9,123 placed, cell
+area 1,309.9 um2, 112.2 mW at TT, IR drop 0.78% (worst rail), 0 DRC
+markers, LVS clean, clock-pin slew 29.5 ps at TT, port skew 22.4 ps,
+gate-level simulation 24 of 24.
+
+Own checks and flat timing
+--------------------------
+
+``make own-checks`` on R2's final databases at ``f70f161``: the target
+checks, the scan shift and capture simulations of both levels and their
+bad inputs, and the four-state simulations passed. Flat timing failed in
+func at SS and FF (shift and capture were still running when this record
+was written)::
+
+    func     SS, setup 17.5 ps TNS 0.0 ps (0), hold 25.4 ps TNS 0.0 ps (0), recovery 583.3 ps, removal none, annotation incomplete, untimed registers 0, port skew 32.8 ps on core_clk FAIL, PLL 13.9 ps, 1 misses, FAIL
+    func     FF, setup 296.7 ps TNS 0.0 ps (0), hold 2.5 ps TNS 0.0 ps (0), recovery 778.5 ps, removal none, annotation incomplete, untimed registers 0, port skew 28.5 ps on core_clk PASS, PLL 9.2 ps, 0 misses, FAIL
+
+- Annotation: one driver has no parasitics, ``clkbuf_branch_leaf_1/Y``.
+  The tree stage gave the station register a leaf buffer of its own, the
+  fix stage then moved that register onto a delay from the branch, and the
+  buffer was left driving a net with no load, which the extraction leaves
+  out of the SPEF. The fix stage must remove a tree buffer that it leaves
+  without a load.
+- Port-register skew: the registers of ``u_part0`` at the ports arrive at
+  up to 444.9 ps against a mean of 412.1 ps at func SS, 32.8 ps off
+  (limit 30 ps; R1 had 29.6 ps). The tree stage balanced the partition pins
+  against the top's registers plus the partition's insertion delay, and the
+  fix stage then moved the top's early port registers later, so the margin
+  that R1 had left is gone. The partition pins have to be balanced against
+  the flat mean of all port registers, after the fix stage's moves.
+
+R2 is therefore not released, and release 1.0 stands. Both items need a
+rebuild of the top from its tree stage, which did not fit in this session.

@@ -29,6 +29,7 @@ W1    top with the clock switch    sign-off timing   +43.0     0.0       -4.1   
 T5    top tree and stream repair   views             +55.7     0.0       +6.5   0         1      .
 R1    clean make signoff           sign-off, flat    +16.9     0.0       +6.4   0         0      3469.3 / 1327.6
 Rel   release 1.0 on R1            sign-off release  +16.9     0.0       +6.4   .         0      3469.3 / 1327.6
+R2    PLL qualifier, flat fails    sign-off, flat    +16.9     0.0       +2.5   0         0      3469.3 / 1309.9
 ====  ===========================  ================  ========  ========  =====  ========  =====  ==========
 
 Areas are standard-cell area, partition / top where both are given.

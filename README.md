@@ -28,6 +28,23 @@ RTL changes since then are the clock switch and core reset rework, the PLL
 gate's lock term and the ring node's read fix, each with its reason in its
 commit message.
 
+**Run R2** (commit `785a82c`) is the build with the fix of review finding
+F1, in which the PLL gate's enable takes a qualifier flop on the reference
+in place of lock. Both levels pass sign-off on its databases, with the
+release bars too:
+
+    SIGNOFF PASS ec_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ec_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+R2 is not released, because our flat timing fails on it: in func at SS the
+port registers of `u_part0` sit 32.8 ps after the mean arrival of all
+port registers (limit 30 ps), and one driver, a clock buffer that the top's
+fix stage left without a load, has no parasitics. Its top figures are
+setup +80.7 ps (func) and +74.7 ps (shift, capture) at SS, hold +2.5 ps at
+FF, 7,818 cells at synthesis and 112.2 mW; the partition's databases equal
+R1's. The record is `runs/r2_clean_run.rst`. The table below stays R1's,
+the released design.
+
 | target | limit | measured (R1) |
 |---|---|---|
 | core clock, setup at SS | 1.000 ns, 30 ps uncertainty | partition +16.9 ps, top +51.0 ps (func); shift and capture +441.1 and +66.6 ps |
@@ -116,13 +133,17 @@ build took about 80 minutes at 12 threads in run R1 (partition 32, top 45), most
 ## Open items
 
 - Review finding F1 of the PLL gate's lock term (medium,
-  `doc/design_review.rst`): lock is launched on the reference and reaches
-  the PLL branch's clock gate at any phase of the PLL clock, so a lock fall
-  within the gate's enable setup before a PLL edge can shorten a core clock
-  pulse (33 of 560 lock drops in the review's bench). The proposed fix, a
-  qualifier flop on the reference in place of lock, changes the RTL and is
-  not in the released design. F3 (the exception reason on that path) goes
-  with it.
+  `doc/design_review.rst`) is open in the released design (R1) and fixed in
+  run R2, which is not released: its flat port-register skew is 32.8 ps at
+  func SS against 30 ps (the partition `u_part0`'s registers late), and the
+  top's fix stage leaves a clock buffer without a load
+  (`clkbuf_branch_leaf_1`, unannotated in flat timing). Both need a
+  rebuild of the top: remove load-less tree buffers in the fix stage, and
+  balance the partition clock pins against the flat port-register mean.
+- Review finding F5 (low, found on R2): the PLL branch's qualifier is
+  cleared by the PLL reset pin, which carries `rst_n` unsynchronized. It is
+  accepted with a crossing entry and its reason; a synchronized clear was
+  not built.
 - The partition's RTL, simulated at the top from random start states,
   fails at the first core edge, since its reset synchronizers get no reset
   edge at time zero in Verilator. Sign-off simulates the partition from its
@@ -130,3 +151,6 @@ build took about 80 minutes at 12 threads in run R1 (partition 32, top 45), most
 - Known weaknesses of the bench: mutant survivor 90
   (`doc/verification.rst`); the top's capture simulation takes about six
   minutes and stays out of CI.
+- The top's floorplan stage hashes the partition views' stage hash, not
+  their content, so a partition stage rerun rebuilds the whole top even
+  when the views come out the same (as in R2).
