@@ -99,7 +99,12 @@ Own checks and flat timing
 
 ``make own-checks`` on R2's final databases at ``f70f161``: the target
 checks, the scan shift and capture simulations of both levels and their
-bad inputs, and the four-state simulations passed. Flat timing failed in
+bad inputs, and the four-state simulations passed. From the target
+checks: partition utilisation 56.07%, SLVT share 10.0% in the partition and
+0.0% at the top (2 of 9,123 cells), channels 4.32 um between the partition
+pairs, keep-out with 0 cells, 0 rows, 0 core supply shapes and 0 shapes of
+other nets, and the PLL supply on 0 other pins and with 0 misplaced feed
+points; each check also failed on its bad input. Flat timing failed in
 func at SS and FF (shift and capture were still running when this record
 was written)::
 
