@@ -105,11 +105,13 @@ checks: partition utilisation 56.07%, SLVT share 10.0% in the partition and
 pairs, keep-out with 0 cells, 0 rows, 0 core supply shapes and 0 shapes of
 other nets, and the PLL supply on 0 other pins and with 0 misplaced feed
 points; each check also failed on its bad input. Flat timing failed in
-func at SS and FF (shift and capture were still running when this record
+func and shift at SS and FF (capture was still running when this record
 was written)::
 
     func     SS, setup 17.5 ps TNS 0.0 ps (0), hold 25.4 ps TNS 0.0 ps (0), recovery 583.3 ps, removal none, annotation incomplete, untimed registers 0, port skew 32.8 ps on core_clk FAIL, PLL 13.9 ps, 1 misses, FAIL
     func     FF, setup 296.7 ps TNS 0.0 ps (0), hold 2.5 ps TNS 0.0 ps (0), recovery 778.5 ps, removal none, annotation incomplete, untimed registers 0, port skew 28.5 ps on core_clk PASS, PLL 9.2 ps, 0 misses, FAIL
+    shift    SS, setup 23.2 ps TNS 0.0 ps (0), hold 25.4 ps TNS 0.0 ps (0), recovery 510.5 ps, removal none, annotation incomplete, untimed registers 0, port skew 32.8 ps on test_clk FAIL, PLL 13.9 ps, 1 misses, FAIL
+    shift    FF, setup 302.6 ps TNS 0.0 ps (0), hold 2.5 ps TNS 0.0 ps (0), recovery 734.0 ps, removal none, annotation incomplete, untimed registers 0, port skew 28.5 ps on test_clk PASS, PLL 9.2 ps, 0 misses, FAIL
 
 - Annotation: one driver has no parasitics, ``clkbuf_branch_leaf_1/Y``.
   The tree stage gave the station register a leaf buffer of its own, the
