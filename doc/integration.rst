@@ -383,7 +383,11 @@ that a fall of ``pll_lock`` can land inside the PLL gate's enable setup
 before a PLL edge, so the core and forwarded clocks can carry a short pulse
 before the core reset acts. The fix replaces lock in the gate's enable by a qualifier on
 the reference. It changes the RTL and the constraints and is not in R1's
-databases, so no sign-off or flat session has been run with it.
+databases. Run R2 carries it and passes sign-off at both levels, but its
+flat port-register skew is 32.8 ps at SS against 30 ps, so R2 is not
+released (``runs/r2_clean_run.rst``). R2 also found review finding F5 (low):
+the qualifier's clear is the PLL reset pin, which carries ``rst_n``
+unsynchronized; it is accepted with a crossing entry and its reason.
 
 Run F2 closed the flat shift item of run F1. In R1 every register is timed
 in shift and capture apart from the clock switch's two PLL-branch flops,
