@@ -152,6 +152,13 @@ export FIX_HOLD_MARGIN = 10
 export FIX_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export FIX_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
 export FIX_TOP_LAYER = M7
+# Partition clock pins more than FIX_BLOCK_TOLERANCE (ps) before the latest
+# pin of their name at SS get their sink buffer resized, or a buffer after
+# it. Only core_clk has port registers in the partitions.
+export FIX_BLOCK_CLOCK_PINS = core_clk
+export FIX_BLOCK_TOLERANCE = 2
+export FIX_BLOCK_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export FIX_BLOCK_DELAYS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export FIX_MARKER_REPORT = build/ec_cluster/reports/eco_drc.rpt
 export FIX_ROUTE_END_ITERATION = 64
 

@@ -1,5 +1,16 @@
 # Post-route fixes of the top, on the ECO's routed database
 #
+# 0. Partition clock pins. The tree stage balances each partition's clock
+#    pin on placement estimates, and routing moves them apart: on run R2's
+#    routed top the four core_clk pins arrived at 204.5 to 217.7 ps at SS,
+#    which put u_part0's port registers 32.8 ps after the mean of all
+#    registers in the flat run (limit 30 ps). Each pin of FIX_BLOCK_CLOCK_PINS
+#    that arrives more than FIX_BLOCK_TOLERANCE before the latest of its
+#    name gets its sink buffer resized (FIX_BLOCK_BUFFERS), or a buffer of
+#    FIX_BLOCK_DELAYS after it, whichever comes nearest the latest pin, on
+#    placement estimates counted as a change from the extracted arrival.
+#    The partitions are mirrored copies of one block with one set of views,
+#    so equal pin arrivals give equal arrivals at their registers.
 # 1. Port-register balance. The flat run measures each port register's
 #    clock arrival against the mean of all port registers of its clock, and
 #    the tree builder leaves a few of the top's own registers 30 to 40 ps
@@ -12,6 +23,9 @@
 #    A moved register near a hold miss at SS on the extracted level then
 #    gets a delay cell on its data pin, since the moves come after the
 #    ECO's hold repair, and the level is routed again.
+#    A tree buffer that a move leaves without a load is removed, with its
+#    net (run R2: clkbuf_branch_leaf_1 was left driving nothing, and the
+#    flat run found its output without parasitics).
 # 2. Router markers. Where the ECO's routing left markers (run T5: one M2
 #    spacing to the PLL keep-out's obstruction), or clock pins moved, the
 #    level is routed again, and once more with another seed if markers
@@ -30,6 +44,10 @@ set tolerance [setting FIX_PORT_TOLERANCE]
 set masters [setting FIX_CLOCK_BUFFERS]
 set top [setting FIX_TOP_LAYER]
 set marker_report [setting FIX_MARKER_REPORT]
+set block_clock_pins [setting FIX_BLOCK_CLOCK_PINS]
+set block_buffers [setting FIX_BLOCK_BUFFERS]
+set block_delays [setting FIX_BLOCK_DELAYS]
+set block_tolerance [setting FIX_BLOCK_TOLERANCE]
 
 # SS alone, as the flat run and the clock check take each corner
 read_db $::env(STAGE_INPUT)
@@ -152,6 +170,38 @@ foreach cell $late {
   puts $report [format "  %-60s %7.1f ps" $cell [dict get $before $cell]]
 }
 puts "[llength $outliers] port registers more than [format %.1f $tolerance] ps before the mean [format %.1f $target] ps"
+
+# Partition clock pins at SS, extracted
+set block_before {}
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "ec_partition"} {
+    continue
+  }
+  foreach pin_name $block_clock_pins {
+    if {[$inst findITerm $pin_name] eq "NULL"} {
+      error "[$inst getName] has no pin $pin_name"
+    }
+    dict set block_before [$inst getName]/$pin_name [arrival [get_pins [$inst getName]/$pin_name]]
+  }
+}
+if {[dict size $block_before] != 4 * [llength $block_clock_pins]} {
+  error "[dict size $block_before] partition clock pins found, not [expr {4 * [llength $block_clock_pins]}]"
+}
+set block_target {}
+set block_early {}
+foreach pin_name $block_clock_pins {
+  set times [dict values [dict filter $block_before key */$pin_name]]
+  dict set block_target $pin_name [tcl::mathfunc::max {*}$times]
+  puts $report [format "partition pins %s at SS: %.1f to %.1f ps, tolerance %.1f ps" $pin_name \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $block_tolerance]
+  dict for {name time} [dict filter $block_before key */$pin_name] {
+    set early [expr {$time < [dict get $block_target $pin_name] - $block_tolerance}]
+    puts $report [format "  %-20s %7.1f ps%s" $name $time [expr {$early ? ", moved" : ""}]]
+    if {$early} {
+      lappend block_early $name
+    }
+  }
+}
 flush $report
 
 # Router markers of the ECO's routing
@@ -171,7 +221,7 @@ if {$markers && ![llength $marker_nets]} {
   error "router markers without a net in $marker_report"
 }
 
-if {![llength $outliers] && ![llength $marker_nets]} {
+if {![llength $outliers] && ![llength $marker_nets] && ![llength $block_early]} {
   puts $report "nothing to fix"
   close $report
   puts [exec cat [report_file fix.rpt]]
@@ -194,6 +244,89 @@ proc leaf_driver {net} {
 
 set count 0
 set new_insts {}
+
+# Partition clock pins
+proc net_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+set block_count 0
+foreach name $block_early {
+  set pin [get_pins $name]
+  set pin_iterm [sta::sta_to_db_pin $pin]
+  set pin_net [$pin_iterm getNet]
+  set driver_iterm [net_driver_iterm $pin_net]
+  if {$driver_iterm eq {}} {
+    error "$name has no driver"
+  }
+  set driver [$driver_iterm getInst]
+  if {![is_tree_buffer $driver] || [$driver findITerm A] eq "NULL"} {
+    error "$name: driver [$driver getName] is no tree buffer"
+  }
+  set original [[$driver getMaster] getName]
+  set location [$driver getLocation]
+  set goal [dict get $block_target [lindex [split $name /] 1]]
+  estimate_parasitics -placement
+  set base_estimate [arrival $pin]
+  set extracted [dict get $block_before $name]
+  set best {}
+  foreach master $block_buffers {
+    foreach delay [concat {{}} $block_delays] {
+      $driver swapMaster [[ord::get_db] findMaster $master]
+      set buffer {}
+      if {$delay ne {}} {
+        set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $delay] fix_blockbuf_try]
+        set buffer_net [odb::dbNet_create [block] fix_block_try]
+        $buffer_net setSigType CLOCK
+        $pin_iterm disconnect
+        [$buffer findITerm A] connect $pin_net
+        [$buffer findITerm Y] connect $buffer_net
+        $pin_iterm connect $buffer_net
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+      }
+      estimate_parasitics -placement
+      set predicted [expr {$extracted + [arrival $pin] - $base_estimate}]
+      if {$best eq {} || abs($predicted - $goal) < abs([lindex $best 2] - $goal)} {
+        set best [list $master $delay $predicted]
+      }
+      if {$buffer ne {}} {
+        $pin_iterm disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffer_net
+        $pin_iterm connect $pin_net
+      }
+    }
+  }
+  lassign $best master delay predicted
+  $driver swapMaster [[ord::get_db] findMaster $master]
+  if {$master ne $original} {
+    lappend new_insts $driver
+  }
+  if {$delay ne {}} {
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $delay] fix_blockbuf_$block_count]
+    set buffer_net [odb::dbNet_create [block] fix_block_net_$block_count]
+    $buffer_net setSigType CLOCK
+    $pin_iterm disconnect
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm Y] connect $buffer_net
+    $pin_iterm connect $buffer_net
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+    incr block_count
+  }
+  puts $report [format "%-20s %7.1f ps, sink buffer %s -> %s%s, %.1f ps predicted (goal %.1f ps)" $name $extracted \
+    $original $master [expr {$delay eq {} ? "" : ", then $delay"}] $predicted $goal]
+  puts [format "%s: %.1f ps, %s %s, %.1f ps predicted" $name $extracted $master $delay $predicted]
+}
+flush $report
+
+set left_leaves {}
 foreach cell $outliers {
   set pin [dict get $port_pins $cell]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -259,6 +392,9 @@ foreach cell $outliers {
     puts $report [format "%-60s %7.1f ps, left on its leaf (best choice)" $cell [dict get $before $cell]]
     continue
   }
+  if {[lsearch -exact $left_leaves [$leaf getName]] < 0} {
+    lappend left_leaves [$leaf getName]
+  }
   $clock_iterm disconnect
   if {$master eq {}} {
     $clock_iterm connect $net
@@ -277,6 +413,38 @@ foreach cell $outliers {
   puts $report [format "%-60s %7.1f ps, to %s%s, %.1f ps predicted" $cell [dict get $before $cell] \
     $net_name [expr {$master eq {} ? "" : " through $master"}] $predicted]
 }
+
+# Tree buffers left without a load, and the buffers above them that this
+# leaves without one
+set removed {}
+foreach name $left_leaves {
+  set net [[block] findNet $name]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads} {
+      break
+    }
+    set driver_iterm [net_driver_iterm $net]
+    if {$driver_iterm eq {}} {
+      error "[$net getName] has neither driver nor load"
+    }
+    set driver [$driver_iterm getInst]
+    if {![is_tree_buffer $driver] || [$driver findITerm A] eq "NULL"} {
+      error "[$net getName] has no load, and its driver [$driver getName] is no tree buffer"
+    }
+    set above [[$driver findITerm A] getNet]
+    lappend removed "[$driver getName] ([$net getName])"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+puts $report "[llength $removed] tree buffers left without a load, removed: [join $removed {, }]"
 estimate_parasitics -placement
 
 # Only the new cells move in legalisation.
@@ -323,7 +491,7 @@ proc route_level {seed} {
   }
   return [llength [regexp -all -inline {violation type} [exec cat $drc]]]
 }
-puts $report "$count buffers added; the level is routed again"
+puts $report "$count buffers added at port registers and $block_count at partition pins; the level is routed again"
 set left [route_level 1]
 puts $report "router markers after routing with seed 1: $left"
 if {$left} {
@@ -348,6 +516,9 @@ puts $report [format "after: mean %.1f ps, %.1f to %.1f ps, worst %.1f ps off th
   [tcl::mathfunc::min {*}[dict values $after]] [tcl::mathfunc::max {*}[dict values $after]] $worst]
 foreach cell $outliers {
   puts $report [format "%-60s %7.1f -> %7.1f ps" $cell [dict get $before $cell] [dict get $after $cell]]
+}
+dict for {name time} $block_before {
+  puts $report [format "%-60s %7.1f -> %7.1f ps" $name $time [arrival [get_pins $name]]]
 }
 
 # Hold after the moves, on the extracted level
