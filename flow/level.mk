@@ -146,7 +146,7 @@ $(eval $(call stage_rules,13_groute,12_cts,flow/scripts/late.tcl))
 $(eval $(call stage_rules,14_droute,13_groute,flow/scripts/late.tcl))
 $(eval $(call stage_rules,15_eco,14_droute,flow/scripts/late.tcl))
 ifneq ($(FIX_STAGE),)
-$(eval $(call stage_rules,15_fix,15_eco,flow/scripts/late.tcl))
+$(eval $(call stage_rules,15_fix,15_eco,flow/scripts/late.tcl flow/scripts/fix_hold_ff.tcl))
 endif
 $(eval $(call stage_rules,16_final,$(or $(FIX_STAGE),15_eco),flow/scripts/late.tcl))
 

@@ -149,6 +149,15 @@ export ECO_ROUTE_END_ITERATION = 64
 # and the partitions' own port registers take the rest.
 export FIX_PORT_TOLERANCE = 15
 export FIX_HOLD_MARGIN = 10
+# A delay cell's gain in hold at FF, as a share of its gain at SS on
+# estimates, and the threads of the FF session
+export FIX_HOLD_FF_RATIO = 0.5
+export FIX_HOLD_THREADS = 4
+export FIX_HOLD_MODES = func shift capture
+# Endpoints within this (ps) of a hold miss at FF get a delay cell, but for
+# the synchronizer stages named here
+export FIX_HOLD_FF_MARGIN = 5
+export FIX_HOLD_SKIP = *_stage*
 export FIX_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export FIX_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
 export FIX_TOP_LAYER = M7

@@ -530,9 +530,20 @@ dict for {name time} $block_before {
 # whose minimum port delays also count from the mean arrival as the test
 # modes' do). So each moved register whose data pin is within
 # FIX_HOLD_MARGIN of a hold miss on the extracted level gets a delay cell of
-# its own on that pin: the first of FIX_HOLD_CELLS whose change on
-# estimates lifts the extracted slack over the margin with setup kept. The
-# level is then routed and extracted again.
+# its own on that pin.
+# The moves and the partition pins also shift the arrivals that the ECO's
+# hold repair saw at FF: in run R3's first fix stage a station register
+# that was not moved, g_channel[3].u_ref_station.out_data[16], missed hold
+# from ref3_data[16] by 1.9 ps at FF in shift and capture. So a session of
+# its own (fix_hold_ff.tcl) reads the saved database at FF and lists every
+# endpoint within the margin there, and those get a delay cell too.
+# Endpoints within FIX_HOLD_FF_MARGIN at FF are taken, but for synchronizer
+# stages (FIX_HOLD_SKIP), which keep no cell between them and must not miss.
+# The cell is the first of FIX_HOLD_CELLS whose change on estimates at SS
+# lifts the extracted slack over FIX_HOLD_MARGIN at both corners, a change
+# at FF counted as FIX_HOLD_FF_RATIO of that at SS, unless it would take
+# setup at SS under that margin; then the one before it.
+# The level is then routed and extracted again.
 proc pin_slack {pin kind} {
   set value [get_property $pin slack_$kind]
   if {![string is double -strict $value] || abs($value) > 1e9} {
@@ -542,6 +553,54 @@ proc pin_slack {pin kind} {
 }
 set hold_margin [setting FIX_HOLD_MARGIN]
 set hold_cells [setting FIX_HOLD_CELLS]
+set ff_ratio [setting FIX_HOLD_FF_RATIO]
+
+# Each mode of FIX_HOLD_MODES in a session of its own, with the mode's
+# constraints as sign-off reads them (forwarded clocks as generated clocks,
+# one corner loaded); the worst slack of each pin over the modes.
+proc hold_at_ff {name} {
+  set found {}
+  set saved_input $::env(STAGE_INPUT)
+  set saved_margin $::env(FIX_HOLD_MARGIN)
+  set ::env(FIX_HOLD_MARGIN) [setting FIX_HOLD_FF_MARGIN]
+  unset ::env(STAGE_INPUT)
+  foreach mode [setting FIX_HOLD_MODES] {
+    set ::env(SIGNOFF_MODE) $mode
+    set ::env(FIX_HOLD_DB) $::env(STAGE_OUTPUT)
+    set ::env(FIX_HOLD_OUT) [report_file ${name}_$mode.txt]
+    file delete $::env(FIX_HOLD_OUT)
+    if {[catch {exec openroad -no_init -no_splash -threads [setting FIX_HOLD_THREADS] -exit \
+        $::fix_hold_script > [report_file ${name}_$mode.log] 2>@1} message]} {
+      set ::env(STAGE_INPUT) $saved_input
+      set ::env(FIX_HOLD_MARGIN) $saved_margin
+      unset ::env(SIGNOFF_MODE)
+      error "hold session $mode at FF failed: $message"
+    }
+    set lines [split [string trim [exec cat $::env(FIX_HOLD_OUT)]] \n]
+    if {[lindex $lines end] ne "end"} {
+      error "$::env(FIX_HOLD_OUT) does not end with its end line"
+    }
+    foreach line [lrange $lines 0 end-1] {
+      if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+        error "unread line in $::env(FIX_HOLD_OUT): $line"
+      }
+      lassign $line pin slack
+      if {![dict exists $found $pin] || $slack < [dict get $found $pin]} {
+        dict set found $pin $slack
+      }
+    }
+  }
+  unset ::env(SIGNOFF_MODE)
+  set ::env(STAGE_INPUT) $saved_input
+  set ::env(FIX_HOLD_MARGIN) $saved_margin
+  return $found
+}
+set ::fix_hold_script [file dirname [info script]]/fix_hold_ff.tcl
+if {![file exists $::fix_hold_script]} {
+  error "no $::fix_hold_script"
+}
+
+# Data pins: pin -> {SS hold, FF hold}; an unknown figure is 1e9.
 set short {}
 foreach cell $outliers {
   set data_pin [get_pins -quiet $cell/D]
@@ -549,31 +608,58 @@ foreach cell $outliers {
     error "$cell has no data pin D"
   }
   set hold [pin_slack $data_pin min]
-  set setup [pin_slack $data_pin max]
   if {$hold < $hold_margin} {
-    lappend short [list $cell $hold $setup]
+    dict set short [get_full_name $data_pin] [list $hold 1e9]
   }
 }
-puts $report "[llength $short] moved registers within [format %.1f $hold_margin] ps of a hold miss at SS, extracted"
-if {[llength $short]} {
+puts $report "[dict size $short] moved registers within [format %.1f $hold_margin] ps of a hold miss at SS, extracted"
+set ff_short [hold_at_ff fix_hold_ff]
+puts $report "[dict size $ff_short] endpoints within [format %.1f [setting FIX_HOLD_FF_MARGIN]] ps of a hold miss at FF in [join [setting FIX_HOLD_MODES] {, }], extracted (fix_hold_ff_MODE.txt)"
+dict for {name ff} $ff_short {
+  if {[get_pins -quiet $name] eq {}} {
+    if {$ff < 0} {
+      error "$name misses hold at FF by [expr {-$ff}] ps and is no pin of a cell"
+    }
+    puts $report [format "%-60s hold %.1f ps FF, a port, left as it is" $name $ff]
+    continue
+  }
+  set skip 0
+  foreach pattern [setting FIX_HOLD_SKIP] {
+    if {[string match $pattern $name]} {
+      set skip 1
+    }
+  }
+  if {$skip} {
+    if {$ff < 0} {
+      error "$name misses hold at FF by [expr {-$ff}] ps and matches FIX_HOLD_SKIP"
+    }
+    puts $report [format "%-60s hold %.1f ps FF, a synchronizer stage, left as it is" $name $ff]
+    continue
+  }
+  set hold [expr {[dict exists $short $name] ? [lindex [dict get $short $name] 0] : [pin_slack [get_pins $name] min]}]
+  dict set short $name [list $hold $ff]
+}
+if {[dict size $short]} {
   global_route -start_incremental
   estimate_parasitics -placement
   set hold_insts {}
   set hold_count 0
-  foreach entry $short {
-    lassign $entry cell hold setup
-    set data_pin [get_pins $cell/D]
+  dict for {name figures} $short {
+    lassign $figures hold ff
+    set data_pin [get_pins $name]
+    set setup [pin_slack $data_pin max]
     set base_hold [pin_slack $data_pin min]
-    set base_setup [pin_slack $data_pin max]
-    set name fix_holdbuf_$hold_count
+    set base_setup $setup
+    set owner [get_cells -of_objects $data_pin]
+    set buffer_name fix_holdbuf_$hold_count
     # insert_buffer appends a number to the names that it is given.
-    set made [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $data_pin -buffer_name $name \
+    set made [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $data_pin -buffer_name $buffer_name \
       -net_name fix_hold_net_$hold_count]
     set buffer [sta::sta_to_db_inst $made]
-    if {$buffer eq "NULL" || ![string match $name* [$buffer getName]]} {
-      error "insert_buffer made no $name"
+    if {$buffer eq "NULL" || ![string match $buffer_name* [$buffer getName]]} {
+      error "insert_buffer made no $buffer_name"
     }
-    $buffer setLocation {*}[[sta::sta_to_db_inst [get_cells $cell]] getLocation]
+    $buffer setLocation {*}[[sta::sta_to_db_inst $owner] getLocation]
     $buffer setPlacementStatus PLACED
     lappend hold_insts $buffer
     foreach master $hold_cells {
@@ -581,16 +667,31 @@ if {[llength $short]} {
         $buffer swapMaster [[ord::get_db] findMaster $master]
       }
       estimate_parasitics -placement
-      set predicted_hold [expr {$hold + [pin_slack $data_pin min] - $base_hold}]
+      set gain [expr {[pin_slack $data_pin min] - $base_hold}]
+      set predicted_hold [expr {$hold + $gain}]
+      set predicted_ff [expr {$ff + $ff_ratio * $gain}]
       set predicted_setup [expr {$setup + [pin_slack $data_pin max] - $base_setup}]
-      if {$predicted_hold >= $hold_margin} {
+      if {$predicted_setup < $hold_margin && $master ne [lindex $hold_cells 0]} {
+        # This cell costs too much setup: the one before it stays.
+        set master $previous
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set gain [expr {[pin_slack $data_pin min] - $base_hold}]
+        set predicted_hold [expr {$hold + $gain}]
+        set predicted_ff [expr {$ff + $ff_ratio * $gain}]
+        set predicted_setup [expr {$setup + [pin_slack $data_pin max] - $base_setup}]
         break
       }
+      if {$predicted_hold >= $hold_margin && $predicted_ff >= $hold_margin} {
+        break
+      }
+      set previous $master
     }
-    puts $report [format "%-60s hold %.1f ps, %.1f ps predicted through %s, setup %.1f ps predicted" \
-      $cell $hold $predicted_hold $master $predicted_setup]
-    if {$predicted_hold < $hold_margin || $predicted_setup < $hold_margin} {
-      error "$cell: hold $predicted_hold ps, setup $predicted_setup ps predicted with its delay cell"
+    puts $report [format "%-60s hold %.1f ps SS, %s FF, %.1f ps and %s predicted through %s, setup %.1f ps predicted" \
+      $name $hold [expr {$ff == 1e9 ? "-" : [format "%.1f ps" $ff]}] $predicted_hold \
+      [expr {$ff == 1e9 ? "-" : [format "%.1f ps" $predicted_ff]}] $master $predicted_setup]
+    if {$predicted_hold < 0 || $predicted_ff < 0 || $predicted_setup < 0} {
+      error "$name: hold $predicted_hold ps SS and $predicted_ff ps FF, setup $predicted_setup ps predicted with its delay cell"
     }
     incr hold_count
   }
@@ -604,11 +705,13 @@ if {[llength $short]} {
   }
   save_stage
   extract fix_hold.spef
-  foreach entry $short {
-    set cell [lindex $entry 0]
-    puts $report [format "%-60s hold %.1f ps, setup %.1f ps, extracted" $cell \
-      [pin_slack [get_pins $cell/D] min] [pin_slack [get_pins $cell/D] max]]
+  set ff_after [hold_at_ff fix_hold_ff_after]
+  dict for {name figures} $short {
+    puts $report [format "%-60s hold %.1f ps SS, %s FF, setup %.1f ps SS, extracted" $name \
+      [pin_slack [get_pins $name] min] [expr {[dict exists $ff_after $name] ? [format "%.1f ps" [dict get $ff_after $name]] : "over the margin"}] \
+      [pin_slack [get_pins $name] max]]
   }
+  puts $report "[dict size $ff_after] endpoints within [format %.1f [setting FIX_HOLD_FF_MARGIN]] ps of a hold miss at FF after the delay cells (fix_hold_ff_after_MODE.txt)"
 }
 close $report
 puts [exec cat [report_file fix.rpt]]
