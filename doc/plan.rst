@@ -353,6 +353,24 @@ slowed the clock edge at every flop on it. It then repairs setup, and hold
 with the scan inputs timed, and routes the level again. The routed
 partition has 250.7 ps of insertion and 41.3 ps of skew at SS (run P3).
 
+The top has one stage more after its ECO, the post-route fix
+(``flow/scripts/fix_ec_cluster.tcl``), which works on the extracted level
+at SS:
+
+- It balances the four partitions' ``core_clk`` pins. The tree stage
+  balances them on placement estimates, and routing moved them 13.2 ps
+  apart in run R2 (204.5 to 217.7 ps at SS), which put ``u_part0``'s port
+  registers 32.8 ps after the flat mean. Each pin more than 2 ps before the
+  latest gets its sink buffer resized, or a buffer after it, whichever comes
+  nearest the latest pin on estimates.
+- It moves each top port register more than 15 ps before the top's mean
+  onto a delay of its own, and removes a tree buffer that a move leaves
+  without a load.
+- It gives a delay cell to each moved register within 10 ps of a hold miss
+  at SS, and to each endpoint within 5 ps of one at FF, which sessions of
+  their own, one a mode, read at FF alone (synchronizer stages are left
+  as they are), then routes the level again.
+
 The top's tree figures are at SS in func, on extracted parasitics after
 the ECO, with slew at TT. Run T5 was built before the clock switch was
 merged, so its tree starts at the mux. The release run R1 is the first
