@@ -285,7 +285,9 @@ pulses, 308 ring stops and 560 lock drops. F1 to F3 are now fixed in the
 RTL, the crossing declarations and the constraints' reasons. Run R1 was
 made before the fix and still carries the lock term; run R2 is the first
 build with the qualifier, and its sign-off ran the gate-level simulations
-and the crossing check on it. That crossing check found F5.
+and the crossing check on it. That crossing check found F5. Run R3, release
+1.1, is the first released build with the qualifier; its sign-off ran the
+same checks at both levels, and they passed.
 
 .. list-table::
    :header-rows: 1

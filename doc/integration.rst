@@ -270,10 +270,14 @@ rail                        power      static drop      limit  run
 ``VDD_PLL``, ``VSS_PLL``    2.0 mW     0.35% and 0.45%  1.5%   I1, the specification's PLL power
 ``VDD_PLL``, ``VSS_PLL``    2.0 mW     0.35% and 0.45%  1.5%   R1, routed, the specification's
                                                                PLL power
+``VDD``, ``VSS``            110.2 mW   0.78% and 0.62%  1.5%   R3 (release 1.1), routed, power at
+                                                               TT (112.2 mW in all, less the PLL's)
+``VDD_PLL``, ``VSS_PLL``    2.0 mW     0.35% and 0.45%  1.5%   R3 (release 1.1), routed
 ==========================  =========  ===============  =====  =================================
 
-Of the core power, each partition takes 26.6 mW (run R1, 26.8 mW in P3).
-The drop inside a partition (0.28% on VDD and 0.22% on VSS in R1) adds to
+Of the core power, each partition takes 26.6 mW (runs R1 and R3, 26.8 mW
+in P3). The drop inside a partition (0.28% on VDD and 0.22% on VSS in R1
+and R3) adds to
 the top's, and its limit is 0.5%.
 
 Test mode and scan
@@ -320,12 +324,13 @@ Timing views
 ``build/<level>/views/``: GDS, abstract LEF, Liberty and SPEF for SS, TT
 and FF, the netlist and the SDC. The views of runs P3 and T4 were written
 before the clock switch and the pin-timed stream constraints, so their
-Liberty times the streams from the mean register arrival. The views of the
-release run R1 are the first with both, so a chip should take R1's views
-and none of the earlier ones.
+Liberty times the streams from the mean register arrival. The views of
+run R1 (release 1.0) are the first with both. A chip should take the views
+of run R3 (release 1.1), which also carry the PLL gate's qualifier (review
+finding F1), and none of the earlier ones.
 
 We time the whole cluster flat as well (``make -f flow/flat.mk flat``,
-runs F1, F2 and R1). A chip that times the cluster flat must do the same:
+runs F1, F2, R1 and R3). A chip that times the cluster flat must do the same:
 read the partition netlist for each of ``u_part0`` to ``u_part3`` with its
 own SPEF under the instance's path, then the top's constraints, then
 ``constraints/ec_cluster_flat.sdc``. That file repeats for each partition
@@ -338,10 +343,12 @@ them without a clock.
 Open items
 ----------
 
-The release databases are those of run R1, the clean ``make signoff``.
-Both levels gave SIGNOFF PASS, flat timing passed in every mode at SS and
-FF, and ``signoff/pending`` holds no entry. The table keeps the items that
-earlier runs left open, with R1's figure for each.
+The databases of release 1.1 are those of run R3, the clean ``make
+signoff`` recorded in ``runs/r3_clean_run.rst``; release 1.0 was run R1.
+In both, both levels gave SIGNOFF PASS, flat timing passed in every mode at
+SS and FF, and ``signoff/pending`` holds no entry. The table keeps the
+items that runs before R1 left open, with R1's figure for each; R3's
+figures are in the README's table.
 
 =========================  ====================================================  ===========  ===================================
 item                       state before R1                                       last run     R1
@@ -377,18 +384,28 @@ ring write spacing         While the PLL is in reset or unlocked, the spacing   
                            settled.
 =========================  ====================================================  ===========  ===================================
 
-One item is open on the built design. Review finding F1 of
-:doc:`design_review` (medium, under "Lock term of the PLL gate") shows
-that a fall of ``pll_lock`` can land inside the PLL gate's enable setup
-before a PLL edge, so the core and forwarded clocks can carry a short pulse
-before the core reset acts. The fix replaces lock in the gate's enable by a qualifier on
-the reference. It changes the RTL and the constraints and is not in R1's
-databases. Run R2 carries it and passes sign-off at both levels, but its
-flat port-register skew is 32.8 ps at SS against 30 ps, so R2 is not
-released (``runs/r2_clean_run.rst``). R2 also found review finding F5 (low):
-the qualifier's clear is the PLL reset pin, which carries ``rst_n``
-unsynchronized; it is accepted with a crossing entry and its reason.
+Review finding F1 of :doc:`design_review` (medium, under "Lock term of
+the PLL gate") showed that a fall of ``pll_lock`` could land inside the PLL
+gate's enable setup before a PLL edge, so the core and forwarded clocks
+could carry a short pulse before the core reset acts. The fix replaces
+lock in the gate's enable by a qualifier on the reference. Release 1.0
+(run R1) does not carry it; release 1.1 (run R3) does. Run R2, the first
+build with it, missed the flat port-register skew (32.8 ps against 30 ps)
+and was not released (``runs/r2_clean_run.rst``). R2 also found review
+finding F5 (low): the qualifier's clear is the PLL reset pin, which
+carries ``rst_n`` unsynchronized; it is accepted with a crossing entry and
+its reason.
+
+The margins of release 1.1 are thin in two places. The flat port-register
+skew is 28.5 ps at SS against 30 ps, most of it inside the partition, whose
+port registers sit up to 26.8 ps after its own mean. A chip that adds skew
+between the four partition clock pins (for example by its own clock
+distribution to ``core_clk``, which the cluster does not have) eats that
+margin. The top's worst hold at FF is +3.2 ps, between the two stages of
+the core reset synchronizer, and the worst flat hold at FF +2.0 ps, from
+``ref3_data[18]`` in capture.
 
 Run F2 closed the flat shift item of run F1. In R1 every register is timed
 in shift and capture apart from the clock switch's two PLL-branch flops,
-which the test modes hold cleared with the PLL in reset.
+which the test modes hold cleared with the PLL in reset. In R3 (with the
+qualifier) all 13,849 registers have a clock arrival in every mode.

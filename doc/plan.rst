@@ -659,7 +659,7 @@ The estimate is about 30 mW per partition (6.5 mW of it in the memories at
 (run P3) and 112.9 mW for the cluster (run T4), 2 mW of it in the PLL, in
 the bench's workload at TT. That is 2.7 W/mm2 over a partition and
 1.85 W/mm2 over the die. Run R1 measured 26.6 mW and 112.3 mW in the same
-workload. The 2% static-drop budget per rail is shared, because the drops
+workload, and the release run R3 26.6 mW and 112.2 mW. The 2% static-drop budget per rail is shared, because the drops
 of the two levels add: 0.5% inside a partition and 1.5% at the top.
 
 The bumps stand 30 um apart per rail, in columns that carry both rails,
@@ -684,8 +684,10 @@ top, first grid and bumps, routed           1.5%   3.93%   3.62%   T4
 top, present grid on T4's netlist           1.5%   0.78%   0.62%   I1
 as above, columns 7.5 um off the lines      1.5%   1.71%   1.81%   I1
 top, routed                                 1.5%   0.78%   0.64%   R1
+top, routed                                 1.5%   0.78%   0.62%   R3
 PLL pair, present grid on T4's netlist      1.5%   0.35%   0.45%   I1
 PLL pair, routed                            1.5%   0.35%   0.45%   R1
+PLL pair, routed                            1.5%   0.35%   0.45%   R3
 ==========================================  =====  ======  ======  ======
 
 The I1 figures come from IR-only runs. The grid was rebuilt on T4's tapcell
@@ -898,18 +900,28 @@ Run F2 timed every register in all three modes, with no negative setup or
 hold slack at either corner (func setup +14.2 ps at SS, hold +1.6 ps at FF).
 The port register skew was still 48.3 ps against 30 ps. F1 and F2 read the
 views of runs P3 and T4, which predate the clock switch, the balanced
-partition pins and the stream timing at the forwarded pins, so the flat
-figures of the release databases come from run R1.
+partition pins and the stream timing at the forwarded pins. The flat
+figures of release 1.0 come from run R1, and those of release 1.1 from
+run R3.
 
 ====  =============  ============  =============  ==================
 run   setup WNS, SS  hold WNS, FF  port skew, SS  PLL transition, SS
 ====  =============  ============  =============  ==================
 F2    +14.2 ps       +1.6 ps       48.3 ps        8.7 ps
 R1    +17.5 ps       +6.5 ps       29.6 ps        14.6 ps
+R2    +17.5 ps       +2.5 ps       32.8 ps        13.9 ps
+R3    +17.5 ps       +2.0 ps       28.5 ps        14.0 ps
 ====  =============  ============  =============  ==================
 
 Every session of R1 passed at both corners. The only registers without an
 arrival were the clock switch's two PLL-branch flops in shift and capture,
 where the PLL is held in reset and the flops are held cleared. R1's port
 skew is 23.7 ps at FF, and the 29.6 ps at SS is set by the port registers
-inside ``u_part0``.
+inside ``u_part0``. R2 missed the skew (``u_part0`` late, its pin 13.2 ps
+after ``u_part2``'s) and left one driver unannotated; R3, with the fix
+stage's pin balance, passed every session at both corners with 28.5 ps at
+SS and 24.5 ps at FF, every register timed (``runs/r3_worst_paths.rst``).
+Its worst hold at FF, +2.0 ps in capture, runs from ``ref3_data[18]`` into
+its station register (the fix stage's FF sessions, which read the top
+alone, had it over their 5 ps margin), and its worst setup at SS, +17.5 ps
+in func, lies inside a partition.

@@ -1,4 +1,4 @@
-PLL integration evidence and hand-off package (release databases of run R1)
+PLL integration evidence and hand-off package (release databases of run R3)
 ===========================================================================
 
 The specification asks us to show three things about the PLL at the top:
@@ -6,7 +6,7 @@ nothing but its own wiring lies in its 10 um keep-out, its supply pair
 reaches only its own pins, straps and bumps, and its clock output has at
 most 30 ps of transition at its first load. ``make pll-evidence`` measures
 all three on the routed top and writes ``build/pll_evidence/*.rpt``. It was
-run on the final database of run R1 (``build/ec_cluster/final.odb``, the
+run on the final database of run R3 (``build/ec_cluster/final.odb``, the
 16_final stage after the top's ECO and post-route fix) with the top views
 written from it (``build/ec_cluster/views/ec_cluster.v`` and its SPEF per
 corner). Every check passed.
@@ -24,24 +24,25 @@ listed by their cut layer. From ``keepout.rpt``::
     M1                0              0            0             0
     M2                0              0            0             0
     M3                0              0            0             0
-    M4                1              0            0             0
-    M5               13              0            0             0
+    M4                3              0            0             0
+    M5               15              0            0             0
     M6                0              0            0             0
     M7                0              0           54             0
     V1                0              0            0             0
     V2                0              0            0             0
     V3                0              0            0             0
-    V4                2              0            0             0
+    V4                6              0            0             0
     V5                0              0            0             0
     V6                0              0           72             0
-    total            16              0          126             0
+    total            24              0          126             0
 
     other signal nets in the keep-out: 0
     cells in the keep-out, the PLL aside: 0
     rows in the keep-out: 0
 
-The 16 signal shapes belong to the PLL's 12 signal nets, which run north
-from its pins on M5 (13 shapes, with one M4 segment and two V4 vias). The
+The 24 signal shapes belong to the PLL's 12 signal nets (its reference
+clock's leaf net among them), which run north from its pins on M5 (15
+shapes, with three M4 segments and six V4 vias). The
 126 supply shapes are the M7 straps of each PLL rail at a 3.0 um pitch,
 their port pins and the M6 to M7 vias onto the PLL's own M6 pins.
 
@@ -80,7 +81,7 @@ Clock transition at the first load
 
 The PLL clock (``pll_clk``) has two loads since the clock switch: the
 PLL branch's clock gate (``u_clock_switch.u_pll_gate.u_icg``, ICGx1) and an
-inverter that clocks the branch's falling-edge flops (``_13856_``). The top
+inverter that clocks the branch's falling-edge flops (``_13181_`` in R3). The top
 netlist and SPEF of each corner were read with the kit's first-release
 libraries of that corner, the partition's Liberty view and the PLL's own,
 as the late stages read them. From ``transition_<corner>.rpt``:
@@ -88,14 +89,14 @@ as the late stages read them. From ``transition_<corner>.rpt``:
 ======  ===========================  ================  ==========  ==========
 corner  pin                          wire capacitance  rise (ps)   fall (ps)
 ======  ===========================  ================  ==========  ==========
-SS      ``u_pll_gate.u_icg/CLK``     2.55 fF           14.64       13.83
-SS      ``_13856_/A``                2.55 fF           14.62       13.81
-TT      ``u_pll_gate.u_icg/CLK``     2.55 fF           11.03
-FF      ``u_pll_gate.u_icg/CLK``     2.55 fF           9.48
+SS      ``u_pll_gate.u_icg/CLK``     2.03 fF           13.96       13.29
+SS      ``_13181_/A``                2.03 fF           13.94       13.27
+TT      ``u_pll_gate.u_icg/CLK``     2.03 fF           10.59
+FF      ``u_pll_gate.u_icg/CLK``     2.03 fF           9.22
 ======  ===========================  ================  ==========  ==========
 
-The limit is 30 ps. The flat run of R1 reads 14.6 ps at SS and 9.5 ps at
-FF. The three SPEF files are extracted with the same RC rules, so the wire
+The limit is 30 ps. The flat run of R3 reads 14.0 ps at SS and 9.2 ps at
+FF (R1: 14.6 and 9.5 ps). The three SPEF files are extracted with the same RC rules, so the wire
 is the same at every corner and only the cells change.
 
 Bad inputs
@@ -107,10 +108,10 @@ a core VDD shape on M7 laid across a VDD_PLL strap, and a copy of the SS
 SPEF with the capacitance of ``pll_clk`` scaled by 40. Both runs exit
 non-zero, each on its own checks::
 
-    keep-out cells               1 cells _13856_                                   FAIL
+    keep-out cells               1 cells _13181_                                   FAIL
     keep-out core supply         1 shapes                                          FAIL
     VDD_PLL core contact         2 contacts {VDD M7 at 133.024 44.990} {...}       FAIL
-    SS transition at u_clock_switch.u_pll_gate.u_icg/CLK 173.54 ps, limit 30 ps    FAIL
+    SS transition at u_clock_switch.u_pll_gate.u_icg/CLK 136.88 ps, limit 30 ps    FAIL
 
 The VDD shape counts twice because it touches both the strap and the port
 pin drawn on it.

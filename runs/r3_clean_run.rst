@@ -105,3 +105,66 @@ stage's FF sessions time the level through OpenROAD's extraction. Run by
 hand on the first pass's final database (shift, FF), such a session read
 +0.3 ps on ``out_data[16]`` where sign-off read -1.9 ps, 2.2 ps more, which
 the 5 ps margin covers.
+
+Top sign-off
+------------
+
+make took the top up again from its fix stage at ``eb2ec58`` (``make
+views-ec_cluster THREADS=12``; the partition's views and every top stage
+before the fix were unchanged). The top's sign-off then ran as the
+Makefile runs it, ``signoff run signoff/ec_cluster.toml`` (at ``-j 8``)::
+
+    SIGNOFF PASS ec_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Worst slack by mode from its ``report.json``, in ps (the partition's are
+R1's and are in ``runs/r1_clean_run.rst``):
+
+=================  ==========  ==========  ==========  ==========
+top, mode          setup SS    setup FF    hold SS     hold FF
+=================  ==========  ==========  ==========  ==========
+func               +79.1       +300.8      +25.8       +3.2
+shift              +68.6       +299.2      +24.0       +3.2
+capture            +68.6       +299.2      +24.0       +3.2
+=================  ==========  ==========  ==========  ==========
+
+The worst hold at FF in every mode is the core reset synchronizer's
+first stage into its second. Other figures of the top: 7,818 cells at
+synthesis, 9,125 placed, cell area 1,309.9 um2, 112.2 mW at TT, IR drop
+0.78% VDD, 0.62% VSS, 0.35% VDD_PLL and 0.45% VSS_PLL, 0 DRC markers, LVS
+clean, clock-pin slew 35.9 ps at TT, port skew 24.1 ps at SS, worst signal
+slew 254.9 ps at SS, gate-level simulation 24 of 24. The ``record`` check
+passed against ``runs/signoff.csv``, which R2's top wrote.
+
+Own checks and flat timing
+--------------------------
+
+Our own checks ran on R3's final databases, in the clean build's clone at
+``eb2ec58``, as ``make own-checks`` lists them (the partition's parts
+while the top's fix stage ran, the top's after it): the target checks of
+both levels and their bad inputs, the scan shift and capture simulations
+of both levels and their bad inputs, the four-state simulations and their
+bad inputs, and flat timing with its bad inputs (``make flat
+FLAT_RUN_NAME=R3``, then ``make flat-fault``). Every one passed, and each
+bad input failed as it should. From the target checks: partition
+utilisation 56.07%, SLVT share 10.0% in the partition and 0.0% at the top
+(2 of 9,125 cells), channels 4.32 um, keep-out with 0 cells, 0 rows, 0 core
+supply shapes and 0 shapes of other nets, and the PLL supply on 0 other
+pins with 0 misplaced feed points.
+
+Flat timing, all six sessions passed (``runs/r3_worst_paths.rst``)::
+
+    func     SS, setup 17.5 ps, hold 24.6 ps, untimed registers 0, port skew 28.5 ps on core_clk PASS, PLL 14.0 ps, PASS
+    func     FF, setup 300.8 ps, hold 3.2 ps, untimed registers 0, port skew 24.5 ps on core_clk PASS, PLL 9.2 ps, PASS
+    shift    SS, setup 20.4 ps, hold 24.6 ps, untimed registers 0, port skew 28.5 ps on test_clk PASS, PLL 14.0 ps, PASS
+    shift    FF, setup 299.2 ps, hold 3.2 ps, untimed registers 0, port skew 24.5 ps on test_clk PASS, PLL 9.2 ps, PASS
+    capture  SS, setup 20.4 ps, hold 22.2 ps, untimed registers 0, port skew 28.5 ps on test_clk PASS, PLL 14.0 ps, PASS
+    capture  FF, setup 299.2 ps, hold 2.0 ps, untimed registers 0, port skew 24.5 ps on test_clk PASS, PLL 9.2 ps, PASS
+
+(TNS, recovery and removal left out of these lines; every TNS is 0.) By
+group at func SS, the port registers' mean arrivals were 421.8 ps (top),
+420.9, 419.0, 423.2 and 423.7 ps (``u_part0`` to ``u_part3``), against
+415.4 to 429.0 ps for the partitions in R2. The worst register, 28.5 ps after the mean, is in
+``u_part3``; in the partition alone its port registers reach 26.8 ps after
+its own mean, so most of the skew is the partition's. At FF the partitions
+come 7.4 ps apart (249.7 to 257.1 ps), since the fix stage balances at SS
+only.

@@ -30,6 +30,14 @@ T5    top tree and stream repair   views             +55.7     0.0       +6.5   
 R1    clean make signoff           sign-off, flat    +16.9     0.0       +6.4   0         0      3469.3 / 1327.6
 Rel   release 1.0 on R1            sign-off release  +16.9     0.0       +6.4   .         0      3469.3 / 1327.6
 R2    PLL qualifier, flat fails    sign-off, flat    +16.9     0.0       +2.5   0         0      3469.3 / 1309.9
+R3t   pin balance on R2's ECO db   flat sta          +17.5     0.0       +2.6   .         .      .
+R3    clean make signoff           sign-off, flat    +16.9     0.0       +3.2   0         0      3469.3 / 1309.9
+Rel2  release 1.1 on R3            sign-off release  +16.9     0.0       +3.2   .         0      3469.3 / 1309.9
 ====  ===========================  ================  ========  ========  =====  ========  =====  ==========
 
 Areas are standard-cell area, partition / top where both are given.
+R3t is the changed fix stage tried on R2's own ECO database before R3;
+its flat figures are in ``runs/r3_clean_run.rst``, with those of a second
+version that was not taken. R3's flat figures are in
+``runs/r3_worst_paths.rst``, and release 1.1 is recorded in
+``runs/release_1_1.rst``.

@@ -11,63 +11,59 @@ of the register ring and the PLL.
 
 ![Routed cluster](runs/ec_cluster.png)
 
-The picture is drawn from the merged GDS of run R1 (`make picture`): SRAMs in blue, the PLL in orange inside its keep-out (red), placed logic in green over the rows, with the spine between the partition pairs.
+The picture is drawn from the merged GDS of run R3 (`make picture`): SRAMs in blue, the PLL in orange inside its keep-out (red), placed logic in green over the rows, with the spine between the partition pairs.
 
-**Release 1.0** is commit `1768634`. Both levels are signed off on
-the databases of run R1, a `make signoff` from a clean checkout, and again
-with `signoff run --release`:
+**Release 1.1** is commit `5c4e847`. Both levels are signed off on the
+databases of run R3, a `make -j2 signoff` from a clean checkout (with the
+top taken up again from its post-route fix stage after one hold miss, see
+the record):
 
     SIGNOFF PASS ec_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS ec_cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS ec_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-CI on the release commit fails on the partition model that CI does not build, and `f05e463` mends CI (see the release record). `signoff/pending` is empty. One review finding is open (F1 of the PLL
-gate's lock term, medium, see below). The table gives each target with
-R1's figure (`runs/r1_clean_run.rst`; the release record is
-`runs/release_1_0.rst`). RTL freeze was declared at commit `3b1bc9b`; the
-RTL changes since then are the clock switch and core reset rework, the PLL
-gate's lock term and the ring node's read fix, each with its reason in its
-commit message.
-
-**Run R2** (commit `785a82c`) is the build with the fix of review finding
-F1, in which the PLL gate's enable takes a qualifier flop on the reference
-in place of lock. Both levels pass sign-off on its databases, with the
-release bars too:
+and again with `signoff run --release` at `5c4e847`:
 
     SIGNOFF PASS ec_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS ec_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-R2 is not released, because our flat timing fails on it: in func at SS the
-port registers of `u_part0` sit 32.8 ps after the mean arrival of all
-port registers (limit 30 ps), and one driver, a clock buffer that the top's
-fix stage left without a load, has no parasitics. Its top figures are
-setup +80.7 ps (func) and +74.7 ps (shift, capture) at SS, hold +2.5 ps at
-FF, 7,818 cells at synthesis and 112.2 mW; the partition's databases equal
-R1's. The record is `runs/r2_clean_run.rst`. The table below stays R1's,
-the released design.
+`signoff/pending` is empty. Release 1.1 carries the fix of review finding
+F1 (the PLL gate's enable takes a qualifier flop on the reference in place
+of lock), which release 1.0 (commit `1768634`, run R1) did not. The table
+gives each target with R3's figure; the records are `runs/r3_clean_run.rst`
+and `runs/release_1_1.rst`, and `runs/release_1_0.rst` keeps the first
+release. RTL freeze was declared at commit `3b1bc9b`; the RTL changes since
+then are the clock switch and core reset rework, the PLL gate's qualifier
+and the ring node's read fix, each with its reason in its commit message.
 
-| target | limit | measured (R1) |
+| target | limit | measured (R3) |
 |---|---|---|
-| core clock, setup at SS | 1.000 ns, 30 ps uncertainty | partition +16.9 ps, top +51.0 ps (func); shift and capture +441.1 and +66.6 ps |
-| hold at FF | 8 ps uncertainty | partition +6.4 ps, top +11.2 ps (worst mode) |
-| flat timing across both levels | closed, every register timed | setup +17.5 ps at SS, hold +6.5 ps at FF, 0 untimed in every mode and corner |
-| port-register skew | 30 ps (flat), 5% of the period (level) | flat 29.6 ps SS, 23.7 ps FF; partition 26.8 ps, top 22.7 ps |
+| core clock, setup at SS | 1.000 ns, 30 ps uncertainty | partition +16.9 ps, top +79.1 ps (func); shift and capture +441.1 and +68.6 ps |
+| hold at FF | 8 ps uncertainty | partition +6.4 ps, top +3.2 ps (every mode, the core reset synchronizer's two stages) |
+| flat timing across both levels | closed, every register timed | setup +17.5 ps at SS, hold +2.0 ps at FF, 0 untimed in every mode and corner |
+| port-register skew | 30 ps (flat), 5% of the period (level) | flat 28.5 ps SS, 24.5 ps FF; partition 26.8 ps, top 24.1 ps |
 | latency, rx pins to out pins | at most 10 cycles | 8 cycles |
 | throughput | 2,048 cycles per burst | 2,048 |
-| cells | estimates 24,000 and 10,000 | partition 24,634 at synthesis, 25,448 routed; top 8,146 at synthesis, 9,567 routed (logic cells, without taps and fill) |
+| cells | estimates 24,000 and 10,000 | partition 24,634 at synthesis, 25,448 routed; top 7,818 at synthesis, 9,125 routed |
 | partition utilization | 56% | 56.07% routed (plan's definition) |
 | channels between partitions | at most 8 um | 4.32 um |
-| SLVT share | at most 28% of cells | partition 10.0%, top 0.0% |
+| SLVT share | at most 28% of cells | partition 10.0%, top 0.0% (2 of 9,125) |
 | layers | partition M1-M6, top M1-M7 | held (sign-off routing, target check) |
-| static IR per rail | 0.5% partition, 1.5% top | partition 0.28% VDD, 0.22% VSS; top 0.78% VDD, 0.64% VSS, 0.35% VDD_PLL, 0.45% VSS_PLL |
-| power at TT | none | partition 26.6 mW, cluster 112.3 mW |
+| static IR per rail | 0.5% partition, 1.5% top | partition 0.28% VDD, 0.22% VSS; top 0.78% VDD, 0.62% VSS, 0.35% VDD_PLL, 0.45% VSS_PLL |
+| power at TT | none | partition 26.6 mW, cluster 112.2 mW |
 | DRC and LVS | clean | 0 markers and clean at both levels |
-| PLL keep-out | no cell, no other net, own supply | 0 cells, 0 shapes of other nets, supply only on the PLL and its own straps and bumps |
-| PLL clock transition at first load | at most 30 ps | 14.6 ps SS, 11.0 ps TT, 9.5 ps FF |
-| clock-pin slew at TT | at most 60 ps | partition 33.7 ps, top 28.4 ps |
-| signal slew at SS | at most 320 ps | partition 302.7 ps, top 259.8 ps |
+| PLL keep-out | no cell, no other net, own supply | 0 cells, 0 rows, 0 shapes of other nets, supply only on the PLL and its own straps and bumps |
+| PLL clock transition at first load | at most 30 ps | 14.0 ps SS, 10.6 ps TT, 9.2 ps FF (`make pll-evidence`, `runs/pll_evidence.rst`) |
+| clock-pin slew at TT | at most 60 ps | partition 33.7 ps, top 35.9 ps |
+| signal slew at SS | at most 320 ps | partition 302.7 ps, top 254.9 ps |
 | gate-level simulation | every run from four starts | 24 of 24 at each level |
 | bench, coverage, mutants | sign-off bars | pass at both levels |
 | die outline | at most 9,875 and 61,113 um2 | partition 87.912 x 112.32 um, cluster 248.184 x 246.24 um |
+
+The partition's databases in R3 equal R2's byte for byte up to
+`16_final.odb`, and so do its Liberty views, LEF and netlist (compared with
+`cmp`; R2's equalled R1's). Its SPEF differs in the date line only; its
+GDS, of the same length, differs in 1,038 bytes, which were not traced
+further. Its figures are the same in all three runs.
 
 ## Size and SELECT_LARGEST
 
@@ -132,14 +128,16 @@ build took about 80 minutes at 12 threads in run R1 (partition 32, top 45), most
 
 ## Open items
 
-- Review finding F1 of the PLL gate's lock term (medium,
-  `doc/design_review.rst`) is open in the released design (R1) and fixed in
-  run R2, which is not released: its flat port-register skew is 32.8 ps at
-  func SS against 30 ps (the partition `u_part0`'s registers late), and the
-  top's fix stage leaves a clock buffer without a load
-  (`clkbuf_branch_leaf_1`, unannotated in flat timing). Both need a
-  rebuild of the top: remove load-less tree buffers in the fix stage, and
-  balance the partition clock pins against the flat port-register mean.
+- Thin margins in the release (R3). The flat port-register skew is
+  28.5 ps at SS against 30 ps; most of it is the partition's own: its port
+  registers sit up to 26.8 ps after its mean arrival. The top's fix stage
+  balances the four partition clock pins at SS only, and at FF they come
+  out up to 7 ps apart (24.5 ps flat). A balance over both corners, or a
+  partition tree that brings its port registers nearer its mean, would give
+  margin; neither was built. A balance on pin arrival plus a share of pin
+  slew was tried and not taken (`runs/r3_clean_run.rst`). The top's worst
+  hold at FF is +3.2 ps, between the two stages of the core reset
+  synchronizer, which the fix stage leaves without a delay cell.
 - Review finding F5 (low, found on R2): the PLL branch's qualifier is
   cleared by the PLL reset pin, which carries `rst_n` unsynchronized. It is
   accepted with a crossing entry and its reason; a synchronized clear was
