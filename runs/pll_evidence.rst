@@ -119,21 +119,22 @@ pin drawn on it.
 Hand-off package
 ----------------
 
-``make handoff HANDOFF_RUN=R1`` collected 45 files (234 MB) into
-``build/handoff/``: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist
-and the constraint set of both levels, the PLL's LEF, Liberty and model,
-the budget sections of the plan, the flat timing record and summaries, and
-the integration notes. ``MANIFEST.tsv`` lists each file with its source,
-run, commit and sha256. The checkout had uncommitted changes of other work
-at the time, so the build files carry ``904d3ab...-dirty`` and
-``constraints/ec_cluster_flat.sdc`` its last commit marked ``-modified``.
+``make handoff HANDOFF_RUN=R3`` collected 45 files (233 MB) into
+``build/handoff/`` from a clean checkout at ``76fc420``: GDS, LEF, Liberty
+and SPEF at SS, TT and FF, the netlist and the constraint set of both
+levels, the PLL's LEF, Liberty and model, the budget sections of the plan,
+the flat timing record and summaries of R3, and the integration notes.
+``MANIFEST.tsv`` lists each file with its source, run, commit and sha256;
+no entry is marked ``-dirty`` or ``-modified``. (Release 1.0's package,
+from run R1, was made from a checkout with uncommitted changes of other
+work, so its build files carried ``904d3ab...-dirty``.)
 
 Before the manifest, the top GDS is checked. From
 ``ec_cluster/gds_check.txt``::
 
     top cell                     ec_cluster                                            PASS
     ec_partition placements      4, expected 4                                         PASS
-    ec_partition layout          249163 shapes, 183 child cells, bbox (0,0;351648,449280) PASS
+    ec_partition layout          246948 shapes, 173 child cells, bbox (0,0;351648,449280) PASS
     ec_pll abstract              0 shapes, 0 child cells                               PASS
     empty cells                  ec_pll, fakeram7_128x64, fakeram_256x64; 0 outside fakeram.*|ec_pll PASS
 
@@ -160,11 +161,8 @@ The keep-out and supply checks read the database, not the GDS. The GDS is
 streamed from that database's DEF, and its check above covers only which
 cells it holds. The partitions' own layout is not in the top database, so
 each partition counts by its outline, which lies outside the keep-out.
-The package takes the newest flat timing record by its number and the
-summaries then in ``build/flat``. At this hand-off that was F2, whose
-record was not yet committed, so the manifest gives it the checkout's
-commit marked ``-dirty``. A hand-off made while a flat run rewrites
-``build/flat`` stops only where a file is still empty (the first attempt
-here stopped on three such ``results.txt`` files), so it should wait for
-the run to end. The flat summaries
-show the cross-level port skew failing (48.3 ps at SS).
+The package takes the flat timing record of the run that it names
+(``runs/r3_clean_run.rst`` and ``runs/r3_worst_paths.rst`` for R3) and the
+summaries then in ``build/flat``. A hand-off made while a flat run rewrites
+``build/flat`` stops only where a file is still empty, so it should wait
+for the run to end; R3's was made after its flat runs had ended.

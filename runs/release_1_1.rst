@@ -39,6 +39,11 @@ SLVT share                         10.0%                0.0%
 die outline                        87.912 x 112.32 um   248.184 x 246.24 um
 =================================  ===================  ===================
 
+The hand-off package is made by ``make handoff HANDOFF_RUN=R3`` into
+``build/handoff/`` (45 files, 233 MB, with ``MANIFEST.tsv``, from a clean
+checkout at ``76fc420``), and ``make handoff-fault`` failed on its bad
+inputs as it should (``runs/pll_evidence.rst``).
+
 ``runs/signoff.csv`` is the record that R2's top sign-off wrote
 (``--record``); R3's figures lie within its 2% (the ``record`` check passed
 at both levels), so it was not written again.
