@@ -13,9 +13,10 @@ changed after R2.
 Fix stage before R3
 -------------------
 
-Before the clean build, the changed fix stage was tried on R2's own
-databases (its ECO database, in a copy of R2's build folder), with flat
-timing of the result in every mode at SS and FF:
+Beside the clean build, the changed fix stage was tried on R2's own
+databases (its ECO database, in a copy of R2's build folder; run R3t of
+the runs table), with flat timing of the result in every mode at SS and
+FF:
 
 - The partitions' ``core_clk`` pins, which routing had moved 13.2 ps apart
   (204.5 to 217.7 ps at SS), came within 2.9 ps (216.4 to 219.3 ps) after
@@ -30,21 +31,23 @@ timing of the result in every mode at SS and FF:
 A second version balanced the pins on their arrival plus 0.15 times their
 slew, since a slower edge at a partition pin also delays the registers
 behind it (the partition's view gives a scalar insertion). On the same
-database it gave 29.2 ps at SS but 28.9 ps at FF, where the partitions
-hanging on one tap net came out 10 ps later than the others; it was not
-taken, and the first version stands.
+database it gave 29.2 ps at SS but 28.9 ps at FF, where ``u_part0`` and
+``u_part3`` came out 10 to 14 ps after ``u_part1`` and ``u_part2``; it was
+not taken, and the first version stands.
 
 Partition
 ---------
 
 The partition's databases came out byte for byte equal to R2's (and so to
-R1's) up to detailed routing (compared with ``cmp``), and its sign-off
-passed in the clean build::
+R1's) up to ``16_final.odb``, and so did its Liberty views, LEF and
+netlist (compared with ``cmp``); its SPEF differs in the date line only.
+Its sign-off passed in the clean build::
 
     SIGNOFF PASS ec_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Its figures are R1's: setup +16.9 ps (func, SS), hold +6.4 ps (FF), 24,634
-cells at synthesis, 25,448 placed, 26.6 mW at TT, IR drop 0.28%, port
+cells at synthesis, 25,448 placed, 26.6 mW at TT, IR drop 0.28% VDD and
+0.22% VSS, port
 skew 26.8 ps, clock-pin slew 33.7 ps at TT, 0 DRC markers.
 
 The top's tree stage did not come out equal to R2's from the same inputs
