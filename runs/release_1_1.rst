@@ -47,3 +47,5 @@ inputs as it should (``runs/pll_evidence.rst``).
 ``runs/signoff.csv`` is the record that R2's top sign-off wrote
 (``--record``); R3's figures lie within its 2% (the ``record`` check passed
 at both levels), so it was not written again.
+
+CI (``.ci/run``) passed in a clean clone at ``5c4e847`` in 10 min 30 s.
