@@ -449,8 +449,12 @@ if {[llength $hung]} {
 # register tree then gets a chain of buffers ahead of it, long enough that
 # every block pin can be tapped at or after the root. The margin leaves
 # room for the loads that the sinks add to the tree later.
+# The roots are taken in the order of their names. Sorted as odb handles,
+# whose text is a memory address, their order and so the delay nets' names
+# changed from run to run, and with them the placement that follows.
 set count 0
-foreach root [lsort -unique [lmap entry $hung { lindex $entry 1 }]] {
+foreach root_name [lsort -unique [lmap entry $hung { [lindex $entry 1] getName }]] {
+  set root [[block] findNet $root_name]
   set registers [tree_registers [tree_taps $root $sink_buffers]]
   set late 0.0
   foreach entry $hung {
