@@ -86,6 +86,7 @@ own-checks: views-ec_cluster
 	  scan-capture-ec_cluster scan-capture-fault-top
 	$(MAKE) --no-print-directory xsim xsim-fault
 	$(MAKE) --no-print-directory flat flat-fault
+	$(MAKE) --no-print-directory port-slack port-slack-fault
 
 # Own checks and CI
 include flow/check.mk

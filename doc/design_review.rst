@@ -287,7 +287,8 @@ made before the fix and still carries the lock term; run R2 is the first
 build with the qualifier, and its sign-off ran the gate-level simulations
 and the crossing check on it. That crossing check found F5. Run R3, release
 1.1, is the first released build with the qualifier; its sign-off ran the
-same checks at both levels, and they passed.
+same checks at both levels, and they passed. Run R4, release 1.2, is a
+clean rebuild with the same RTL, and its sign-off passed them too.
 
 .. list-table::
    :header-rows: 1

@@ -273,11 +273,14 @@ rail                        power      static drop      limit  run
 ``VDD``, ``VSS``            110.2 mW   0.78% and 0.62%  1.5%   R3 (release 1.1), routed, power at
                                                                TT (112.2 mW in all, less the PLL's)
 ``VDD_PLL``, ``VSS_PLL``    2.0 mW     0.35% and 0.45%  1.5%   R3 (release 1.1), routed
+``VDD``, ``VSS``            110.2 mW   0.78% and 0.62%  1.5%   R4 (release 1.2), routed, power at
+                                                               TT (112.2 mW in all, less the PLL's)
+``VDD_PLL``, ``VSS_PLL``    2.0 mW     0.35% and 0.45%  1.5%   R4 (release 1.2), routed
 ==========================  =========  ===============  =====  =================================
 
-Of the core power, each partition takes 26.6 mW (runs R1 and R3, 26.8 mW
-in P3). The drop inside a partition (0.28% on VDD and 0.22% on VSS in R1
-and R3) adds to
+Of the core power, each partition takes 26.6 mW (runs R1, R3 and R4,
+26.8 mW in P3). The drop inside a partition (0.28% on VDD and 0.22% on VSS
+in R1, R3 and R4) adds to
 the top's, and its limit is 0.5%.
 
 Test mode and scan
@@ -326,11 +329,13 @@ and FF, the netlist and the SDC. The views of runs P3 and T4 were written
 before the clock switch and the pin-timed stream constraints, so their
 Liberty times the streams from the mean register arrival. The views of
 run R1 (release 1.0) are the first with both. A chip should take the views
-of run R3 (release 1.1), which also carry the PLL gate's qualifier (review
-finding F1), and none of the earlier ones.
+of run R4 (release 1.2), which carry the PLL gate's qualifier (review
+finding F1) as those of run R3 (release 1.1) do, and none of the earlier
+ones. The partition's views of R1, R3 and R4 are the same files byte for
+byte; the top's differ between R3 and R4 from its tree stage on.
 
 We time the whole cluster flat as well (``make -f flow/flat.mk flat``,
-runs F1, F2, R1 and R3). A chip that times the cluster flat must do the same:
+runs F1, F2, R1, R3 and R4). A chip that times the cluster flat must do the same:
 read the partition netlist for each of ``u_part0`` to ``u_part3`` with its
 own SPEF under the instance's path, then the top's constraints, then
 ``constraints/ec_cluster_flat.sdc``. That file repeats for each partition
@@ -343,12 +348,13 @@ them without a clock.
 Open items
 ----------
 
-The databases of release 1.1 are those of run R3, the clean ``make
-signoff`` recorded in ``runs/r3_clean_run.rst``; release 1.0 was run R1.
-In both, both levels gave SIGNOFF PASS, flat timing passed in every mode at
-SS and FF, and ``signoff/pending`` holds no entry. The table keeps the
-items that runs before R1 left open, with R1's figure for each; R3's
-figures are in the README's table.
+The databases of release 1.2 are those of run R4, the clean ``make
+signoff`` recorded in ``runs/r4_clean_run.rst``, which ran in one pass;
+release 1.1 was run R3 and release 1.0 run R1. In all three, both levels
+gave SIGNOFF PASS, flat timing passed in every mode at SS and FF, and
+``signoff/pending`` holds no entry. The table keeps the items that runs
+before R1 left open, with R1's figure for each; R4's figures are in the
+README's table.
 
 =========================  ====================================================  ===========  ===================================
 item                       state before R1                                       last run     R1
@@ -389,23 +395,29 @@ the PLL gate") showed that a fall of ``pll_lock`` could land inside the PLL
 gate's enable setup before a PLL edge, so the core and forwarded clocks
 could carry a short pulse before the core reset acts. The fix replaces
 lock in the gate's enable by a qualifier on the reference. Release 1.0
-(run R1) does not carry it; release 1.1 (run R3) does. Run R2, the first
+(run R1) does not carry it; releases 1.1 (run R3) and 1.2 (run R4) do. Run R2, the first
 build with it, missed the flat port-register skew (32.8 ps against 30 ps)
 and was not released (``runs/r2_clean_run.rst``). R2 also found review
 finding F5 (low): the qualifier's clear is the PLL reset pin, which
 carries ``rst_n`` unsynchronized; it is accepted with a crossing entry and
 its reason.
 
-The margins of release 1.1 are thin in two places. The flat port-register
-skew is 28.5 ps at SS against 30 ps, most of it inside the partition, whose
-port registers sit up to 26.8 ps after its own mean. A chip that adds skew
-between the four partition clock pins (for example by its own clock
-distribution to ``core_clk``, which the cluster does not have) eats that
-margin. The top's worst hold at FF is +3.2 ps, between the two stages of
-the core reset synchronizer, and the worst flat hold at FF +2.0 ps, from
-``ref3_data[18]`` in capture.
+The margins of release 1.2 are thin in two places. The flat port-register
+skew is 29.4 ps at SS against 30 ps (26.0 ps at FF; release 1.1 had
+28.5 and 24.5 ps), most of it inside the partition, whose port registers
+sit up to 26.8 ps after its own mean. A chip that adds skew between the
+four partition clock pins (for example by its own clock distribution to
+``core_clk``, which the cluster does not have) eats that margin. The top's
+worst hold at FF is +2.6 ps, between the two stages of the core reset
+synchronizer, and so is the worst flat hold at FF (release 1.1: +3.2 ps at
+the top and +2.0 ps flat, from ``ref3_data[18]`` in capture). A rebuild of
+the top from the committed files gives a database of its own after the
+tree stage (``runs/r4_clean_run.rst``), with margins of its own: a second
+build of R4's top missed the flat port-register skew (33.6 ps at SS). The
+released views, which pass, are the ones to take.
 
 Run F2 closed the flat shift item of run F1. In R1 every register is timed
 in shift and capture apart from the clock switch's two PLL-branch flops,
 which the test modes hold cleared with the PLL in reset. In R3 (with the
-qualifier) all 13,849 registers have a clock arrival in every mode.
+qualifier) and in R4 all 13,849 registers have a clock arrival in every
+mode.

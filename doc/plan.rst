@@ -522,52 +522,59 @@ The flat run times the port paths of each partition instance across both
 levels, on both levels' own cells and wires. The tables give the worst
 slack of each instance's port paths in ps, setup at SS and hold at FF, in
 the functional mode for the core and ring ports and in capture for the
-scan ports, where every scan input is timed. The figures come from
-``build/flat/<mode>_<corner>/paths_*.rpt`` of run F1, which list the three
-worst endpoints of each kind of path for each clock. A port group of an
-instance that has no path among them is given as a bound (≥), the slack
-of the third path of its kind and clock. These tables are from run F1, on
-the views of runs P3 and T4, and are to be refreshed from the release
-databases.
+scan ports, where every scan input is timed. They are copied from
+``runs/r4_port_slack.rst``, which ``make port-slack`` generates from
+the views of run R4, the databases of release 1.2 (four sta sessions that
+read the design as ``make flat`` reads it, ``flow/scripts/flat_port_slack.tcl``).
+Every group of every instance has a constrained path, and every slack is
+positive, so the paths that the one set of budgets divides close in all
+four placements. In the hold table the budget column gives the groups'
+maximum delay for reference; every minimum is 0 ps.
 
 Setup at SS:
 
-=============================  =======  ==========  ==========  ==========  ==========
-ports                          budget   u_part0     u_part1     u_part2     u_part3
-=============================  =======  ==========  ==========  ==========  ==========
-``rx_*``                       400 ps   ≥ 144.7     ≥ 144.7     141.6       ≥ 144.7
-``ref_*``                      400 ps   ≥ 144.7     ≥ 144.7     ≥ 144.7     ≥ 144.7
-``sel_*``, ``norm_grant``      350 ps   ≥ 144.7     ≥ 144.7     ≥ 144.7     ≥ 144.7
-``out_*``                      350 ps   ≥ 421.2     381.8       421.2       ≥ 421.2
-``norm_*``                     350 ps   ≥ 421.2     ≥ 421.2     ≥ 421.2     419.0
-``ring_in_*``                  4 ns     9,585.4     9,406.0     9,522.9     9,380.2
-``ring_out_*``                 4 ns     9,406.0     9,522.9     9,380.2     9,636.8
-``scan_in``                    4.5 ns   ≥ 5,508.9   5,382.5     5,508.9     ≥ 5,508.9
-``scan_out``                   4.5 ns   ≥ 5,518.8   5,518.8     5,455.4     ≥ 5,518.8
-=============================  =======  ==========  ==========  ==========  ==========
+==============================================  ========  ==========  ==========  ==========  ==========
+ports                                           budget    u_part0     u_part1     u_part2     u_part3
+==============================================  ========  ==========  ==========  ==========  ==========
+``rx_*``                                        400 ps    316.2       295.8       113.8       273.9
+``ref_*``                                       400 ps    343.5       437.1       413.0       317.3
+``sel_*``, ``norm_grant``                       350 ps    480.9       465.6       452.8       474.3
+``out_*``                                       350 ps    537.2       440.2       438.4       558.0
+``norm_req``, ``norm_valid``, ``norm_data``     350 ps    483.4       568.8       461.3       433.6
+``ring_in_*``                                   4.0 ns    9,590.1     9,431.7     9,514.5     9,447.1
+``ring_out_*``                                  4.0 ns    9,431.7     9,514.5     9,447.1     9,627.5
+``scan_in``                                     4.5 ns    5,526.0     5,329.5     5,475.5     5,542.0
+``scan_out``                                    4.5 ns    5,553.5     5,430.4     5,408.7     5,587.6
+==============================================  ========  ==========  ==========  ==========  ==========
 
-The ring runs from the top to ``u_part0``, through the partitions in
-order and from ``u_part3`` back to the top, so a partition's
+The worst, 113.8 ps, is ``u_part2``'s receive valid into the bank hold
+gates' enable. The ring runs from the top to ``u_part0``, through the
+partitions in order and from ``u_part3`` back to the top, so a partition's
 ``ring_out_*`` path is its successor's ``ring_in_*`` path.
 
 Hold at FF:
 
-=============================  ========  ========  ========  ========
-ports                          u_part0   u_part1   u_part2   u_part3
-=============================  ========  ========  ========  ========
-``rx_*``, ``ref_*``            ≥ 28.9    ≥ 28.9    ≥ 28.9    ≥ 28.9
-``sel_*``                      ≥ 28.9    ≥ 28.9    ≥ 28.9    21.1
-``norm_grant``                 ≥ 28.9    ≥ 28.9    ≥ 28.9    18.5
-``out_*``                      ≥ 64.8    59.6      ≥ 64.8    ≥ 64.8
-``norm_*``                     ≥ 64.8    64.2      ≥ 64.8    ≥ 64.8
-``ring_in_*``                  59.9      175.8     127.3     160.4
-``ring_out_*``                 175.8     127.3     160.4     33.4
-``scan_in``                    ≥ 26.7    ≥ 26.7    ≥ 26.7    ≥ 26.7
-``scan_out``                   ≥ 61.3    ≥ 61.3    ≥ 61.3    ≥ 61.3
-=============================  ========  ========  ========  ========
+==============================================  ========  ==========  ==========  ==========  ==========
+ports                                           budget    u_part0     u_part1     u_part2     u_part3
+==============================================  ========  ==========  ==========  ==========  ==========
+``rx_*``                                        400 ps    56.0        75.5        166.4       74.7
+``ref_*``                                       400 ps    90.8        77.8        95.5        119.3
+``sel_*``, ``norm_grant``                       350 ps    63.6        88.3        77.8        71.1
+``out_*``                                       350 ps    60.0        108.2       118.5       65.0
+``norm_req``, ``norm_valid``, ``norm_data``     350 ps    118.6       80.6        109.2       122.5
+``ring_in_*``                                   4.0 ns    72.2        141.8       98.4        139.5
+``ring_out_*``                                  4.0 ns    141.8       98.4        139.5       48.6
+``scan_in``                                     4.5 ns    90.7        187.4       126.7       66.9
+``scan_out``                                    4.5 ns    155.1       223.4       202.6       145.1
+==============================================  ========  ==========  ==========  ==========  ==========
 
-The worst setup paths also show how much of each budget the top takes,
-counted as the sign-off counts it: for an input, from the mean clock
+The worst, 48.6 ps, is ``u_part3``'s ring output into the top's ring node.
+An earlier version of these tables, from run F1 on the views of runs P3
+and T4, gave only the three worst endpoints of each kind of path and
+bounds elsewhere.
+
+The worst setup paths of run F1 also showed how much of each budget the top
+takes, counted as the sign-off counts it: for an input, from the mean clock
 arrival (425.1 ps at func SS) to the data leaving the last top cell before
 the pin, and for an output, from the data leaving the partition to the
 capture register's required time, taken back to the mean arrival. The
@@ -659,7 +666,8 @@ The estimate is about 30 mW per partition (6.5 mW of it in the memories at
 (run P3) and 112.9 mW for the cluster (run T4), 2 mW of it in the PLL, in
 the bench's workload at TT. That is 2.7 W/mm2 over a partition and
 1.85 W/mm2 over the die. Run R1 measured 26.6 mW and 112.3 mW in the same
-workload, and the release run R3 26.6 mW and 112.2 mW. The 2% static-drop budget per rail is shared, because the drops
+workload, run R3 (release 1.1) 26.6 mW and 112.2 mW, and the release run
+R4 (release 1.2) the same 26.6 mW and 112.2 mW. The 2% static-drop budget per rail is shared, because the drops
 of the two levels add: 0.5% inside a partition and 1.5% at the top.
 
 The bumps stand 30 um apart per rail, in columns that carry both rails,
@@ -685,9 +693,11 @@ top, present grid on T4's netlist           1.5%   0.78%   0.62%   I1
 as above, columns 7.5 um off the lines      1.5%   1.71%   1.81%   I1
 top, routed                                 1.5%   0.78%   0.64%   R1
 top, routed                                 1.5%   0.78%   0.62%   R3
+top, routed                                 1.5%   0.78%   0.62%   R4
 PLL pair, present grid on T4's netlist      1.5%   0.35%   0.45%   I1
 PLL pair, routed                            1.5%   0.35%   0.45%   R1
 PLL pair, routed                            1.5%   0.35%   0.45%   R3
+PLL pair, routed                            1.5%   0.35%   0.45%   R4
 ==========================================  =====  ======  ======  ======
 
 The I1 figures come from IR-only runs. The grid was rebuilt on T4's tapcell
@@ -901,8 +911,8 @@ hold slack at either corner (func setup +14.2 ps at SS, hold +1.6 ps at FF).
 The port register skew was still 48.3 ps against 30 ps. F1 and F2 read the
 views of runs P3 and T4, which predate the clock switch, the balanced
 partition pins and the stream timing at the forwarded pins. The flat
-figures of release 1.0 come from run R1, and those of release 1.1 from
-run R3.
+figures of release 1.0 come from run R1, those of release 1.1 from run
+R3, and those of release 1.2 from run R4.
 
 ====  =============  ============  =============  ==================
 run   setup WNS, SS  hold WNS, FF  port skew, SS  PLL transition, SS
@@ -911,6 +921,7 @@ F2    +14.2 ps       +1.6 ps       48.3 ps        8.7 ps
 R1    +17.5 ps       +6.5 ps       29.6 ps        14.6 ps
 R2    +17.5 ps       +2.5 ps       32.8 ps        13.9 ps
 R3    +17.5 ps       +2.0 ps       28.5 ps        14.0 ps
+R4    +17.5 ps       +2.6 ps       29.4 ps        13.9 ps
 ====  =============  ============  =============  ==================
 
 Every session of R1 passed at both corners. The only registers without an
@@ -925,3 +936,12 @@ Its worst hold at FF, +2.0 ps in capture, runs from ``ref3_data[18]`` into
 its station register (the fix stage's FF sessions, which read the top
 alone, had it over their 5 ps margin), and its worst setup at SS, +17.5 ps
 in func, lies inside a partition.
+R4, the clean build of release 1.2, passed every session at both corners
+too, every register timed (``runs/r4_worst_paths.rst``), with 29.4 ps at
+SS (shift and capture; 29.3 ps in func) and 26.0 ps at FF. Its worst hold
+at FF, +2.6 ps in every mode, is the core reset synchronizer's first stage
+into its second, which the fix stage leaves without a delay cell, and its
+worst setup at SS is again +17.5 ps inside a partition. The skew is
+thinner than R3's because the top's database differs from run to run
+after its tree stage (``runs/r4_clean_run.rst``); most of it is the
+partition's own, as above.

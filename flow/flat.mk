@@ -128,3 +128,51 @@ flat-fault-clock-gates: $(FLAT_FAULT_DIR)/constraints/ec_cluster_flat.sdc
 .PHONY: $(FLAT_FAULT_DIR)/gates_shift_SS
 $(FLAT_FAULT_DIR)/gates_shift_SS:
 	$(call flat_session,shift,SS,$@)
+
+# Flat slack through each partition instance's port groups
+# Four sta sessions (func and capture, setup at SS and hold at FF) on the
+# same views as make flat, then the committed table beside the plan's
+# budgets. PORT_SLACK_RUN names the run whose views they are; the
+# committed table is written with PORT_SLACK_OUT=runs/<run>_port_slack.rst.
+PORT_SLACK_DIR ?= build/port_slack
+PORT_SLACK_RUN ?= this build
+PORT_SLACK_OUT ?= $(PORT_SLACK_DIR)/port_slack.rst
+PORT_SLACK_SESSIONS := func_SS capture_SS func_FF capture_FF
+
+define port_slack_session
+	@rm -rf $(4)
+	@mkdir -p $(4)
+	SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) PORT_SLACK_CHECK=$(3) FLAT_OUT=$(4) \
+	  FLAT_SDC=$(FLAT_SDC) FLAT_PARTITION_SDC=$(FLAT_PARTITION_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF_$(2)) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
+	  $(FLAT_STA) flow/scripts/flat_port_slack.tcl > $(4)/sta.log 2>&1 \
+	  || { tail -20 $(4)/sta.log; exit 1; }
+	@tail -1 $(4)/sta.log
+	@test -s $(4)/port_slack.txt || { echo "$(4): no port_slack.txt" >&2; exit 1; }
+endef
+
+.PHONY: port-slack port-slack-fault $(addprefix $(PORT_SLACK_DIR)/,$(PORT_SLACK_SESSIONS))
+port-slack:
+	$(MAKE) --no-print-directory -j $(FLAT_JOBS) -f flow/flat.mk $(addprefix $(PORT_SLACK_DIR)/,$(PORT_SLACK_SESSIONS))
+	python3 flow/scripts/port_slack_table.py --dir $(PORT_SLACK_DIR) --run '$(PORT_SLACK_RUN)' --out $(PORT_SLACK_OUT)
+
+$(addprefix $(PORT_SLACK_DIR)/,$(PORT_SLACK_SESSIONS)): $(PORT_SLACK_DIR)/%:
+	$(call port_slack_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(if $(filter SS,$(lastword $(subst _, ,$*))),setup,hold),$@)
+
+# Bad inputs of the table: a session left out, and a group's line left
+# out of another. Each must stop the generator.
+PORT_SLACK_FAULT_DIR := $(PORT_SLACK_DIR)/fault
+port-slack-fault:
+	rm -rf $(PORT_SLACK_FAULT_DIR)
+	mkdir -p $(PORT_SLACK_FAULT_DIR)/missing $(PORT_SLACK_FAULT_DIR)/short
+	cp -r $(addprefix $(PORT_SLACK_DIR)/,func_SS capture_SS func_FF) $(PORT_SLACK_FAULT_DIR)/missing/
+	! python3 flow/scripts/port_slack_table.py --dir $(PORT_SLACK_FAULT_DIR)/missing --run fault \
+	  --out $(PORT_SLACK_FAULT_DIR)/missing.rst 2> $(PORT_SLACK_FAULT_DIR)/missing.log
+	grep -q 'capture_FF/port_slack.txt is missing' $(PORT_SLACK_FAULT_DIR)/missing.log
+	cp -r $(addprefix $(PORT_SLACK_DIR)/,$(PORT_SLACK_SESSIONS)) $(PORT_SLACK_FAULT_DIR)/short/
+	sed -i '/^u_part2 rx /d' $(PORT_SLACK_FAULT_DIR)/short/func_SS/port_slack.txt
+	! python3 flow/scripts/port_slack_table.py --dir $(PORT_SLACK_FAULT_DIR)/short --run fault \
+	  --out $(PORT_SLACK_FAULT_DIR)/short.rst 2> $(PORT_SLACK_FAULT_DIR)/short.log
+	grep -q 'no line for u_part2 rx' $(PORT_SLACK_FAULT_DIR)/short.log
+	cat $(PORT_SLACK_FAULT_DIR)/missing.log $(PORT_SLACK_FAULT_DIR)/short.log

@@ -1,4 +1,4 @@
-PLL integration evidence and hand-off package (release databases of run R3)
+PLL integration evidence and hand-off package (release databases of run R4)
 ===========================================================================
 
 The specification asks us to show three things about the PLL at the top:
@@ -6,10 +6,11 @@ nothing but its own wiring lies in its 10 um keep-out, its supply pair
 reaches only its own pins, straps and bumps, and its clock output has at
 most 30 ps of transition at its first load. ``make pll-evidence`` measures
 all three on the routed top and writes ``build/pll_evidence/*.rpt``. It was
-run on the final database of run R3 (``build/ec_cluster/final.odb``, the
+run on the final database of run R4 (``build/ec_cluster/final.odb``, the
 16_final stage after the top's ECO and post-route fix) with the top views
 written from it (``build/ec_cluster/views/ec_cluster.v`` and its SPEF per
-corner). Every check passed.
+corner). Every check passed. The keep-out and supply tables below are R4's;
+they are the same as R3's, which release 1.1 carried.
 
 Keep-out
 --------
@@ -81,7 +82,7 @@ Clock transition at the first load
 
 The PLL clock (``pll_clk``) has two loads since the clock switch: the
 PLL branch's clock gate (``u_clock_switch.u_pll_gate.u_icg``, ICGx1) and an
-inverter that clocks the branch's falling-edge flops (``_13181_`` in R3). The top
+inverter that clocks the branch's falling-edge flops (``_13181_`` in R4). The top
 netlist and SPEF of each corner were read with the kit's first-release
 libraries of that corner, the partition's Liberty view and the PLL's own,
 as the late stages read them. From ``transition_<corner>.rpt``:
@@ -89,14 +90,14 @@ as the late stages read them. From ``transition_<corner>.rpt``:
 ======  ===========================  ================  ==========  ==========
 corner  pin                          wire capacitance  rise (ps)   fall (ps)
 ======  ===========================  ================  ==========  ==========
-SS      ``u_pll_gate.u_icg/CLK``     2.03 fF           13.96       13.29
-SS      ``_13181_/A``                2.03 fF           13.94       13.27
-TT      ``u_pll_gate.u_icg/CLK``     2.03 fF           10.59
-FF      ``u_pll_gate.u_icg/CLK``     2.03 fF           9.22
+SS      ``u_pll_gate.u_icg/CLK``     1.99 fF           13.90       13.24
+SS      ``_13181_/A``                1.99 fF           13.90       13.24
+TT      ``u_pll_gate.u_icg/CLK``     1.99 fF           10.54       10.06
+FF      ``u_pll_gate.u_icg/CLK``     1.99 fF           9.19        8.92
 ======  ===========================  ================  ==========  ==========
 
-The limit is 30 ps. The flat run of R3 reads 14.0 ps at SS and 9.2 ps at
-FF (R1: 14.6 and 9.5 ps). The three SPEF files are extracted with the same RC rules, so the wire
+The limit is 30 ps. The flat run of R4 reads 13.9 ps at SS and 9.2 ps at
+FF (R3: 14.0 and 9.2 ps; R1: 14.6 and 9.5 ps). The three SPEF files are extracted with the same RC rules, so the wire
 is the same at every corner and only the cells change.
 
 Bad inputs

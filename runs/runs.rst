@@ -33,6 +33,9 @@ R2    PLL qualifier, flat fails    sign-off, flat    +16.9     0.0       +2.5   
 R3t   pin balance on R2's ECO db   flat sta          +17.5     0.0       +2.6   .         .      .
 R3    clean make signoff           sign-off, flat    +16.9     0.0       +3.2   0         0      3469.3 / 1309.9
 Rel2  release 1.1 on R3            sign-off release  +16.9     0.0       +3.2   .         0      3469.3 / 1309.9
+R4    clean make signoff, 1 pass   sign-off, flat    +16.9     0.0       +2.6   0         0      3469.3 / 1311.8
+R4b   R4's top built again         views, flat       +17.5     0.0       +3.5   0         .      .
+Rel3  release 1.2 on R4            sign-off release  +16.9     0.0       +2.6   .         0      3469.3 / 1311.8
 ====  ===========================  ================  ========  ========  =====  ========  =====  ==========
 
 Areas are standard-cell area, partition / top where both are given.
@@ -40,4 +43,10 @@ R3t is the changed fix stage tried on R2's own ECO database before R3;
 its flat figures are in ``runs/r3_clean_run.rst``, with those of a second
 version that was not taken. R3's flat figures are in
 ``runs/r3_worst_paths.rst``, and release 1.1 is recorded in
-``runs/release_1_1.rst``.
+``runs/release_1_1.rst``. R4 is recorded in ``runs/r4_clean_run.rst``, its
+flat figures in ``runs/r4_worst_paths.rst`` and ``runs/r4_port_slack.rst``,
+and release 1.2 in ``runs/release_1_2.rst``. R4b built R4's top a second
+time from R4's ``11_detail.odb`` at the same commit and thread count, to
+see whether it repeats; its figures are flat timing's (``make flat`` on
+its views), not sign-off's, and its flat port-register skew missed: 33.6 ps
+at SS against 30 ps (``runs/r4_clean_run.rst``).

@@ -11,59 +11,65 @@ of the register ring and the PLL.
 
 ![Routed cluster](runs/ec_cluster.png)
 
-The picture is drawn from the merged GDS of run R3 (`make picture`): SRAMs in blue, the PLL in orange inside its keep-out (red), placed logic in green over the rows, with the spine between the partition pairs.
+The picture is drawn from the merged GDS of run R4 (`make picture`): SRAMs in blue, the PLL in orange inside its keep-out (red), placed logic in green over the rows, with the spine between the partition pairs.
 
-**Release 1.1** is commit `5c4e847`. Both levels are signed off on the
-databases of run R3, a `make -j2 signoff` from a clean checkout (with the
-top taken up again from its post-route fix stage after one hold miss, see
-the record):
+**Release 1.2** is commit `d9028d3`. Both levels are signed off on the
+databases of run R4, one `make -j2 signoff THREADS=12 SIGNOFF_THREADS=3`
+from a clean checkout with an empty `build/`, which ran from synthesis to
+the last own check without a stop:
 
     SIGNOFF PASS ec_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS ec_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-and again with `signoff run --release` at `5c4e847`:
+and again with `signoff run --release` at `d9028d3`:
 
     SIGNOFF PASS ec_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS ec_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-`signoff/pending` is empty. Release 1.1 carries the fix of review finding
-F1 (the PLL gate's enable takes a qualifier flop on the reference in place
-of lock), which release 1.0 (commit `1768634`, run R1) did not. The table
-gives each target with R3's figure; the records are `runs/r3_clean_run.rst`
-and `runs/release_1_1.rst`, and `runs/release_1_0.rst` keeps the first
-release. RTL freeze was declared at commit `3b1bc9b`; the RTL changes since
-then are the clock switch and core reset rework, the PLL gate's qualifier
-and the ring node's read fix, each with its reason in its commit message.
+`signoff/pending` is empty. Release 1.2 has the RTL and constraints of
+release 1.1 (commit `5c4e847`, run R3); its top's tree stage takes its
+delay chains in a fixed order, where R3's followed memory addresses (a
+rebuild of the top still differs, see Open items). The table gives each target with
+R4's figure; the records are `runs/r4_clean_run.rst` and
+`runs/release_1_2.rst`, and `runs/release_1_1.rst` and
+`runs/release_1_0.rst` keep the earlier releases. RTL freeze was declared
+at commit `3b1bc9b`; the RTL changes since then are the clock switch and
+core reset rework, the PLL gate's qualifier and the ring node's read fix,
+each with its reason in its commit message.
 
-| target | limit | measured (R3) |
+| target | limit | measured (R4) |
 |---|---|---|
-| core clock, setup at SS | 1.000 ns, 30 ps uncertainty | partition +16.9 ps, top +79.1 ps (func); shift and capture +441.1 and +68.6 ps |
-| hold at FF | 8 ps uncertainty | partition +6.4 ps, top +3.2 ps (every mode, the core reset synchronizer's two stages) |
-| flat timing across both levels | closed, every register timed | setup +17.5 ps at SS, hold +2.0 ps at FF, 0 untimed in every mode and corner |
-| port-register skew | 30 ps (flat), 5% of the period (level) | flat 28.5 ps SS, 24.5 ps FF; partition 26.8 ps, top 24.1 ps |
+| core clock, setup at SS | 1.000 ns, 30 ps uncertainty | partition +16.9 ps, top +90.0 ps (func); shift and capture +441.1 and +75.1 ps |
+| hold at FF | 8 ps uncertainty | partition +6.4 ps, top +2.6 ps (every mode, the core reset synchronizer's two stages) |
+| flat timing across both levels | closed, every register timed | setup +17.5 ps at SS, hold +2.6 ps at FF, 0 untimed in every mode and corner |
+| port-register skew | 30 ps (flat), 5% of the period (level) | flat 29.4 ps SS, 26.0 ps FF; partition 26.8 ps, top 22.2 ps |
 | latency, rx pins to out pins | at most 10 cycles | 8 cycles |
 | throughput | 2,048 cycles per burst | 2,048 |
-| cells | estimates 24,000 and 10,000 | partition 24,634 at synthesis, 25,448 routed; top 7,818 at synthesis, 9,125 routed |
+| cells | estimates 24,000 and 10,000 | partition 24,634 at synthesis, 25,448 routed; top 7,818 at synthesis, 9,155 routed |
 | partition utilization | 56% | 56.07% routed (plan's definition) |
 | channels between partitions | at most 8 um | 4.32 um |
-| SLVT share | at most 28% of cells | partition 10.0%, top 0.0% (2 of 9,125) |
+| SLVT share | at most 28% of cells | partition 10.0%, top 0.0% (2 of 9,155) |
 | layers | partition M1-M6, top M1-M7 | held (sign-off routing, target check) |
 | static IR per rail | 0.5% partition, 1.5% top | partition 0.28% VDD, 0.22% VSS; top 0.78% VDD, 0.62% VSS, 0.35% VDD_PLL, 0.45% VSS_PLL |
 | power at TT | none | partition 26.6 mW, cluster 112.2 mW |
 | DRC and LVS | clean | 0 markers and clean at both levels |
 | PLL keep-out | no cell, no other net, own supply | 0 cells, 0 rows, 0 shapes of other nets, supply only on the PLL and its own straps and bumps |
-| PLL clock transition at first load | at most 30 ps | 14.0 ps SS, 10.6 ps TT, 9.2 ps FF (`make pll-evidence`, `runs/pll_evidence.rst`) |
-| clock-pin slew at TT | at most 60 ps | partition 33.7 ps, top 35.9 ps |
-| signal slew at SS | at most 320 ps | partition 302.7 ps, top 254.9 ps |
+| PLL clock transition at first load | at most 30 ps | 13.9 ps SS, 10.5 ps TT, 9.2 ps FF (`make pll-evidence`, `runs/pll_evidence.rst`) |
+| clock-pin slew at TT | at most 60 ps | partition 33.7 ps, top 31.9 ps |
+| signal slew at SS | at most 320 ps | partition 302.7 ps, top 247.9 ps |
 | gate-level simulation | every run from four starts | 24 of 24 at each level |
 | bench, coverage, mutants | sign-off bars | pass at both levels |
 | die outline | at most 9,875 and 61,113 um2 | partition 87.912 x 112.32 um, cluster 248.184 x 246.24 um |
 
-The partition's databases in R3 equal R2's byte for byte up to
+The partition's databases in R4 equal R3's byte for byte up to
 `16_final.odb`, and so do its Liberty views, LEF and netlist (compared with
-`cmp`; R2's equalled R1's). Its SPEF differs in the date line only; its
-GDS, of the same length, differs in 1,038 bytes, which were not traced
-further. Its figures are the same in all three runs.
+`cmp`; R3's equalled R2's and R1's). Its figures are the same in all four
+runs. The top's databases differ from run to run after its tree stage:
+R4's tree-stage order fix took out the larger cause, but the stage's
+mirroring still sets the orientation of two delay buffers one way or the
+other, and
+a second build of R4's top (R4b) came out different from there on
+(`runs/r4_clean_run.rst`).
 
 ## Size and SELECT_LARGEST
 
@@ -105,6 +111,7 @@ levels.
 | `make <stage>-<level>` | one level up to a stage: `synth`, `place`, `cts`, `groute`, `route`, `eco`, `final`, `views` |
 | `make own-checks` | target checks, scan shift and capture simulations and four-state simulations on the final databases |
 | `make flat` | flat timing of the whole cluster in OpenSTA from both levels' views, every mode at SS and FF (about 30 minutes) |
+| `make port-slack` | flat slack through each partition instance's port groups beside the budgets, from both levels' views (`PORT_SLACK_OUT` names the table; the committed one is `runs/r4_port_slack.rst`) |
 | `make bumps` | the bump feed points for the top's IR analysis, from its power grid |
 | `make picture` | the layout pictures in `runs/`, the cluster's from its merged GDS |
 | `make handoff` | the hand-off package in `build/handoff/` with its manifest (`HANDOFF_RUN` names the run) |
@@ -128,16 +135,32 @@ build took about 80 minutes at 12 threads in run R1 (partition 32, top 45), most
 
 ## Open items
 
-- Thin margins in the release (R3). The flat port-register skew is
-  28.5 ps at SS against 30 ps; most of it is the partition's own: its port
-  registers sit up to 26.8 ps after its mean arrival. The top's fix stage
-  balances the four partition clock pins at SS only, and at FF they come
-  out up to 7 ps apart (24.5 ps flat). A balance over both corners, or a
-  partition tree that brings its port registers nearer its mean, would give
-  margin; neither was built. A balance on pin arrival plus a share of pin
-  slew was tried and not taken (`runs/r3_clean_run.rst`). The top's worst
-  hold at FF is +3.2 ps, between the two stages of the core reset
-  synchronizer, which the fix stage leaves without a delay cell.
+- Thin margins in the release (R4). The flat port-register skew is
+  29.4 ps at SS against 30 ps (R3: 28.5 ps); most of it is the partition's
+  own: its port registers sit up to 26.8 ps after its mean, and the mean
+  that the skew counts from is over every register of the clock, most of
+  them inside the partitions, so the top's balance of the partition pins
+  cannot take that share out. The top's fix stage balances the four
+  partition clock pins at SS only, and at FF their port registers come
+  out 8.9 ps apart (26.0 ps flat). A partition tree that brings its port
+  registers nearer its mean, or a balance over both corners, would give
+  margin; neither was built. The top's worst hold at FF is +2.6 ps, and so
+  is the flat one, between the two stages of the core reset synchronizer,
+  which the fix stage leaves without a delay cell.
+- The top does not rebuild byte for byte. After the fix in `d9028d3`, two
+  runs of its tree stage on the same database differ only in the
+  orientation (N or FN) of the two delay buffers that the tree builder
+  puts on `pll_ref_clk`, which the stage's `optimize_mirroring` flips one
+  way in one run and the other way in the next (3,985 instances mirrored
+  in R4, 3,986 in R4b); routing then diverges, and the second build of
+  R4's top (R4b) is a database of its own (`runs/r4_clean_run.rst`). Why
+  OpenROAD's mirroring picks differently on equal inputs was not found.
+  A rebuild from the committed files therefore lands on its own margins,
+  and R4b missed the flat port-register skew (33.6 ps at SS against
+  30 ps): its fix stage resized `u_part3`'s sink buffer, which came out
+  8.3 ps later than predicted after routing, and the stage does not
+  balance the pins a second time. The released databases are R4's, which
+  pass.
 - Review finding F5 (low, found on R2): the PLL branch's qualifier is
   cleared by the PLL reset pin, which carries `rst_n` unsynchronized. It is
   accepted with a crossing entry and its reason; a synchronized clear was
