@@ -112,7 +112,7 @@ non-zero, each on its own checks::
     keep-out cells               1 cells _13181_                                   FAIL
     keep-out core supply         1 shapes                                          FAIL
     VDD_PLL core contact         2 contacts {VDD M7 at 133.024 44.990} {...}       FAIL
-    SS transition at u_clock_switch.u_pll_gate.u_icg/CLK 136.88 ps, limit 30 ps    FAIL
+    SS transition at u_clock_switch.u_pll_gate.u_icg/CLK 133.40 ps, limit 30 ps    FAIL
 
 The VDD shape counts twice because it touches both the strap and the port
 pin drawn on it.
@@ -120,11 +120,13 @@ pin drawn on it.
 Hand-off package
 ----------------
 
-``make handoff HANDOFF_RUN=R3`` collected 45 files (233 MB) into
-``build/handoff/`` from a clean checkout at ``76fc420``: GDS, LEF, Liberty
+``make handoff HANDOFF_RUN=R4`` collected 45 files (233 MB) into
+``build/handoff/`` from a clean checkout at ``742f0c0``: GDS, LEF, Liberty
 and SPEF at SS, TT and FF, the netlist and the constraint set of both
-levels, the PLL's LEF, Liberty and model, the budget sections of the plan,
-the flat timing record and summaries of R3, and the integration notes.
+levels, the PLL's LEF, Liberty and model, the budget sections of the plan
+(with the flat port-slack tables), the flat timing record and summaries of
+R4, and the integration notes. (Release 1.1's package, from run R3, was
+made the same way from a clean checkout at ``76fc420``.)
 ``MANIFEST.tsv`` lists each file with its source, run, commit and sha256;
 no entry is marked ``-dirty`` or ``-modified``. (Release 1.0's package,
 from run R1, was made from a checkout with uncommitted changes of other
@@ -163,7 +165,7 @@ streamed from that database's DEF, and its check above covers only which
 cells it holds. The partitions' own layout is not in the top database, so
 each partition counts by its outline, which lies outside the keep-out.
 The package takes the flat timing record of the run that it names
-(``runs/r3_clean_run.rst`` and ``runs/r3_worst_paths.rst`` for R3) and the
+(``runs/r4_clean_run.rst`` and ``runs/r4_worst_paths.rst`` for R4) and the
 summaries then in ``build/flat``. A hand-off made while a flat run rewrites
 ``build/flat`` stops only where a file is still empty, so it should wait
-for the run to end; R3's was made after its flat runs had ended.
+for the run to end; R4's was made after its flat runs had ended.

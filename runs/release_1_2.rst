@@ -50,9 +50,11 @@ the clock's first load at SS, TT and FF. ``make pll-evidence-fault``
 failed on its bad inputs as it should. The layout picture in the README
 is drawn from R4's merged GDS (``make picture``).
 
-The hand-off package is made by ``make handoff HANDOFF_RUN=R4`` from a
-clean checkout of the commit that adds this record; its record is in
-``runs/pll_evidence.rst``.
+The hand-off package is made by ``make handoff HANDOFF_RUN=R4`` into
+``build/handoff/`` (45 files, 233 MB, with ``MANIFEST.tsv``, from a clean
+checkout at ``742f0c0``, no entry marked dirty or modified), and ``make
+handoff-fault`` failed on its bad inputs as it should
+(``runs/pll_evidence.rst``).
 
 ``runs/signoff.csv`` is the record that R2's top sign-off wrote
 (``--record``); R4's figures lie within its 2% (the ``record`` check passed
