@@ -60,5 +60,6 @@ handoff-fault`` failed on its bad inputs as it should
 (``--record``); R4's figures lie within its 2% (the ``record`` check passed
 at both levels), so it was not written again.
 
-CI (``.ci/run``) was not yet run at the release commit when this record
-was first written.
+CI (``.ci/run``) passed in a clean clone at ``742f0c0`` (the commit that
+adds this record, whose build files are the release commit's) in
+10 min 17 s.
