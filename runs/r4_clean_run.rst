@@ -190,6 +190,46 @@ from the committed files gives a database of its own, and the fix stage's
 single balance does not always hold the flat skew within its limit. The
 partition repeats byte for byte.
 
+Second balance round, tried on R4b (R4c)
+----------------------------------------
+
+A second round of the partition-pin balance was tried in the fix stage,
+in a copy of R4b's build folder from its ``15_eco.odb`` (run R4c of the
+runs table; ``make -f flow/level.mk LEVEL=ec_cluster THREADS=12 views``,
+then ``make flat``). After the first round's routing and extraction it
+read the pins again, and where one stood more than 2 ps before the
+latest, it balanced the early ones once more toward the latest (their
+sink buffers, the first round's added buffer among them, resized or
+followed by a buffer, as in the first round), then routed and extracted
+the level again before the hold step. The first round came out as in
+R4b, and the second round's predictions held within 0.3 ps for all three
+of its pins (``fix.rpt``)::
+
+    3 partition pins more than 2.0 ps before the latest after the first round
+    u_part0/core_clk   217.4 ps, clkbuf_block_0 BUFx6f -> BUFx4f, 223.5 ps predicted (goal 223.2 ps)
+    u_part1/core_clk   214.3 ps, clkbuf_block_2 BUFx6f -> BUFx3, 225.5 ps predicted (goal 223.2 ps)
+    u_part2/core_clk   215.1 ps, fix_blockbuf_0 BUFx6f -> BUFx4f, 221.1 ps predicted (goal 223.2 ps)
+    u_part0/core_clk   217.4 ->   223.7 ps, second round
+    u_part1/core_clk   214.3 ->   225.5 ps, second round
+    u_part2/core_clk   215.1 ->   221.3 ps, second round
+    u_part3/core_clk   223.2 ->   223.2 ps, second round
+
+The pins came within 4.2 ps (221.3 to 225.5 ps) where R4b's were 8.9 ps
+apart, but flat timing still missed the skew at SS, 31.6 ps in every mode
+(27.1 ps at FF), with setup +17.5 ps at SS and hold +3.5 ps at FF met and
+every register timed. The worst register is now in ``u_part1``, whose
+port registers' mean came to 439.0 ps against the top's 421.2 ps. Two
+things put it there. The round balances toward the latest pin, so it moved
+the three other partitions later by 6 to 11 ps; the flat mean, about nine
+tenths of whose registers lie inside the partitions, follows such a move
+by only about nine tenths, so every partition port register drifts later
+against it. And ``u_part1`` came 2.3 ps past its goal, the nearest step
+that the buffer sizes gave. The change was not taken, and the flow stays
+as released. A second round aimed at the partition pins' own mean, which
+can also speed a late pin (a larger sink buffer), or a partition tree
+that brings its port registers nearer its mean, are the next steps; they
+were not built.
+
 Times
 -----
 

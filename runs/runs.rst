@@ -35,6 +35,7 @@ R3    clean make signoff           sign-off, flat    +16.9     0.0       +3.2   
 Rel2  release 1.1 on R3            sign-off release  +16.9     0.0       +3.2   .         0      3469.3 / 1309.9
 R4    clean make signoff, 1 pass   sign-off, flat    +16.9     0.0       +2.6   0         0      3469.3 / 1311.8
 R4b   R4's top built again         views, flat       +17.5     0.0       +3.5   0         .      .
+R4c   2nd pin balance on R4b       views, flat       +17.5     0.0       +3.5   0         .      .
 Rel3  release 1.2 on R4            sign-off release  +16.9     0.0       +2.6   .         0      3469.3 / 1311.8
 ====  ===========================  ================  ========  ========  =====  ========  =====  ==========
 
@@ -49,4 +50,6 @@ and release 1.2 in ``runs/release_1_2.rst``. R4b built R4's top a second
 time from R4's ``11_detail.odb`` at the same commit and thread count, to
 see whether it repeats; its figures are flat timing's (``make flat`` on
 its views), not sign-off's, and its flat port-register skew missed: 33.6 ps
-at SS against 30 ps (``runs/r4_clean_run.rst``).
+at SS against 30 ps (``runs/r4_clean_run.rst``). R4c tried a second round
+of the fix stage's partition-pin balance on R4b's ECO database; its flat
+skew was 31.6 ps at SS, still over, and the change was not taken.

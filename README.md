@@ -159,8 +159,10 @@ build took about 80 minutes at 12 threads in run R1 (partition 32, top 45), most
   and R4b missed the flat port-register skew (33.6 ps at SS against
   30 ps): its fix stage resized `u_part3`'s sink buffer, which came out
   8.3 ps later than predicted after routing, and the stage does not
-  balance the pins a second time. The released databases are R4's, which
-  pass.
+  balance the pins a second time. A second round toward the latest pin,
+  tried on R4b's database (R4c), brought the pins within 4.2 ps but the
+  skew only to 31.6 ps, since it moves the partitions later as a whole;
+  it was not taken. The released databases are R4's, which pass.
 - Review finding F5 (low, found on R2): the PLL branch's qualifier is
   cleared by the PLL reset pin, which carries `rst_n` unsynchronized. It is
   accepted with a crossing entry and its reason; a synchronized clear was
