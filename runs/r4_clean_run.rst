@@ -224,11 +224,50 @@ the three other partitions later by 6 to 11 ps; the flat mean, about nine
 tenths of whose registers lie inside the partitions, follows such a move
 by only about nine tenths, so every partition port register drifts later
 against it. And ``u_part1`` came 2.3 ps past its goal, the nearest step
-that the buffer sizes gave. The change was not taken, and the flow stays
-as released. A second round aimed at the partition pins' own mean, which
+that the buffer sizes gave. The change was not taken in that form (see the next section). A second round aimed at the partition pins' own mean, which
 can also speed a late pin (a larger sink buffer), or a partition tree
 that brings its port registers nearer its mean, are the next steps; they
 were not built.
+
+Second balance round toward the pins' mean (R4c2)
+--------------------------------------------------
+
+The round was then aimed at the mean of the four pins instead of the
+latest, with every pin more than 2 ps off that mean taken, so that a late
+pin can be sped up by a larger sink buffer. It ran the same way on R4b's
+``15_eco.odb`` (run R4c2; ``make -f flow/level.mk LEVEL=ec_cluster
+THREADS=12 views``, then ``make flat``). From ``fix.rpt``::
+
+    3 partition pins more than 2.0 ps off their mean after the first round
+    u_part1/core_clk   214.3 ps, clkbuf_block_2 BUFx6f -> BUFx8, 219.7 ps predicted (goal 217.5 ps)
+    u_part2/core_clk   215.1 ps, fix_blockbuf_0 BUFx6f -> BUFx8, 219.8 ps predicted (goal 217.5 ps)
+    u_part3/core_clk   223.2 ps, clkbuf_block_6 BUFx6f -> BUFx12f, 219.9 ps predicted (goal 217.5 ps)
+    u_part0/core_clk   217.4 ->   218.9 ps, second round
+    u_part1/core_clk   214.3 ->   219.1 ps, second round
+    u_part2/core_clk   215.1 ->   220.1 ps, second round
+    u_part3/core_clk   223.2 ->   219.9 ps, second round
+
+The pins came within 1.2 ps. Flat timing on R4c2's views passed every
+session with every register timed; at SS the port-register skew was
+27.9 ps (R4 29.4 ps, R3 28.5 ps), and the partitions' port-register means
+were 429.8 to 430.7 ps at func SS against the top's 421.7 ps. The summary
+lines (TNS, recovery and removal left out)::
+
+    func     SS, setup 17.5 ps, hold 25.2 ps, untimed registers 0, port skew 27.9 ps on core_clk PASS, PLL 14.0 ps, PASS
+    func     FF, setup 298.7 ps, hold 3.5 ps, untimed registers 0, port skew 27.7 ps on core_clk PASS, PLL 9.2 ps, PASS
+    shift    SS, setup 20.7 ps, hold 25.2 ps, untimed registers 0, port skew 27.9 ps on test_clk PASS, PLL 14.0 ps, PASS
+    shift    FF, setup 298.6 ps, hold 3.5 ps, untimed registers 0, port skew 27.8 ps on test_clk PASS, PLL 9.2 ps, PASS
+    capture  SS, setup 20.7 ps, hold 25.2 ps, untimed registers 0, port skew 27.9 ps on test_clk PASS, PLL 14.0 ps, PASS
+    capture  FF, setup 298.6 ps, hold 3.5 ps, untimed registers 0, port skew 27.8 ps on test_clk PASS, PLL 9.2 ps, PASS
+
+This round is in the fix stage from the commit that adds this record on
+(``FIX_BLOCK_TOLERANCE`` serves both rounds). It was tried on one database
+only, R4b's, and R4c2 was not signed off; no release carries it, and
+release 1.2's databases are R4's, built without it. The fix stage took
+31 minutes in R4c2 against 25 in R4, since the level is routed once more.
+At FF the partitions still come out apart (their port-register means
+253.4 to 266.1 ps, 27.7 ps of skew against 30 ps), since both rounds
+balance at SS only.
 
 Times
 -----

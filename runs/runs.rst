@@ -36,6 +36,7 @@ Rel2  release 1.1 on R3            sign-off release  +16.9     0.0       +3.2   
 R4    clean make signoff, 1 pass   sign-off, flat    +16.9     0.0       +2.6   0         0      3469.3 / 1311.8
 R4b   R4's top built again         views, flat       +17.5     0.0       +3.5   0         .      .
 R4c   2nd pin balance on R4b       views, flat       +17.5     0.0       +3.5   0         .      .
+R4c2  2nd balance to pins' mean    views, flat       +17.5     0.0       +3.5   0         .      .
 Rel3  release 1.2 on R4            sign-off release  +16.9     0.0       +2.6   .         0      3469.3 / 1311.8
 ====  ===========================  ================  ========  ========  =====  ========  =====  ==========
 
@@ -52,4 +53,7 @@ see whether it repeats; its figures are flat timing's (``make flat`` on
 its views), not sign-off's, and its flat port-register skew missed: 33.6 ps
 at SS against 30 ps (``runs/r4_clean_run.rst``). R4c tried a second round
 of the fix stage's partition-pin balance on R4b's ECO database; its flat
-skew was 31.6 ps at SS, still over, and the change was not taken.
+skew was 31.6 ps at SS, still over, and the change was not taken. R4c2
+aimed the second round at the pins' mean instead; its flat skew was
+27.9 ps at SS and 27.8 ps at FF, every session passed, and the fix stage
+carries that round from then on (not signed off, not released).

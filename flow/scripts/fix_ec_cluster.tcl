@@ -10,7 +10,9 @@
 #    FIX_BLOCK_DELAYS after it, whichever comes nearest the latest pin, on
 #    placement estimates counted as a change from the extracted arrival.
 #    The partitions are mirrored copies of one block with one set of views,
-#    so equal pin arrivals give equal arrivals at their registers.
+#    so equal pin arrivals give equal arrivals at their registers. After
+#    routing, a second round balances the pins toward their mean on the
+#    extracted level (see below).
 # 1. Port-register balance. The flat run measures each port register's
 #    clock arrival against the mean of all port registers of its clock, and
 #    the tree builder leaves a few of the top's own registers 30 to 40 ps
@@ -255,75 +257,84 @@ proc net_driver_iterm {net} {
   return {}
 }
 set block_count 0
-foreach name $block_early {
-  set pin [get_pins $name]
-  set pin_iterm [sta::sta_to_db_pin $pin]
-  set pin_net [$pin_iterm getNet]
-  set driver_iterm [net_driver_iterm $pin_net]
-  if {$driver_iterm eq {}} {
-    error "$name has no driver"
-  }
-  set driver [$driver_iterm getInst]
-  if {![is_tree_buffer $driver] || [$driver findITerm A] eq "NULL"} {
-    error "$name: driver [$driver getName] is no tree buffer"
-  }
-  set original [[$driver getMaster] getName]
-  set location [$driver getLocation]
-  set goal [dict get $block_target [lindex [split $name /] 1]]
-  estimate_parasitics -placement
-  set base_estimate [arrival $pin]
-  set extracted [dict get $block_before $name]
-  set best {}
-  foreach master $block_buffers {
-    foreach delay [concat {{}} $block_delays] {
-      $driver swapMaster [[ord::get_db] findMaster $master]
-      set buffer {}
-      if {$delay ne {}} {
-        set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $delay] fix_blockbuf_try]
-        set buffer_net [odb::dbNet_create [block] fix_block_try]
-        $buffer_net setSigType CLOCK
-        $pin_iterm disconnect
-        [$buffer findITerm A] connect $pin_net
-        [$buffer findITerm Y] connect $buffer_net
-        $pin_iterm connect $buffer_net
-        $buffer setLocation {*}$location
-        $buffer setPlacementStatus PLACED
-      }
-      estimate_parasitics -placement
-      set predicted [expr {$extracted + [arrival $pin] - $base_estimate}]
-      if {$best eq {} || abs($predicted - $goal) < abs([lindex $best 2] - $goal)} {
-        set best [list $master $delay $predicted]
-      }
-      if {$buffer ne {}} {
-        $pin_iterm disconnect
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $buffer_net
-        $pin_iterm connect $pin_net
+# Each pin of names gets its driver resized among masters, or a buffer of
+# FIX_BLOCK_DELAYS after it, whichever comes nearest its goal, on placement
+# estimates counted as a change from its extracted arrival. The driver is
+# a tree buffer, or in the second round a buffer that the first added.
+proc balance_block_pins {names goals extracted_arrivals masters} {
+  global report block_delays new_insts block_count
+  foreach name $names {
+    set pin [get_pins $name]
+    set pin_iterm [sta::sta_to_db_pin $pin]
+    set pin_net [$pin_iterm getNet]
+    set driver_iterm [net_driver_iterm $pin_net]
+    if {$driver_iterm eq {}} {
+      error "$name has no driver"
+    }
+    set driver [$driver_iterm getInst]
+    if {!([is_tree_buffer $driver] || [string match fix_blockbuf_* [$driver getName]])
+        || [$driver findITerm A] eq "NULL"} {
+      error "$name: driver [$driver getName] is no tree buffer"
+    }
+    set original [[$driver getMaster] getName]
+    set location [$driver getLocation]
+    set goal [dict get $goals [lindex [split $name /] 1]]
+    estimate_parasitics -placement
+    set base_estimate [arrival $pin]
+    set extracted [dict get $extracted_arrivals $name]
+    set best {}
+    foreach master $masters {
+      foreach delay [concat {{}} $block_delays] {
+        $driver swapMaster [[ord::get_db] findMaster $master]
+        set buffer {}
+        if {$delay ne {}} {
+          set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $delay] fix_blockbuf_try]
+          set buffer_net [odb::dbNet_create [block] fix_block_try]
+          $buffer_net setSigType CLOCK
+          $pin_iterm disconnect
+          [$buffer findITerm A] connect $pin_net
+          [$buffer findITerm Y] connect $buffer_net
+          $pin_iterm connect $buffer_net
+          $buffer setLocation {*}$location
+          $buffer setPlacementStatus PLACED
+        }
+        estimate_parasitics -placement
+        set predicted [expr {$extracted + [arrival $pin] - $base_estimate}]
+        if {$best eq {} || abs($predicted - $goal) < abs([lindex $best 2] - $goal)} {
+          set best [list $master $delay $predicted]
+        }
+        if {$buffer ne {}} {
+          $pin_iterm disconnect
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $buffer_net
+          $pin_iterm connect $pin_net
+        }
       }
     }
+    lassign $best master delay predicted
+    $driver swapMaster [[ord::get_db] findMaster $master]
+    if {$master ne $original} {
+      lappend new_insts $driver
+    }
+    if {$delay ne {}} {
+      set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $delay] fix_blockbuf_$block_count]
+      set buffer_net [odb::dbNet_create [block] fix_block_net_$block_count]
+      $buffer_net setSigType CLOCK
+      $pin_iterm disconnect
+      [$buffer findITerm A] connect $pin_net
+      [$buffer findITerm Y] connect $buffer_net
+      $pin_iterm connect $buffer_net
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+      lappend new_insts $buffer
+      incr block_count
+    }
+    puts $report [format "%-20s %7.1f ps, sink buffer %s %s -> %s%s, %.1f ps predicted (goal %.1f ps)" $name $extracted \
+      [$driver getName] $original $master [expr {$delay eq {} ? "" : ", then $delay"}] $predicted $goal]
+    puts [format "%s: %.1f ps, %s %s, %.1f ps predicted" $name $extracted $master $delay $predicted]
   }
-  lassign $best master delay predicted
-  $driver swapMaster [[ord::get_db] findMaster $master]
-  if {$master ne $original} {
-    lappend new_insts $driver
-  }
-  if {$delay ne {}} {
-    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $delay] fix_blockbuf_$block_count]
-    set buffer_net [odb::dbNet_create [block] fix_block_net_$block_count]
-    $buffer_net setSigType CLOCK
-    $pin_iterm disconnect
-    [$buffer findITerm A] connect $pin_net
-    [$buffer findITerm Y] connect $buffer_net
-    $pin_iterm connect $buffer_net
-    $buffer setLocation {*}$location
-    $buffer setPlacementStatus PLACED
-    lappend new_insts $buffer
-    incr block_count
-  }
-  puts $report [format "%-20s %7.1f ps, sink buffer %s -> %s%s, %.1f ps predicted (goal %.1f ps)" $name $extracted \
-    $original $master [expr {$delay eq {} ? "" : ", then $delay"}] $predicted $goal]
-  puts [format "%s: %.1f ps, %s %s, %.1f ps predicted" $name $extracted $master $delay $predicted]
 }
+balance_block_pins $block_early $block_target $block_before $block_buffers
 flush $report
 
 set left_leaves {}
@@ -520,6 +531,58 @@ foreach cell $outliers {
 dict for {name time} $block_before {
   puts $report [format "%-60s %7.1f -> %7.1f ps" $name $time [arrival [get_pins $name]]]
 }
+
+# Partition clock pins, second round
+# The first round predicts each pin on placement estimates, and routing can
+# put a pin well off its prediction: in run R4b a resized sink buffer on
+# u_part3 came out 8.3 ps after its prediction, and u_part0, not touched,
+# 3.4 ps later than before, so the pins ended 214.3 to 223.2 ps apart and
+# u_part3's port registers 33.6 ps after the flat mean (limit 30 ps). So
+# the pins are read again on the extracted level, and every pin more than
+# FIX_BLOCK_TOLERANCE off the mean of its name is balanced once more toward
+# that mean, with the first round's buffers among the drivers that may be
+# resized (a larger one speeds a late pin), and the level is routed and
+# extracted again. The mean, not the latest pin, is the goal: tried toward
+# the latest on R4b's database (run R4c), the round moved the partitions
+# later as a whole against the top's registers, and the flat skew stayed
+# at 31.6 ps.
+set block_after {}
+dict for {name time} $block_before {
+  dict set block_after $name [arrival [get_pins $name]]
+}
+set block_target_2 {}
+set block_early_2 {}
+foreach pin_name $block_clock_pins {
+  set times [dict values [dict filter $block_after key */$pin_name]]
+  dict set block_target_2 $pin_name [mean $times]
+  dict for {name time} [dict filter $block_after key */$pin_name] {
+    if {abs($time - [dict get $block_target_2 $pin_name]) > $block_tolerance} {
+      lappend block_early_2 $name
+    }
+  }
+}
+puts $report "[llength $block_early_2] partition pins more than [format %.1f $block_tolerance] ps off their mean after the first round"
+if {[llength $block_early_2]} {
+  global_route -start_incremental
+  estimate_parasitics -placement
+  set new_insts {}
+  balance_block_pins $block_early_2 $block_target_2 $block_after \
+    [lsort -unique [concat $block_buffers $block_delays]]
+  legalise $new_insts
+  global_route -end_incremental
+  set left [route_level 3]
+  puts $report "router markers after routing with seed 3: $left"
+  if {$left} {
+    set left [route_level 4]
+    puts $report "router markers after routing with seed 4: $left"
+  }
+  save_stage
+  extract fix_block.spef
+  dict for {name time} $block_after {
+    puts $report [format "%-60s %7.1f -> %7.1f ps, second round" $name $time [arrival [get_pins $name]]]
+  }
+}
+flush $report
 
 # Hold after the moves, on the extracted level
 # A register moved onto a delay captures later, and the ECO's hold repair

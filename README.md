@@ -162,7 +162,11 @@ build took about 80 minutes at 12 threads in run R1 (partition 32, top 45), most
   balance the pins a second time. A second round toward the latest pin,
   tried on R4b's database (R4c), brought the pins within 4.2 ps but the
   skew only to 31.6 ps, since it moves the partitions later as a whole;
-  it was not taken. The released databases are R4's, which pass.
+  it was not taken. Aimed at the pins' mean (R4c2), the round brought them
+  within 1.2 ps and the flat skew to 27.9 ps at SS, every flat session
+  passing; the fix stage carries that round after release 1.2, tried on
+  that one database and not yet signed off. The released databases are
+  R4's, built without it, which pass.
 - Review finding F5 (low, found on R2): the PLL branch's qualifier is
   cleared by the PLL reset pin, which carries `rst_n` unsynchronized. It is
   accepted with a crossing entry and its reason; a synchronized clear was
