@@ -224,10 +224,9 @@ the three other partitions later by 6 to 11 ps; the flat mean, about nine
 tenths of whose registers lie inside the partitions, follows such a move
 by only about nine tenths, so every partition port register drifts later
 against it. And ``u_part1`` came 2.3 ps past its goal, the nearest step
-that the buffer sizes gave. The change was not taken in that form (see the next section). A second round aimed at the partition pins' own mean, which
-can also speed a late pin (a larger sink buffer), or a partition tree
-that brings its port registers nearer its mean, are the next steps; they
-were not built.
+that the buffer sizes gave. The change was not taken in that form; the
+next section aims the round at the pins' mean. A partition tree that
+brings its port registers nearer its mean was not built.
 
 Second balance round toward the pins' mean (R4c2)
 --------------------------------------------------
