@@ -363,6 +363,11 @@ at SS:
   registers 32.8 ps after the flat mean. Each pin more than 2 ps before the
   latest gets its sink buffer resized, or a buffer after it, whichever comes
   nearest the latest pin on estimates.
+- After routing and extracting that, it balances the pins a second time,
+  toward their mean, since a routed pin can land well off its prediction
+  (8.3 ps for ``u_part3`` in run R4b). This round came after release 1.2
+  and was tried on R4b's database only (run R4c2: pins within 1.2 ps, flat
+  skew 27.9 ps at SS; ``runs/r4_clean_run.rst``).
 - It moves each top port register more than 15 ps before the top's mean
   onto a delay of its own, and removes a tree buffer that a move leaves
   without a load.
