@@ -127,9 +127,10 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).hash $(BUILD)/$(2).$(if $(filter 1_synth,$(2)),
 	  || { echo "$(1): the constraints name objects that do not exist" >&2; rm -f $$@; exit 1; }
 endef
 
-# The top floorplan reads the placed partition's abstract, so its hash
-# carries the abstract's own.
-FLOORPLAN_EXTRA := $(if $(filter ec_cluster,$(LEVEL)),build/ec_partition/$(PARTITION_VIEWS).hash)
+# The top floorplan reads the partition's views (its LEF and a Liberty view
+# per corner), so its hash carries their content: a partition rerun whose
+# views come out the same leaves the top as it is.
+FLOORPLAN_EXTRA := $(if $(filter ec_cluster,$(LEVEL)),$(addprefix build/ec_partition/$(PARTITION_VIEWS)/ec_partition,.lef _ss.lib _tt.lib _ff.lib))
 
 $(eval $(call stage_rules,2_floorplan,1_synth,$(FLOORPLAN_EXTRA)))
 $(eval $(call stage_rules,3_macros,2_floorplan))
@@ -141,7 +142,7 @@ $(eval $(call stage_rules,8_global,7_scan))
 $(eval $(call stage_rules,9_stitch,8_global))
 $(eval $(call stage_rules,10_repair,9_stitch))
 $(eval $(call stage_rules,11_detail,10_repair))
-$(eval $(call stage_rules,12_cts,11_detail,flow/scripts/late.tcl))
+$(eval $(call stage_rules,12_cts,11_detail,flow/scripts/late.tcl flow/scripts/mirror.tcl))
 $(eval $(call stage_rules,13_groute,12_cts,flow/scripts/late.tcl))
 $(eval $(call stage_rules,14_droute,13_groute,flow/scripts/late.tcl))
 $(eval $(call stage_rules,15_eco,14_droute,flow/scripts/late.tcl))

@@ -641,7 +641,47 @@ repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -setup_margin 0 \
 report_stage "hold repair"
 
 detailed_placement
-optimize_mirroring
+
+# Mirroring, in a session of its own
+# optimize_mirroring breaks ties between equal choices in an order that is
+# not the same from one run of this session to the next: after the same
+# log, two runs on one database (R4, R4b) mirrored the one or the other of
+# two stacked delay buffers on pll_ref_clk, and the top's routing differed
+# from there on. On the database read afresh it chose the same in 16 of 16
+# sessions, and at the partition the same as in this session. So the
+# database is written here, mirrored in a new session (mirror.tcl), and
+# the orientations it chose are set on the instances here;
+# setLocationOrient keeps each cell's outline where it was, as the
+# mirroring does.
+set mirror_db $::env(BUILD)/12_cts_premirror.odb
+set mirror_list $::env(BUILD)/reports/cts_mirror.txt
+write_db $mirror_db
+set ::env(MIRROR_INPUT) $mirror_db
+set ::env(MIRROR_OUTPUT) $mirror_list
+exec openroad -no_init -no_splash -threads 1 -exit [file dirname [info script]]/mirror.tcl >@stdout 2>@1
+file delete $mirror_db
+set mirror_in [open $mirror_list]
+set mirrored 0
+foreach line [split [string trim [read $mirror_in]] \n] {
+  set k [string last " " $line]
+  set name [string range $line 0 [expr {$k - 1}]]
+  set orient [string range $line [expr {$k + 1}] end]
+  set inst [[block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "mirroring: no instance $name"
+  }
+  if {[$inst getOrient] ne $orient} {
+    $inst setLocationOrient $orient
+    incr mirrored
+  }
+}
+close $mirror_in
+set listed [llength [split [string trim [exec cat $mirror_list]] \n]]
+if {$listed != [llength [[block] getInsts]]} {
+  error "mirroring: $listed instances listed, [llength [[block] getInsts]] in the database"
+}
+puts "mirroring: $mirrored instances take the orientation of the session of their own"
+
 global_connect
 check_placement -verbose
 estimate_parasitics -placement
