@@ -288,7 +288,8 @@ build with the qualifier, and its sign-off ran the gate-level simulations
 and the crossing check on it. That crossing check found F5. Run R3, release
 1.1, is the first released build with the qualifier; its sign-off ran the
 same checks at both levels, and they passed. Run R4, release 1.2, is a
-clean rebuild with the same RTL, and its sign-off passed them too.
+clean rebuild with the same RTL, and its sign-off passed them too, as
+did those of runs R5 and R6 (release 1.3), whose databases are R4's.
 
 .. list-table::
    :header-rows: 1

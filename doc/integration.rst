@@ -329,13 +329,14 @@ and FF, the netlist and the SDC. The views of runs P3 and T4 were written
 before the clock switch and the pin-timed stream constraints, so their
 Liberty times the streams from the mean register arrival. The views of
 run R1 (release 1.0) are the first with both. A chip should take the views
-of run R4 (release 1.2), which carry the PLL gate's qualifier (review
-finding F1) as those of run R3 (release 1.1) do, and none of the earlier
-ones. The partition's views of R1, R3 and R4 are the same files byte for
-byte; the top's differ between R3 and R4 from its tree stage on.
+of run R6 (release 1.3), which carry the PLL gate's qualifier (review
+finding F1) as those of runs R3 and R4 (releases 1.1 and 1.2) do, and none
+of the earlier ones. The partition's views of R1, R3, R4, R5 and R6 are the
+same files byte for byte; the top's differ between R3 and R4 from its tree
+stage on, and R4's, R5's and R6's are the same files.
 
 We time the whole cluster flat as well (``make -f flow/flat.mk flat``,
-runs F1, F2, R1, R3 and R4). A chip that times the cluster flat must do the same:
+runs F1, F2, R1, R3, R4, R5 and R6). A chip that times the cluster flat must do the same:
 read the partition netlist for each of ``u_part0`` to ``u_part3`` with its
 own SPEF under the instance's path, then the top's constraints, then
 ``constraints/ec_cluster_flat.sdc``. That file repeats for each partition
@@ -348,13 +349,14 @@ them without a clock.
 Open items
 ----------
 
-The databases of release 1.2 are those of run R4, the clean ``make
-signoff`` recorded in ``runs/r4_clean_run.rst``, which ran in one pass;
-release 1.1 was run R3 and release 1.0 run R1. In all three, both levels
+The databases of release 1.3 are those of run R6, the clean ``make
+signoff`` recorded in ``runs/r6_clean_run.rst``, which ran in one pass and
+came out equal byte for byte to run R4 (release 1.2); release 1.1 was run
+R3 and release 1.0 run R1. In all four, both levels
 gave SIGNOFF PASS, flat timing passed in every mode at SS and FF, and
 ``signoff/pending`` holds no entry. The table keeps the items that runs
 before R1 left open, with R1's figure for each; R4's figures are in the
-README's table.
+README's table, and R6's are the same.
 
 =========================  ====================================================  ===========  ===================================
 item                       state before R1                                       last run     R1
@@ -395,14 +397,14 @@ the PLL gate") showed that a fall of ``pll_lock`` could land inside the PLL
 gate's enable setup before a PLL edge, so the core and forwarded clocks
 could carry a short pulse before the core reset acts. The fix replaces
 lock in the gate's enable by a qualifier on the reference. Release 1.0
-(run R1) does not carry it; releases 1.1 (run R3) and 1.2 (run R4) do. Run R2, the first
+(run R1) does not carry it; releases 1.1 (run R3), 1.2 (run R4) and 1.3 (run R6) do. Run R2, the first
 build with it, missed the flat port-register skew (32.8 ps against 30 ps)
 and was not released (``runs/r2_clean_run.rst``). R2 also found review
 finding F5 (low): the qualifier's clear is the PLL reset pin, which
 carries ``rst_n`` unsynchronized; it is accepted with a crossing entry and
 its reason.
 
-The margins of release 1.2 are thin in two places. The flat port-register
+The margins of releases 1.2 and 1.3 (the same databases) are thin in two places. The flat port-register
 skew is 29.4 ps at SS against 30 ps (26.0 ps at FF; release 1.1 had
 28.5 and 24.5 ps), most of it inside the partition, whose port registers
 sit up to 26.8 ps after its own mean. A chip that adds skew between the
@@ -410,14 +412,16 @@ four partition clock pins (for example by its own clock distribution to
 ``core_clk``, which the cluster does not have) eats that margin. The top's
 worst hold at FF is +2.6 ps, between the two stages of the core reset
 synchronizer, and so is the worst flat hold at FF (release 1.1: +3.2 ps at
-the top and +2.0 ps flat, from ``ref3_data[18]`` in capture). A rebuild of
-the top from the committed files gives a database of its own after the
-tree stage (``runs/r4_clean_run.rst``), with margins of its own: a second
-build of R4's top missed the flat port-register skew (33.6 ps at SS). The
-released views, which pass, are the ones to take.
+the top and +2.0 ps flat, from ``ref3_data[18]`` in capture). Before release 1.3 a
+rebuild of the top could give a database of its own after the tree stage
+(``runs/r4_clean_run.rst``), with margins of its own: a second build of
+R4's top missed the flat port-register skew (33.6 ps at SS). Release 1.3's
+flow mirrors in a session of its own, and its clean builds R5 and R6
+repeated R4 byte for byte (``runs/r6_clean_run.rst``). The released views,
+which pass, are the ones to take.
 
 Run F2 closed the flat shift item of run F1. In R1 every register is timed
 in shift and capture apart from the clock switch's two PLL-branch flops,
 which the test modes hold cleared with the PLL in reset. In R3 (with the
-qualifier) and in R4 all 13,849 registers have a clock arrival in every
+qualifier) and in R4 to R6 all 13,849 registers have a clock arrival in every
 mode.

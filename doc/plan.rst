@@ -366,8 +366,10 @@ at SS:
 - After routing and extracting that, it balances the pins a second time,
   toward their mean, since a routed pin can land well off its prediction
   (8.3 ps for ``u_part3`` in run R4b). This round came after release 1.2
-  and was tried on R4b's database only (run R4c2: pins within 1.2 ps, flat
-  skew 27.9 ps at SS; ``runs/r4_clean_run.rst``).
+  and was tried where it acts on R4b's database only (run R4c2: pins within
+  1.2 ps, flat skew 27.9 ps at SS; ``runs/r4_clean_run.rst``). In runs R5
+  and R6 (release 1.3) the first round left the pins within 2.0 ps, and
+  the second changed nothing.
 - It moves each top port register more than 15 ps before the top's mean
   onto a delay of its own, and removes a tree buffer that a move leaves
   without a load.
@@ -529,7 +531,8 @@ slack of each instance's port paths in ps, setup at SS and hold at FF, in
 the functional mode for the core and ring ports and in capture for the
 scan ports, where every scan input is timed. They are copied from
 ``runs/r4_port_slack.rst``, which ``make port-slack`` generates from
-the views of run R4, the databases of release 1.2 (four sta sessions that
+the views of run R4, the databases of release 1.2 (run R6, release 1.3,
+wrote the same table from the same views; four sta sessions that
 read the design as ``make flat`` reads it, ``flow/scripts/flat_port_slack.tcl``).
 Every group of every instance has a constrained path, and every slack is
 positive, so the paths that the one set of budgets divides close in all
@@ -672,7 +675,7 @@ The estimate is about 30 mW per partition (6.5 mW of it in the memories at
 the bench's workload at TT. That is 2.7 W/mm2 over a partition and
 1.85 W/mm2 over the die. Run R1 measured 26.6 mW and 112.3 mW in the same
 workload, run R3 (release 1.1) 26.6 mW and 112.2 mW, and the release run
-R4 (release 1.2) the same 26.6 mW and 112.2 mW. The 2% static-drop budget per rail is shared, because the drops
+R4 (release 1.2) and run R6 (release 1.3) the same 26.6 mW and 112.2 mW. The 2% static-drop budget per rail is shared, because the drops
 of the two levels add: 0.5% inside a partition and 1.5% at the top.
 
 The bumps stand 30 um apart per rail, in columns that carry both rails,
@@ -917,7 +920,8 @@ The port register skew was still 48.3 ps against 30 ps. F1 and F2 read the
 views of runs P3 and T4, which predate the clock switch, the balanced
 partition pins and the stream timing at the forwarded pins. The flat
 figures of release 1.0 come from run R1, those of release 1.1 from run
-R3, and those of release 1.2 from run R4.
+R3, those of release 1.2 from run R4, and those of release 1.3 from run
+R6, whose views are R4's byte for byte.
 
 ====  =============  ============  =============  ==================
 run   setup WNS, SS  hold WNS, FF  port skew, SS  PLL transition, SS
@@ -927,6 +931,7 @@ R1    +17.5 ps       +6.5 ps       29.6 ps        14.6 ps
 R2    +17.5 ps       +2.5 ps       32.8 ps        13.9 ps
 R3    +17.5 ps       +2.0 ps       28.5 ps        14.0 ps
 R4    +17.5 ps       +2.6 ps       29.4 ps        13.9 ps
+R6    +17.5 ps       +2.6 ps       29.4 ps        13.9 ps
 ====  =============  ============  =============  ==================
 
 Every session of R1 passed at both corners. The only registers without an

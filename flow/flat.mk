@@ -24,8 +24,11 @@ FLAT_REPORTS := annotation check_setup clock_arrival totals setup hold recovery 
 FLAT_STA := sta -no_init -no_splash -threads $(FLAT_THREADS) -exit
 
 FLAT_JOBS ?= 3
-FLAT_EXCERPT ?= runs/f2_worst_paths.rst
-FLAT_RUN_NAME ?= F2
+# The excerpt of summaries and worst paths goes to the build folder; a
+# committed record is written by naming it, for example
+# FLAT_EXCERPT=runs/r6_worst_paths.rst FLAT_RUN_NAME=R6.
+FLAT_EXCERPT ?= $(FLAT_DIR)/worst_paths.rst
+FLAT_RUN_NAME ?= this build
 
 .PHONY: flat flat-fault flat-fault-spef flat-fault-period flat-fault-clock-gates
 

@@ -38,6 +38,9 @@ R4b   R4's top built again         views, flat       +17.5     0.0       +3.5   
 R4c   2nd pin balance on R4b       views, flat       +17.5     0.0       +3.5   0         .      .
 R4c2  2nd balance to pins' mean    views, flat       +17.5     0.0       +3.5   0         .      .
 Rel3  release 1.2 on R4            sign-off release  +16.9     0.0       +2.6   .         0      3469.3 / 1311.8
+R5    clean make signoff, = R4     sign-off, flat    +16.9     0.0       +2.6   0         0      3469.3 / 1311.8
+R6    mirroring alone, = R4        sign-off, flat    +16.9     0.0       +2.6   0         0      3469.3 / 1311.8
+Rel4  release 1.3 on R6            sign-off release  +16.9     0.0       +2.6   .         0      3469.3 / 1311.8
 ====  ===========================  ================  ========  ========  =====  ========  =====  ==========
 
 Areas are standard-cell area, partition / top where both are given.
@@ -57,3 +60,9 @@ skew was 31.6 ps at SS, still over, and the change was not taken. R4c2
 aimed the second round at the pins' mean instead; its flat skew was
 27.9 ps at SS and 27.8 ps at FF, every session passed, and the fix stage
 carries that round from then on (not signed off, not released).
+R5 (at ``9b281f9``, with the fix stage's second round) and R6 (at
+``6cf32ff``, with the tree stage's mirroring in a session of its own) are
+clean builds whose databases and views came out equal byte for byte to
+R4's; both are recorded in ``runs/r6_clean_run.rst``, R6's flat excerpt
+is ``runs/r6_worst_paths.rst``, and release 1.3 is recorded in
+``runs/release_1_3.rst``.

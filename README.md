@@ -11,33 +11,38 @@ of the register ring and the PLL.
 
 ![Routed cluster](runs/ec_cluster.png)
 
-The picture is drawn from the merged GDS of run R4 (`make picture`): SRAMs in blue, the PLL in orange inside its keep-out (red), placed logic in green over the rows, with the spine between the partition pairs.
+The picture is drawn from the merged GDS of run R6 (`make picture`): SRAMs in blue, the PLL in orange inside its keep-out (red), placed logic in green over the rows, with the spine between the partition pairs.
 
-**Release 1.2** is commit `d9028d3`. Both levels are signed off on the
-databases of run R4, one `make -j2 signoff THREADS=12 SIGNOFF_THREADS=3`
+**Release 1.3** is commit `6cf32ff`. Both levels are signed off on the
+databases of run R6, one `make -j2 signoff THREADS=12 SIGNOFF_THREADS=3`
 from a clean checkout with an empty `build/`, which ran from synthesis to
 the last own check without a stop:
 
     SIGNOFF PASS ec_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS ec_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-and again with `signoff run --release` at `d9028d3`:
+and again with `signoff run --release` at `6cf32ff`:
 
-    SIGNOFF PASS ec_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS ec_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    REL_PART
+    REL_TOP
 
-`signoff/pending` is empty. Release 1.2 has the RTL and constraints of
-release 1.1 (commit `5c4e847`, run R3); its top's tree stage takes its
-delay chains in a fixed order, where R3's followed memory addresses (a
-rebuild of the top still differs, see Open items). The table gives each target with
-R4's figure; the records are `runs/r4_clean_run.rst` and
-`runs/release_1_2.rst`, and `runs/release_1_1.rst` and
-`runs/release_1_0.rst` keep the earlier releases. RTL freeze was declared
-at commit `3b1bc9b`; the RTL changes since then are the clock switch and
-core reset rework, the PLL gate's qualifier and the ring node's read fix,
-each with its reason in its commit message.
+`signoff/pending` is empty. Release 1.3 has the RTL and constraints of
+releases 1.1 and 1.2. Its flow takes the tree stage's mirroring into a
+session of its own, since in the stage's own session it chose differently
+from run to run, and its fix stage balances the partition clock pins a
+second time where the first round leaves them apart. R6's databases of
+both levels, from synthesis to `16_final.odb`, and its views are equal
+byte for byte to those of run R4 (release 1.2) and of run R5 (a clean
+build at `9b281f9`), so every figure below is the same in all three; the
+GDS differ only in their date fields. The table gives each target with
+R6's figure; the records are `runs/r6_clean_run.rst` and
+`runs/release_1_3.rst`, and `runs/release_1_2.rst`, `runs/release_1_1.rst`
+and `runs/release_1_0.rst` keep the earlier releases. RTL freeze was
+declared at commit `3b1bc9b`; the RTL changes since then are the clock
+switch and core reset rework, the PLL gate's qualifier and the ring node's
+read fix, each with its reason in its commit message.
 
-| target | limit | measured (R4) |
+| target | limit | measured (R6) |
 |---|---|---|
 | core clock, setup at SS | 1.000 ns, 30 ps uncertainty | partition +16.9 ps, top +90.0 ps (func); shift and capture +441.1 and +75.1 ps |
 | hold at FF | 8 ps uncertainty | partition +6.4 ps, top +2.6 ps (every mode, the core reset synchronizer's two stages) |
@@ -61,15 +66,10 @@ each with its reason in its commit message.
 | bench, coverage, mutants | sign-off bars | pass at both levels |
 | die outline | at most 9,875 and 61,113 um2 | partition 87.912 x 112.32 um, cluster 248.184 x 246.24 um |
 
-The partition's databases in R4 equal R3's byte for byte up to
-`16_final.odb`, and so do its Liberty views, LEF and netlist (compared with
-`cmp`; R3's equalled R2's and R1's). Its figures are the same in all four
-runs. The top's databases differ from run to run after its tree stage:
-R4's tree-stage order fix took out the larger cause, but the stage's
-mirroring still sets the orientation of two delay buffers one way or the
-other, and
-a second build of R4's top (R4b) came out different from there on
-(`runs/r4_clean_run.rst`).
+The partition's databases have come out byte for byte the same in every
+clean build since R1. The top's came out the same in R4, R5 and R6; a
+rebuild of R4's top before the mirroring change (R4b) differed from its
+tree stage on, which the change takes out (`runs/r6_clean_run.rst`).
 
 ## Size and SELECT_LARGEST
 
@@ -110,7 +110,7 @@ levels.
 | `make signoff` | `make`, then the full sign-off of the partition and the top, then our own checks on the final databases |
 | `make <stage>-<level>` | one level up to a stage: `synth`, `place`, `cts`, `groute`, `route`, `eco`, `final`, `views` |
 | `make own-checks` | target checks, scan shift and capture simulations and four-state simulations on the final databases |
-| `make flat` | flat timing of the whole cluster in OpenSTA from both levels' views, every mode at SS and FF (about 30 minutes) |
+| `make flat` | flat timing of the whole cluster in OpenSTA from both levels' views, every mode at SS and FF (about 30 minutes); its excerpt goes to `build/flat/worst_paths.rst`, or to a record named by `FLAT_EXCERPT` and `FLAT_RUN_NAME` |
 | `make port-slack` | flat slack through each partition instance's port groups beside the budgets, from both levels' views (`PORT_SLACK_OUT` names the table; the committed one is `runs/r4_port_slack.rst`) |
 | `make bumps` | the bump feed points for the top's IR analysis, from its power grid |
 | `make picture` | the layout pictures in `runs/`, the cluster's from its merged GDS |
@@ -120,7 +120,7 @@ levels.
 
 `build/` is a scratch folder; every result is rebuilt from the committed
 files, and a stage reruns when the content of its inputs changes. A full
-build took about 80 minutes at 12 threads in run R1 (partition 32, top 45), most of it in detailed routing.
+build took about 80 minutes at 12 threads in run R1 (partition 32, top 45), most of it in detailed routing; a whole `make -j2 signoff THREADS=12 SIGNOFF_THREADS=3`, sign-off and own checks included, took 1 h 56 min in R5 and 2 h 20 min in R6, which had the release runs beside it for its last hour.
 
 ## Documents
 
@@ -135,7 +135,7 @@ build took about 80 minutes at 12 threads in run R1 (partition 32, top 45), most
 
 ## Open items
 
-- Thin margins in the release (R4). The flat port-register skew is
+- Thin margins in the release (R6, as R4). The flat port-register skew is
   29.4 ps at SS against 30 ps (R3: 28.5 ps); most of it is the partition's
   own: its port registers sit up to 26.8 ps after its mean, and the mean
   that the skew counts from is over every register of the clock, most of
@@ -147,26 +147,19 @@ build took about 80 minutes at 12 threads in run R1 (partition 32, top 45), most
   margin; neither was built. The top's worst hold at FF is +2.6 ps, and so
   is the flat one, between the two stages of the core reset synchronizer,
   which the fix stage leaves without a delay cell.
-- The top does not rebuild byte for byte. After the fix in `d9028d3`, two
-  runs of its tree stage on the same database differ only in the
-  orientation (N or FN) of the two delay buffers that the tree builder
-  puts on `pll_ref_clk`, which the stage's `optimize_mirroring` flips one
-  way in one run and the other way in the next (3,985 instances mirrored
-  in R4, 3,986 in R4b); routing then diverges, and the second build of
-  R4's top (R4b) is a database of its own (`runs/r4_clean_run.rst`). Why
-  OpenROAD's mirroring picks differently on equal inputs was not found.
-  A rebuild from the committed files therefore lands on its own margins,
-  and R4b missed the flat port-register skew (33.6 ps at SS against
-  30 ps): its fix stage resized `u_part3`'s sink buffer, which came out
-  8.3 ps later than predicted after routing, and the stage does not
-  balance the pins a second time. A second round toward the latest pin,
-  tried on R4b's database (R4c), brought the pins within 4.2 ps but the
-  skew only to 31.6 ps, since it moves the partitions later as a whole;
-  it was not taken. Aimed at the pins' mean (R4c2), the round brought them
-  within 1.2 ps and the flat skew to 27.9 ps at SS, every flat session
-  passing; the fix stage carries that round after release 1.2, tried on
-  that one database and not yet signed off. The released databases are
-  R4's, built without it, which pass.
+- The fix stage's second pin-balance round is signed off only where it
+  does nothing. In R5 and R6 the first round left the pins within 2.0 ps,
+  so the second changed nothing. Where the first round misses, it has
+  been tried on one database only: on R4b's (a rebuild of R4's top before
+  the mirroring change, which differed from its tree stage on and missed
+  the flat skew at 33.6 ps), the round brought the pins within 1.2 ps and
+  the flat skew to 27.9 ps at SS, every flat session passing (R4c2,
+  `runs/r4_clean_run.rst`); that database was not signed off.
+- The tree stage's mirroring now runs in a session of its own, where it
+  chose the same in 16 of 16 sessions and the builds R5 and R6 repeated
+  R4; why it chose differently inside the stage's own session was not
+  found, and other OpenROAD steps may hold choices of the same kind that
+  these runs did not meet (`runs/r6_clean_run.rst`).
 - Review finding F5 (low, found on R2): the PLL branch's qualifier is
   cleared by the PLL reset pin, which carries `rst_n` unsynchronized. It is
   accepted with a crossing entry and its reason; a synchronized clear was
@@ -178,6 +171,3 @@ build took about 80 minutes at 12 threads in run R1 (partition 32, top 45), most
 - Known weaknesses of the bench: mutant survivor 90
   (`doc/verification.rst`); the top's capture simulation takes about six
   minutes and stays out of CI.
-- The top's floorplan stage hashes the partition views' stage hash, not
-  their content, so a partition stage rerun rebuilds the whole top even
-  when the views come out the same (as in R2).
