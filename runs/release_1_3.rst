@@ -54,10 +54,18 @@ clock's first load at SS, TT and FF. ``make pll-evidence-fault`` failed on
 its bad inputs as it should. ``make picture`` on R6 drew the committed
 pictures byte for byte.
 
-HANDOFF_PLACEHOLDER
+The hand-off package is made by ``make handoff HANDOFF_RUN=R6`` into
+``build/handoff/`` (45 files, 233 MB, with ``MANIFEST.tsv``, from a clean
+checkout at ``dcfa8a2``, the commit that adds this record, with ``build/``
+on R6's build folder; no entry marked modified), and ``make
+handoff-fault`` failed on its bad inputs as it should. Its views are
+release 1.2's files byte for byte, the SPEF and GDS apart from their
+dates.
 
 ``runs/signoff.csv`` is the record that R2's top sign-off wrote
 (``--record``); R6's figures lie within its 2% (the ``record`` check passed
 at both levels), so it was not written again.
 
-CI_PLACEHOLDER
+CI (``.ci/run``) passed in a clean clone at ``dcfa8a2`` (the commit that
+adds this record, whose build files are the release commit's but for
+``flow/flat.mk``'s default excerpt path) in 10 min 32 s.
