@@ -23,8 +23,8 @@ the last own check without a stop:
 
 and again with `signoff run --release` at `6cf32ff`:
 
-    REL_PART
-    REL_TOP
+    SIGNOFF PASS ec_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ec_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 `signoff/pending` is empty. Release 1.3 has the RTL and constraints of
 releases 1.1 and 1.2. Its flow takes the tree stage's mirroring into a
@@ -34,7 +34,7 @@ second time where the first round leaves them apart. R6's databases of
 both levels, from synthesis to `16_final.odb`, and its views are equal
 byte for byte to those of run R4 (release 1.2) and of run R5 (a clean
 build at `9b281f9`), so every figure below is the same in all three; the
-GDS differ only in their date fields. The table gives each target with
+SPEF and GDS differ only in their date fields. The table gives each target with
 R6's figure; the records are `runs/r6_clean_run.rst` and
 `runs/release_1_3.rst`, and `runs/release_1_2.rst`, `runs/release_1_1.rst`
 and `runs/release_1_0.rst` keep the earlier releases. RTL freeze was
