@@ -25,8 +25,8 @@ of its own, the fix stage balances the partition clock pins a second time
 where the first round leaves them more than 2.0 ps from their mean, and
 the top floorplan's hash carries the content of the partition views. Its
 databases are release 1.2's: R6's ``16_final.odb`` of both levels and
-their views are equal byte for byte to R4's, and so to R5's, and the GDS
-differ only in their date fields. Its figures are therefore release 1.2's:
+their views are equal byte for byte to R4's, and so to R5's, but for the
+date fields of the SPEF and the GDS. Its figures are therefore release 1.2's:
 
 =================================  ===================  ===================
 figure (R6)                        ec_partition         ec_cluster
