@@ -102,6 +102,12 @@ Compared with ``cmp`` against R4's build folder:
   ``runs/ec_cluster.png`` from R6's databases and merged GDS equal byte for
   byte to the committed pictures (drawn from R4's).
 
+After R6, the top's tree stage at ``6cf32ff`` was run twice more on R6's
+``11_detail.odb``, side by side at 12 threads each (so on a loaded machine,
+with other thread timings than R6's): both ``12_cts.odb`` came out equal to
+R6's. With the scratch run on R4's database and R6 itself, the stage has
+now given the same database four times out of four at the top.
+
 R6's figures are therefore R4's (``runs/r4_clean_run.rst``,
 ``runs/release_1_2.rst``). Release 1.3 is made on R6
 (``runs/release_1_3.rst``).
