@@ -48,8 +48,8 @@ module ec_cluster_tb;
   logic pll_ref_clk = 1'b0;
   logic ring_clk = 1'b0;
   logic test_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [13:0] scan_in = '0;
@@ -977,11 +977,17 @@ module ec_cluster_tb;
     ref_random = 1'b1;
   endtask
 
-  // Both resets are low from time zero, so nothing at the ports is judged
-  // before they have acted.
+  // Both resets are asserted as each run starts, so nothing at the ports is
+  // judged before they have acted.
   int power_up_ns = 0;
+  realtime fall_ns;
 
   task automatic start_up(input bit adapt_off);
+    // The resets fall 1 ps into the run, since a simulator applies an
+    // asynchronous reset only on its edge. Held low from time zero, they
+    // would clear a reset synchronizer only at its first clock edge.
+    #0.001;
+    fall_ns = $realtime;
     window_fall.push_back(0);
     window_rise.push_back(OPEN);
     ring_open_cycle = OPEN;
@@ -989,7 +995,7 @@ module ec_cluster_tb;
     ring_rst_n = 1'b0;
     enter_core_reset();
     if (power_up_ns > 0) begin
-      #(power_up_ns - $realtime);
+      #(fall_ns + power_up_ns - $realtime);
     end else begin
       repeat (10) @(posedge ring_clk);
       #2;
@@ -1321,7 +1327,7 @@ module ec_cluster_tb;
     longint rise;
     logic [15:0] value;
 
-    // Power-up with both resets low for 30 ns from time zero
+    // Power-up with both resets low for 30 ns
     power_up_ns = 30;
     start_up(1'b0);
     check_reset_values("after a 30 ns power-on reset");
