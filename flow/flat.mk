@@ -68,7 +68,7 @@ flat:
 	    else echo "$$run: session failed before its summary"; fi; \
 	  done > $(FLAT_DIR)/summary.txt; \
 	  cat $(FLAT_DIR)/summary.txt; \
-	  python3 flow/scripts/flat_worst_paths.py --dir $(FLAT_DIR) --run $(FLAT_RUN_NAME) --out $(FLAT_EXCERPT) \
+	  python3 flow/scripts/flat_worst_paths.py --dir $(FLAT_DIR) --run '$(FLAT_RUN_NAME)' --out $(FLAT_EXCERPT) \
 	    --view $(FLAT_PARTITION_NETLIST) --view $(FLAT_TOP_NETLIST) $(FLAT_RUNS) || status=1; \
 	  exit $$status
 
