@@ -381,3 +381,11 @@ four starts, and R1's top 24 of 24 on both netlists. The partition's RTL
 model at the top remains a known weakness of the RTL bench from random
 start states.
 
+Run R7 met the same fault in the partition's own final netlist, where the
+cells are not always cleared either: from one of four starts
+``ring_out_valid`` was high at the first ring check, as it is when the ring
+reset synchronizer comes up released. The bench now starts both resets high and drops them
+1 ps into each run, so every asynchronous clear acts at once, as a low
+reset does in silicon (``runs/r8_clean_run.rst``). The partition's RTL
+model at the top was not simulated again with that bench.
+

@@ -417,8 +417,10 @@ rebuild of the top could give a database of its own after the tree stage
 (``runs/r4_clean_run.rst``), with margins of its own: a second build of
 R4's top missed the flat port-register skew (33.6 ps at SS). Release 1.3's
 flow mirrors in a session of its own, and its clean builds R5 and R6
-repeated R4 byte for byte (``runs/r6_clean_run.rst``). The released views,
-which pass, are the ones to take.
+repeated R4 byte for byte (``runs/r6_clean_run.rst``). A partition tree
+with leaf clusters of 20 um (runs R7 and R8) brought the flat skew to
+20.8 ps, but left the routed partition under its 56% utilization, and was
+not taken. The released views, which pass, are the ones to take.
 
 Run F2 closed the flat shift item of run F1. In R1 every register is timed
 in shift and capture apart from the clock switch's two PLL-branch flops,

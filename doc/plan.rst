@@ -955,3 +955,8 @@ worst setup at SS is again +17.5 ps inside a partition. The skew is
 thinner than R3's because the top's database differs from run to run
 after its tree stage (``runs/r4_clean_run.rst``); most of it is the
 partition's own, as above.
+A partition tree with leaf clusters of 20 um instead of 40 um (runs R7 and
+R8, ``runs/r8_clean_run.rst``) brought the partition's port registers
+within 17.3 ps of its mean at sign-off and the flat skew to 20.8 ps at SS
+and 20.5 ps at FF. It needed fewer hold buffers, and the routed partition
+came to 55.92% utilization, under the 56% target, so it was not taken.

@@ -394,7 +394,12 @@ read                                                       (-12 to 12), ``rst_n`
 The bench cannot force internal state, so a random start state is
 approached three ways: random reset phase, random traffic and
 configuration before each reset, and the 30 ns power-up. Sign-off's
-gate-level runs add random starting values in every flop.
+gate-level runs add random starting values in every flop. Both resets
+start high and fall 1 ps into each run, because a simulator applies an
+asynchronous reset only on its edge. Held low from time zero, they let
+``ring_out_valid`` come up high at the first ring check from one of four
+starts in run R7, as it does when the ring reset synchronizer starts
+released.
 
 Vector format
 -------------

@@ -41,6 +41,10 @@ Rel3  release 1.2 on R4            sign-off release  +16.9     0.0       +2.6   
 R5    clean make signoff, = R4     sign-off, flat    +16.9     0.0       +2.6   0         0      3469.3 / 1311.8
 R6    mirroring alone, = R4        sign-off, flat    +16.9     0.0       +2.6   0         0      3469.3 / 1311.8
 Rel4  release 1.3 on R6            sign-off release  +16.9     0.0       +2.6   .         0      3469.3 / 1311.8
+R7t   20 um leaf clusters, trial   partition tree    +7.5      0.0       +8.2   .         .      .
+R7    20 um leaf clusters          partition s-off   +17.8     0.0       +5.4   0         0      3459.8 / .
+R8    R7, bench fixed, util miss   sign-off          +17.8     0.0       +5.4   0         0      3459.8 / 1310.8
+H1    head on R6's databases       sign-off, flat    +16.9     0.0       +2.6   .         0      3469.3 / 1311.8
 ====  ===========================  ================  ========  ========  =====  ========  =====  ==========
 
 Areas are standard-cell area, partition / top where both are given.
@@ -66,3 +70,14 @@ clean builds whose databases and views came out equal byte for byte to
 R4's; both are recorded in ``runs/r6_clean_run.rst``, R6's flat excerpt
 is ``runs/r6_worst_paths.rst``, and release 1.3 is recorded in
 ``runs/release_1_3.rst``.
+R7t is the partition's tree stage with leaf clusters of 20 um, tried on
+R6's placed partition, with the flow's figures after the stage (placement
+estimates). R7 is the clean build with that tree at ``2c36579``; its
+partition sign-off failed the gate-level simulation from one start state,
+a fault of the testbench, and its top was built but not signed off (flat
+timing on its views passed, port skew 20.8 ps at SS). R8 is the clean
+build at ``271afc8`` with the testbench fixed; it passed the sign-off but
+missed our utilization target (55.92% against 56 to 57%), and the tree was
+reverted. H1 is the sign-off and own checks of the head, ``5065c58``
+with the fixed testbench and ``make flat``, on a copy of R6's build folder.
+All four are recorded in ``runs/r8_clean_run.rst``.

@@ -66,6 +66,25 @@ read fix, each with its reason in its commit message.
 | bench, coverage, mutants | sign-off bars | pass at both levels |
 | die outline | at most 9,875 and 61,113 um2 | partition 87.912 x 112.32 um, cluster 248.184 x 246.24 um |
 
+The commits after the release leave its databases as they are. The
+testbench now starts both resets high and drops them 1 ps into each run
+(`271afc8`), because with the resets low from time zero Verilator applied
+no asynchronous clear, and a partition netlist of run R7 failed its
+gate-level simulation from one start state for that reason. `make flat`
+passes its run name to the excerpt script quoted (`112507b`); from
+`dcfa8a2` to `aaa09b7` its default name broke the excerpt step, so a clean
+`make signoff` at those commits ended with an error after the flat summary.
+A partition tree with leaf clusters of 20 um instead of 40 um (runs R7
+and R8) brought the flat port-register skew from 29.4 to 20.8 ps, but the
+routed partition's utilization fell to 55.92%, under the 56% target, and
+`5065c58` reverts it. The head builds R6's databases; its sign-off and own
+checks on a copy of R6's build folder (run H1) gave:
+
+    SIGNOFF PASS ec_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ec_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+and every own check passed (`runs/r8_clean_run.rst`).
+
 The partition's databases have come out byte for byte the same in every
 clean build since R1. The top's came out the same in R4, R5 and R6; a
 rebuild of R4's top before the mirroring change (R4b) differed from its
@@ -94,7 +113,7 @@ CI runs `.ci/run`, which runs this command from a clean checkout:
     make ci
 
 On a clean checkout it takes about 10 minutes on this machine (10 min 30 s
-in a clean clone at `5c4e847`, release 1.1, 10 min 17 s at `742f0c0`, the commit that records release 1.2, and 10 min 32 s at `dcfa8a2`, the commit that records release 1.3, where it passed). It writes the vectors, runs `signoff` on the function
+in a clean clone at `5c4e847`, release 1.1, 10 min 17 s at `742f0c0`, the commit that records release 1.2, 10 min 32 s at `dcfa8a2`, the commit that records release 1.3, and 13 min 7 s at `5065c58` on a machine shared with other runs, where it passed). It writes the vectors, runs `signoff` on the function
 checks (lock, design, bench, coverage, mutants), takes both levels through
 detailed placement (the top on the placed partition's abstract), runs the
 placement gate, the floorplan, scan and keep-out target checks, the
@@ -142,11 +161,13 @@ build took about 80 minutes at 12 threads in run R1 (partition 32, top 45), most
   them inside the partitions, so the top's balance of the partition pins
   cannot take that share out. The top's fix stage balances the four
   partition clock pins at SS only, and at FF their port registers come
-  out 8.9 ps apart (26.0 ps flat). A partition tree that brings its port
-  registers nearer its mean, or a balance over both corners, would give
-  margin; neither was built. The top's worst hold at FF is +2.6 ps, and so
-  is the flat one, between the two stages of the core reset synchronizer,
-  which the fix stage leaves without a delay cell.
+  out 8.9 ps apart (26.0 ps flat). A partition tree with leaf clusters of
+  20 um brings its port registers within 17.3 ps of its mean and the flat
+  skew to 20.8 ps (runs R7 and R8), but its routed utilization is 55.92%,
+  under the 56% target, since it needs fewer hold buffers; it was not
+  taken. A balance over both corners was not built. The top's worst hold
+  at FF is +2.6 ps, and so is the flat one, between the two stages of the
+  core reset synchronizer, which the fix stage leaves without a delay cell.
 - The fix stage's second pin-balance round is signed off only where it
   does nothing. In R5 and R6 the first round left the pins within 2.0 ps,
   so the second changed nothing. Where the first round misses, it has
@@ -165,9 +186,11 @@ build took about 80 minutes at 12 threads in run R1 (partition 32, top 45), most
   accepted with a crossing entry and its reason; a synchronized clear was
   not built.
 - The partition's RTL, simulated at the top from random start states,
-  fails at the first core edge, since its reset synchronizers get no reset
+  failed at the first core edge, since its reset synchronizers got no reset
   edge at time zero in Verilator. Sign-off simulates the partition from its
-  netlist there.
+  netlist there. The testbench now drops both resets 1 ps into each run,
+  which gives that edge, but the partition's RTL at the top was not
+  simulated again.
 - Known weaknesses of the bench: mutant survivor 90
   (`doc/verification.rst`); the top's capture simulation takes about six
   minutes and stays out of CI.
