@@ -192,6 +192,15 @@ hold at FF (1 ps less), and misses only the utilization, by 0.08 points
 specification gives, the target would pass; the check's window was not
 changed here.
 
+One point between the two was tried after the revert (run P30t): the
+partition alone, from R6's ``11_detail.odb`` to its views in a scratch
+clone at 8 threads, with clusters of 30 um. Its routed utilization came to
+56.03% (target check passed), but its worst port register lay 25.4 ps
+after the register mean at SS (our own reading with the views' SPEF, which
+gave R6's 26.8 ps as the sign-off does), and the flow's setup slack fell
+to +13.1 ps. The gain in skew comes only with the tighter clusters, so
+30 um was not built further.
+
 The head on R6's databases
 --------------------------
 

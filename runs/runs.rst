@@ -45,6 +45,7 @@ R7t   20 um leaf clusters, trial   partition tree    +7.5      0.0       +8.2   
 R7    20 um leaf clusters          partition s-off   +17.8     0.0       +5.4   0         0      3459.8 / .
 R8    R7, bench fixed, util miss   sign-off          +17.8     0.0       +5.4   0         0      3459.8 / 1310.8
 H1    head on R6's databases       sign-off, flat    +16.9     0.0       +2.6   .         0      3469.3 / 1311.8
+P30t  30 um leaf clusters, trial   partition views   +13.1     0.0       +4.4   .         .      .
 ====  ===========================  ================  ========  ========  =====  ========  =====  ==========
 
 Areas are standard-cell area, partition / top where both are given.
@@ -80,4 +81,8 @@ build at ``271afc8`` with the testbench fixed; it passed the sign-off but
 missed our utilization target (55.92% against 56 to 57%), and the tree was
 reverted. H1 is the sign-off and own checks of the head, ``5065c58``
 with the fixed testbench and ``make flat``, on a copy of R6's build folder.
-All four are recorded in ``runs/r8_clean_run.rst``.
+P30t is the partition alone with clusters of 30 um, built from R6's
+placement to its views in a scratch clone after the revert, with the
+flow's figures; its routed utilization was 56.03% and its worst port
+register 25.4 ps off the mean. All five are recorded in
+``runs/r8_clean_run.rst``.
