@@ -3,7 +3,9 @@
 // the core domain by a toggle handshake that carries one held address and
 // value at a time. The core domain keeps the counters and returns them with
 // the ready bit over a second handshake that repeats continuously, and reads
-// are answered from the ring's own copies.
+// are answered from the ring's own copies. A counter write zeroes the ring's
+// copy of that counter at once, and the copy takes no handover value until
+// one captured after the core has applied the clear.
 
 module ec_ring_node (
   input  logic        ring_clk,
@@ -72,6 +74,10 @@ module ec_ring_node (
   logic        mirror_ack;
   logic        mirror_ready;
   logic [15:0] mirror_counter [COUNTERS];
+  logic [COUNTERS-1:0] clear_strobe;
+  logic [COUNTERS-1:0] stale_ack;
+  logic [COUNTERS-1:0] stale_round;
+  logic        mirror_take;
 
   // Core domain
   logic        config_request_core;
@@ -296,20 +302,53 @@ module ec_ring_node (
     .q     (mirror_request_ring)
   );
 
+  assign mirror_take = mirror_request_ring != mirror_ack;
+
   always_ff @(posedge ring_clk) begin
     if (!ring_config_rst_n) begin
       mirror_ack <= 1'b0;
       mirror_ready <= 1'b0;
-      for (int number = 0; number < COUNTERS; number++) begin
-        mirror_counter[number] <= 16'd0;
-      end
-    end else if (mirror_request_ring != mirror_ack) begin
+    end else if (mirror_take) begin
       mirror_ack <= mirror_request_ring;
       mirror_ready <= held_ready;
-      for (int number = 0; number < COUNTERS; number++) begin
+    end
+  end
+
+  // Counter copies after a clear
+  // An accepted counter write zeroes the copy in its own packet. Rounds that
+  // the core captured before it applied the clear are still on their way: the
+  // copy skips every round until the ring has seen the core's acknowledge,
+  // and the round after that, since that one may have been captured before
+  // the acknowledge. The round after it was captured once the core had seen
+  // the ring take a round after the acknowledge, so it holds the cleared count.
+  for (genvar number = 0; number < COUNTERS; number++) begin : g_mirror
+
+    assign clear_strobe[number] = write_strobe && !handshake_busy
+                               && (packet_address == ADDR_SYMBOLS + 8'(number));
+
+    always_ff @(posedge ring_clk) begin
+      if (!ring_config_rst_n) begin
+        stale_ack[number] <= 1'b0;
+        stale_round[number] <= 1'b0;
+        mirror_counter[number] <= 16'd0;
+      end else if (clear_strobe[number]) begin
+        stale_ack[number] <= 1'b1;
+        stale_round[number] <= 1'b0;
+        mirror_counter[number] <= 16'd0;
+      end else if (stale_ack[number]) begin
+        if (!handshake_busy) begin
+          stale_ack[number] <= 1'b0;
+          stale_round[number] <= 1'b1;
+        end
+      end else if (stale_round[number]) begin
+        if (mirror_take) begin
+          stale_round[number] <= 1'b0;
+        end
+      end else if (mirror_take) begin
         mirror_counter[number] <= held_counter[number];
       end
     end
+
   end
 
 endmodule
