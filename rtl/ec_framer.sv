@@ -20,6 +20,7 @@ module ec_framer (
   // Configuration and requests
   input  logic         adapt_enable,
   input  logic         norm_raised,
+  output logic         selection_wait,
 
   // Bin in the input register
   output logic         keep_p1,
@@ -202,6 +203,10 @@ module ec_framer (
       selection_pending <= 1'b0;
     end
   end
+
+  // A selection is wanted and not yet taken by a burst: the norm request
+  // waits, so that no new selection can clear this one before it is used.
+  assign selection_wait = selection_pending || next_complete;
 
   // Counter events
   always_ff @(posedge clk) begin
