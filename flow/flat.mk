@@ -5,7 +5,6 @@ FLAT_DIR ?= build/flat
 FLAT_MODES ?= func shift capture
 FLAT_CORNERS ?= SS FF
 FLAT_THREADS ?= 4
-FLAT_STRICT ?= 0
 FLAT_CLOCKS ?= propagated
 FLAT_SDC ?= constraints/ec_cluster.sdc
 FLAT_PARTITION_SDC ?= constraints/ec_cluster_flat.sdc
@@ -38,7 +37,7 @@ define flat_session
 	@rm -rf $(3)
 	@mkdir -p $(3)
 	SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
-	  FLAT_STRICT=$(FLAT_STRICT) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SDC=$(FLAT_SDC) \
+	  FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SDC=$(FLAT_SDC) \
 	  FLAT_PARTITION_SDC=$(FLAT_PARTITION_SDC) FLOW_HOME=$(FLOW_HOME) \
 	  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	  FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF_$(2)) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) $(4) \
@@ -79,8 +78,9 @@ $(addprefix $(FLAT_DIR)/,$(FLAT_RUNS)): $(FLAT_DIR)/%:
 # Fault runs
 # Each must fail in its own way. With the SPEF of u_part3 left out, the
 # run must fail on annotation. With the core clock cut from 1000 to 900 ps
-# in a copy of the constraints, the worst setup slack at SS must drop by at
-# least 90 ps against a reference run on the same inputs. With the clock
+# in a copy of the constraints, the session must fail on setup, with a
+# worst slack at least 90 ps below that of a passing reference run on the
+# same inputs. With the clock
 # gate section taken out of the flat constraints, shift must fail on the
 # registers behind the gates, which then have no clock arrival.
 FLAT_FAULT_DIR := $(FLAT_DIR)/fault
@@ -101,9 +101,11 @@ $(FLAT_FAULT_DIR)/constraints/ec_cluster.sdc: $(FLAT_SDC) constraints/ec_cluster
 	grep -q -- '-name core_clk -period 900 ' $(@D)/ec_cluster_func.sdc
 
 flat-fault-period: $(FLAT_FAULT_DIR)/constraints/ec_cluster.sdc
-	-$(MAKE) --no-print-directory -f flow/flat.mk $(FLAT_FAULT_DIR)/reference_func_SS
-	-$(MAKE) --no-print-directory -f flow/flat.mk $(FLAT_FAULT_DIR)/period_func_SS \
+	$(MAKE) --no-print-directory -f flow/flat.mk $(FLAT_FAULT_DIR)/reference_func_SS
+	! $(MAKE) --no-print-directory -f flow/flat.mk $(FLAT_FAULT_DIR)/period_func_SS \
 	  FLAT_SDC=$(FLAT_FAULT_DIR)/constraints/ec_cluster.sdc
+	grep -E '^timing misses: .*setup worst slack' $(FLAT_FAULT_DIR)/period_func_SS/sta.log
+	grep -E '^setup worst slack .*FAIL$$' $(FLAT_FAULT_DIR)/period_func_SS/results.txt
 	@good=$$(grep -E '^setup worst slack ' $(FLAT_FAULT_DIR)/reference_func_SS/results.txt | awk '{print $$4}'); \
 	  bad=$$(grep -E '^setup worst slack ' $(FLAT_FAULT_DIR)/period_func_SS/results.txt | awk '{print $$4}'); \
 	  echo "setup worst slack, func at SS: $$good ps at 1000 ps, $$bad ps at 900 ps"; \

@@ -4,7 +4,6 @@ source [file dirname [info script]]/common.tcl
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
-set strict [expr {[info exists ::env(FLAT_STRICT)] && $::env(FLAT_STRICT) eq "1"}]
 set partitions {u_part0 u_part1 u_part2 u_part3}
 file mkdir $out
 set results [open $out/results.txt w]
@@ -12,9 +11,8 @@ fconfigure $results -buffering line
 set failures {}
 set misses {}
 
-# A result line is a figure, its limit and PASS or FAIL. A failed check
-# fails the session at its end, and a timing miss does so only with
-# FLAT_STRICT=1.
+# Result lines
+# A failed check or a timing miss fails the session at its end.
 proc result {kind name figure limit pass} {
   set verdict [expr {$pass ? "PASS" : "FAIL"}]
   set line [format "%-40s %-50s %-18s %s" $name $figure $limit $verdict]
@@ -437,7 +435,7 @@ foreach name {annotation check_setup clock_arrival totals setup hold recovery re
 }
 
 # Summary
-set verdict [expr {[llength $failures] || ($strict && [llength $misses]) ? "FAIL" : "PASS"}]
+set verdict [expr {[llength $failures] || [llength $misses] ? "FAIL" : "PASS"}]
 set skew_figure [expr {$skew_worst eq "none" ? "none" : "[ps [lindex $skew_worst 0]] on [lindex $skew_worst 1]"}]
 set summary [format "%-8s %s, setup %s TNS %s (%d), hold %s TNS %s (%d), recovery %s, removal %s, annotation %s, untimed registers %d, port skew %s %s, PLL %s, %d misses, %s" \
   $mode $corner [ps $setup] [ps [total_negative_slack -max]] [sta::endpoint_violation_count max] \
@@ -454,7 +452,7 @@ if {[llength $failures]} {
   puts "failed: [join $failures {, }]"
   exit 1
 }
-if {$strict && [llength $misses]} {
+if {[llength $misses]} {
   puts "timing misses: [join $misses {, }]"
   exit 1
 }
