@@ -241,7 +241,6 @@ class Partition:
         self.port_writes = {}
         self.request_due = deque()
         self.want_request = False
-        self.wait_before = False
         self.readout = self.IDLE
         self.read_block = 0
         self.norm_pipe = deque()
@@ -296,13 +295,10 @@ class Partition:
         while self.request_due and self.request_due[0] <= cycle:
             self.request_due.popleft()
             self.want_request = True
-        # The request waits while the last selection is wanted or waits for
-        # its burst, as the core registers stood one cycle before this step
-        if self.readout == self.IDLE and self.want_request and not self.wait_before:
+        if self.readout == self.IDLE and self.want_request:
             self.readout = self.REQUEST
             self.want_request = False
             self.pending = True
-        self.wait_before = self.pending or self.complete
         self.norm_req = self.readout == self.REQUEST
 
         # Input register
@@ -313,6 +309,10 @@ class Partition:
             ref = bool(self.ref_valid[pin])
         if rx != ref:
             self.count("valid_mismatch")
+        if not rx and self.complete:
+            self.current = self.next.copy()
+            self.next[:] = False
+            self.complete = False
         if rx:
             if self.beat_count in (0, BINS):
                 if self.beat_count == BINS:

@@ -3,8 +3,7 @@
 // first bin is in the input register and rewritten 28 cycles later from the
 // sums of this symbol's reference, error and coefficient magnitudes. After a
 // full burst the 128 norms are read out to the selector in the cycles the
-// burst traffic leaves the single port free, once the selection before has
-// been taken by a burst.
+// burst traffic leaves the single port free.
 
 module ec_block_stats (
   input  logic        clk,
@@ -48,7 +47,6 @@ module ec_block_stats (
 
   // Norm readout
   input  logic        norm_grant,
-  input  logic        selection_wait,
   output logic        norm_req,
   output logic        norm_valid,
   output logic [15:0] norm_data,
@@ -88,6 +86,7 @@ module ec_block_stats (
   logic [6:0]  norm_block;
   logic        norm_read;
   logic        norm_read_p2;
+  logic        readout_ending;
   logic        request_trigger;
 
   logic [15:0] reference_level;
@@ -262,10 +261,8 @@ module ec_block_stats (
 
   // Norm request and grant
   assign request_trigger = write_now && write_last_block;
-  // A request waits while the last selection is wanted or waits for its burst.
-  // That wait also covers the request itself and its readout, since the
-  // selection stays wanted from the request to its last beat.
-  assign norm_raised = (request_trigger || norm_pending) && !selection_wait;
+  assign readout_ending = norm_read && (norm_block == 7'd127);
+  assign norm_raised = (request_trigger && !norm_req && !norm_active) || (norm_pending && readout_ending);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -283,9 +280,9 @@ module ec_block_stats (
         norm_req <= 1'b1;
       end
 
-      if (request_trigger && selection_wait) begin
+      if (request_trigger && (norm_req || norm_active)) begin
         norm_pending <= 1'b1;
-      end else if (norm_raised) begin
+      end else if (readout_ending) begin
         norm_pending <= 1'b0;
       end
 

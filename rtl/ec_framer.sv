@@ -2,7 +2,9 @@
 // the beat stream: bin index, burst start, acceptance and the short-burst end.
 // It issues the coefficient and statistics reads for the beat entering the
 // input register, runs the memory sweep after a core reset, and keeps the two
-// selection masks, so every bin leaves here with its own mask bit.
+// selection masks, so every bin leaves here with its own mask bit. A complete
+// selection is swapped in at a burst start or in any cycle without a beat, so
+// it never waits past the end of a burst for the next selection to clear it.
 
 module ec_framer (
   input  logic         clk,
@@ -20,7 +22,6 @@ module ec_framer (
   // Configuration and requests
   input  logic         adapt_enable,
   input  logic         norm_raised,
-  output logic         selection_wait,
 
   // Bin in the input register
   output logic         keep_p1,
@@ -158,7 +159,7 @@ module ec_framer (
 
   // Selection masks
   assign burst_start = keep_p1 && start_p1;
-  assign swap = burst_start && next_complete;
+  assign swap = next_complete && (burst_start || !valid_p1);
   assign first_beat = sel_valid_p1 && !selection_open;
 
   always_ff @(posedge clk) begin
@@ -203,10 +204,6 @@ module ec_framer (
       selection_pending <= 1'b0;
     end
   end
-
-  // A selection is wanted and not yet taken by a burst: the norm request
-  // waits, so that no new selection can clear this one before it is used.
-  assign selection_wait = selection_pending || next_complete;
 
   // Counter events
   always_ff @(posedge clk) begin

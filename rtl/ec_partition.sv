@@ -70,7 +70,6 @@ module ec_partition (
   logic        count_mismatch;
   logic        count_late;
   logic        norm_raised;
-  logic        selection_wait;
 
   // Tap
   logic [31:0] coef_p3;
@@ -144,7 +143,6 @@ module ec_partition (
     .sel_last       (sel_last),
     .adapt_enable   (adapt_enable),
     .norm_raised    (norm_raised),
-    .selection_wait (selection_wait),
     .keep_p1        (keep_p1),
     .index_p1       (index_p1),
     .x_p1           (x_p1),
@@ -261,7 +259,6 @@ module ec_partition (
     .block_bound    (block_bound),
     .block_exponent (block_exponent),
     .norm_grant     (norm_grant),
-    .selection_wait (selection_wait),
     .norm_req       (norm_req),
     .norm_valid     (norm_valid),
     .norm_data      (norm_data),
