@@ -70,12 +70,14 @@
       "+test=gaps",
       "+test=short",
       "+test=late",
+      "+test=selection",
       "+test=config",
       "+test=resets",
       "+test=reset_traffic",
       "+test=reset_minimum",
       "+test=config_transfer",
       "+test=pll_lock",
+      "+test=counter_clear",
       "+test=scan_mode"
     ]
   },

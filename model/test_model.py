@@ -161,6 +161,31 @@ class Timing(unittest.TestCase):
         cluster.run(cycles + 1000)
         self.assertEqual(cluster.selector.services[0]["grant"], 2066)
 
+    def test_late_selection_used_by_next_burst(self):
+        cluster, cycles = one_channel([(2048, 160), (2048, 160), (2048, 160), (2048, 0)])
+        cluster.run(cycles + 3000)
+        partition = cluster.partitions[0]
+        first, second, third = cluster.selector.services[:3]
+        starts = [burst["pin"] + m.INPUT_DELAY for burst in partition.bursts]
+        masks = [set(np.flatnonzero(burst["mask"]).tolist()) for burst in partition.bursts]
+        self.assertEqual(starts, [2, 2210, 4418, 6626])
+
+        # Zero norms, so the first selection skips K blocks and is taken in 2240, after burst 1 starts
+        self.assertEqual(first["last"], 2239)
+        self.assertEqual(masks[1], set())
+
+        # The first selection is swapped in at 4258, the first cycle after
+        # burst 1 without a beat, so the second cannot clear it. Burst 2 runs on
+        # it, since the second is also taken after its burst start.
+        self.assertEqual(second["grant"], 2210 + 2063)
+        self.assertEqual(second["last"], 4431)
+        self.assertEqual(masks[2], set(range(24)))
+
+        # The second selection is used by burst 3, and bursts 1 to 3 all start late
+        self.assertEqual(masks[3], set(range(16)) | set(range(24, 32)))
+        self.assertEqual(third["grant"], 4418 + 2063)
+        self.assertEqual(partition.counters["late_selections"], 3)
+
     def test_outputs_of_every_beat(self):
         cluster, cycles = one_channel([(7, 1), (2048, 3), (2049, 0)])
         cluster.run(cycles + 3000)

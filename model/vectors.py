@@ -11,8 +11,8 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from ec_model import (BINS, BLOCK_BINS, CHANNELS, CONFIG_RESET, INPUT_DELAY, LATENCY, PARTITION_REGISTERS,
-                      TOP_REGISTERS, Cluster)
+from ec_model import (BINS, BLOCK_BINS, BLOCKS, CHANNELS, CONFIG_RESET, INPUT_DELAY, LATENCY,
+                      PARTITION_REGISTERS, TOP_REGISTERS, Cluster)
 from stimulus import Channel
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -38,6 +38,9 @@ QUIET_READS = {"status", "symbols", "short_bursts", "long_bursts", "valid_mismat
 
 TAIL = 64
 DRAIN = 2600
+
+# Bursts of a constant-gap run, so that at least two are checked after the first two
+SELECTION_RUN = 4
 
 
 class CaseError(Exception):
@@ -224,6 +227,59 @@ def residual_db(partition, traces):
     return rows
 
 
+def fresh_selections(cluster, channel):
+    """For each burst of a channel, whether it swapped in a complete selection that no earlier burst used."""
+    services = [service for service in cluster.selector.services if service["channel"] == channel]
+    fresh = []
+    used = -1
+    for burst in cluster.partitions[channel].bursts:
+        # sel_last is taken one cycle after it leaves the selector, and a burst
+        # start swaps only what was complete before its own cycle
+        start = burst["pin"] + INPUT_DELAY
+        done = [index for index, service in enumerate(services) if service["last"] + 1 < start]
+        newest = done[-1] if done else -1
+        taken = False
+        if newest > used and burst["mask"].any():
+            selected = np.zeros(BLOCKS, dtype=bool)
+            selected[services[newest]["blocks"]] = True
+            taken = bool(np.array_equal(selected, burst["mask"]))
+        if taken:
+            used = newest
+        fresh.append(taken)
+    return fresh
+
+
+def selection_problems(cluster, channel, item):
+    """Bursts of one constant-gap run, from the third on, that ran without a selection of their own."""
+    at, count, gap = item["at"], item["bursts"], item["gap"]
+    name = f"channel {channel} run at {at} (gap {gap})"
+    if count < SELECTION_RUN:
+        return [f"{name} has {count} bursts, fewer than {SELECTION_RUN}"]
+    bursts = cluster.partitions[channel].bursts
+    first = next((index for index, burst in enumerate(bursts) if burst["pin"] == at), None)
+    if first is None:
+        return [f"{name}: no burst starts there"]
+    if first + count > len(bursts):
+        return [f"{name} has {len(bursts) - first} bursts, expected {count}"]
+
+    problems = []
+    run = bursts[first:first + count]
+    for index, burst in enumerate(run):
+        if burst["beats"] != BINS:
+            problems.append(f"{name}: burst {index} has {burst['beats']} beats")
+    for index in range(count - 1):
+        idle = run[index + 1]["pin"] - run[index]["pin"] - run[index]["beats"]
+        if idle != gap:
+            problems.append(f"{name}: {idle} idle cycles after burst {index}")
+    fresh = fresh_selections(cluster, channel)
+    for index in range(2, count):
+        if not fresh[first + index]:
+            blocks = int(run[index]["mask"].sum())
+            problems.append(f"{name}: burst {index} ran on no new complete selection "
+                            f"(current mask of {blocks} blocks)")
+    return problems
+
+
 def check_expectations(case, cluster, traces):
     expect = case.get("expect", {})
     problems = []
@@ -243,6 +299,12 @@ def check_expectations(case, cluster, traces):
         if peak > item["limit"]:
             problems.append(f"channel {item['channel']} coefficient reaches {peak}, "
                             f"above {item['limit']}")
+    for item in expect.get("selection", []):
+        channels = item["channel"] if isinstance(item["channel"], list) else [item["channel"]]
+        if not channels:
+            problems.append(f"selection run at {item['at']} names no channel")
+        for channel in channels:
+            problems.extend(selection_problems(cluster, channel, item))
     for item in expect.get("counter", []):
         value = cluster.partitions[item["channel"]].counters[item["name"]]
         if not item.get("min", 0) <= value <= item.get("max", 0xFFFF):

@@ -997,7 +997,8 @@ module ec_cluster_tb;
     if (power_up_ns > 0) begin
       #(fall_ns + power_up_ns - $realtime);
     end else begin
-      repeat (10) @(posedge ring_clk);
+      // About 130 ns, above the minimum of rst_n
+      repeat (13) @(posedge ring_clk);
       #2;
     end
     clock_check_on = 1'b1;
@@ -1258,7 +1259,7 @@ module ec_cluster_tb;
     short_burst_train(1000);
     wait_core_cycles(50);
     fork
-      full_reset(30, rise);
+      full_reset(120, rise);
       begin
         repeat (2) @(posedge ring_clk);
         ring_send(make_packet(1'b0, 1, ADDR_ID, 16'h0000), 0, lost_id);
@@ -1327,10 +1328,10 @@ module ec_cluster_tb;
     longint rise;
     logic [15:0] value;
 
-    // Power-up with both resets low for 30 ns
-    power_up_ns = 30;
+    // Power-up with both resets low for 120 ns
+    power_up_ns = 120;
     start_up(1'b0);
-    check_reset_values("after a 30 ns power-on reset");
+    check_reset_values("after a 120 ns power-on reset");
     reg_expect(1, 8'h07, 16'h0000, "unused address");
     reg_expect(0, 8'h10, 16'h0000, "unused top address");
     reg_write(2, ADDR_ID, 16'h1234);
@@ -1371,12 +1372,12 @@ module ec_cluster_tb;
     random_phase(2500);
     stop_traffic();
     acquire_ring();
-    full_reset(30, rise);
+    full_reset(120, rise);
     reset_shadow();
-    write_first_cycle(rise, 1, ADDR_CONTROL, 16'h0000, "after a 30 ns full reset");
+    write_first_cycle(rise, 1, ADDR_CONTROL, 16'h0000, "after a 120 ns full reset");
     release_ring();
     wait_ready(100);
-    check_after_reset("after a 30 ns full reset");
+    check_after_reset("after a 120 ns full reset");
     for (int hop = 2; hop <= 4; hop++) write_config(hop, ADDR_CONTROL, 16'h0000);
     note("three bursts after the full reset, adaptation off everywhere");
     three_bursts(4'b1111);
@@ -1402,12 +1403,12 @@ module ec_cluster_tb;
     random_phase(2500);
     stop_traffic();
     acquire_ring();
-    pulse_resets(1'b1, 1'b1, 30, rise);
+    pulse_resets(1'b1, 1'b1, 120, rise);
     reset_shadow();
-    write_first_cycle(rise, 2, ADDR_MU_SHIFT, 16'h0007, "after 30 ns full and ring resets together");
+    write_first_cycle(rise, 2, ADDR_MU_SHIFT, 16'h0007, "after 120 ns full and ring resets together");
     release_ring();
     wait_ready(100);
-    check_after_reset("after 30 ns full and ring resets together");
+    check_after_reset("after 120 ns full and ring resets together");
     adaptation_off();
     for (int hop = 1; hop <= 4; hop++) shadow[hop][ADDR_CONTROL] = 16'h0000;
 
@@ -1420,12 +1421,12 @@ module ec_cluster_tb;
       ring_reset(30, rise);
       begin
         @(posedge ring_clk);
-        pulse_resets(1'b1, 1'b0, 30, rise);
+        pulse_resets(1'b1, 1'b0, 120, rise);
       end
     join
     reset_shadow();
     wait_ready(100);
-    check_reset_values("after overlapping 30 ns resets");
+    check_reset_values("after overlapping 30 ns ring and 120 ns full resets");
     adaptation_off();
     for (int hop = 1; hop <= 4; hop++) shadow[hop][ADDR_CONTROL] = 16'h0000;
 
@@ -1463,7 +1464,7 @@ module ec_cluster_tb;
     write_pll_control(16'h0002);
     enter_core_reset();
     acquire_ring();
-    pulse_resets(1'b1, 1'b0, 30, rise);
+    pulse_resets(1'b1, 1'b0, 120, rise);
     release_ring();
     reset_shadow();
     wait_ready(100);
@@ -1715,7 +1716,7 @@ module ec_cluster_tb;
             @(posedge ring_clk);
             #0.5;
             repeat (offset + 1) @(posedge ring_clk);
-            pulse_resets(1'b1, kind[0], 30, rise);
+            pulse_resets(1'b1, kind[0], 120, rise);
           end
         join
         ring_wait(id, returned, reply);
@@ -2262,6 +2263,302 @@ module ec_cluster_tb;
     wait_streams_drained();
   endtask
 
+  // Run: counter clears read back at every ring spacing, on either clock
+  function automatic string counter_name(input logic [7:0] address);
+    case (address)
+      ADDR_SYMBOLS: return "symbols";
+      ADDR_SHORT_BURSTS: return "short_bursts";
+      ADDR_LONG_BURSTS: return "long_bursts";
+      ADDR_VALID_MISMATCH: return "valid_mismatch";
+      ADDR_LATE_SELECTIONS: return "late_selections";
+      default: return $sformatf("register %h", address);
+    endcase
+  endfunction
+
+  // Events for one counter of the partition at hop, on that partition's own
+  // channel: short bursts of three beats, or cycles with ref_valid high
+  // alone. The counter must have moved by exactly count once they are over.
+  task automatic count_events(input int hop, input logic [7:0] address, input int count, output logic [15:0] value);
+    logic [15:0] base;
+    reg_read(hop, address, base);
+    if (address == ADDR_VALID_MISMATCH) begin
+      ref_extra_cycles[hop - 1] = count;
+      wait (ref_extra_cycles[hop - 1] == 0);
+    end else begin
+      for (int index = 0; index < count; index++) push_segment(hop - 1, 3, 2);
+      wait_segments_done();
+    end
+    repeat (20) @(posedge ring_clk);
+    reg_read(hop, address, value);
+    if (value !== 16'(base + count))
+      report_error($sformatf("hop %0d %s went from %0d to %0d after %0d events", hop, counter_name(address), base,
+                             value, count));
+  endtask
+
+  // Send a packet in exactly ring cycle start
+  task automatic send_at(input logic [31:0] packet, input longint start, output int id);
+    ring_send(packet, start, id);
+    if (send_entry[id] != start)
+      report_error($sformatf("ring packet %h entered in ring cycle %0d, meant %0d", packet, send_entry[id], start));
+  endtask
+
+  task automatic take_reply(input int id, output logic [15:0] value);
+    bit returned;
+    logic [31:0] reply;
+    ring_wait(id, returned, reply);
+    value = 'x;
+    if (!returned) begin
+      report_error($sformatf("ring packet %h sent in ring cycle %0d was lost", send_packet[id], send_entry[id]));
+    end else begin
+      check_reply(send_packet[id], reply, !send_packet[id][31]);
+      value = reply[15:0];
+    end
+  endtask
+
+  // A cleared counter stays at zero with no traffic, and the clear was not
+  // taken for an overrun
+  task automatic check_cleared(input int hop, input logic [7:0] address, input string what);
+    repeat (20) @(posedge ring_clk);
+    reg_expect(hop, address, 16'h0000, what);
+    reg_expect(hop, ADDR_STATUS, 16'h0001, what);
+  endtask
+
+  // One clear and one read per spacing from 5 to 15 ring cycles, each on
+  // the next partition, with the counter and the reference phase changing
+  // too. Spacing 5 on short_bursts of hop 1 after 20 bursts comes first.
+  task automatic clear_spacing_sweep(input string clock, input int short_growth, input int mismatch_first,
+                                     input int mismatch_growth);
+    int step;
+    int hop;
+    int count;
+    int clear_id;
+    int read_id;
+    logic [7:0] address;
+    logic [15:0] old_count;
+    logic [15:0] value;
+
+    for (int spacing = 5; spacing <= 15; spacing++) begin
+      step = spacing - 5;
+      hop = 1 + step % 4;
+      address = (step + step / 4) % 2 == 1 ? ADDR_VALID_MISMATCH : ADDR_SHORT_BURSTS;
+      count = address == ADDR_SHORT_BURSTS ? 20 + short_growth * step : mismatch_first + mismatch_growth * step;
+      set_ring_phase(phases[step % PHASES]);
+      count_events(hop, address, count, old_count);
+
+      acquire_ring();
+      ring_send(make_packet(1'b1, hop, address, 16'($urandom)), 0, clear_id);
+      send_at(make_packet(1'b0, hop, address, 16'h0000), send_entry[clear_id] + spacing, read_id);
+      take_reply(clear_id, value);
+      take_reply(read_id, value);
+      release_ring();
+      if (value !== 16'h0000)
+        report_error($sformatf("%s: hop %0d %s read as %0d by a read %0d ring cycles after its clear (%0d before it)",
+                               clock, hop, counter_name(address), value, spacing, old_count));
+      check_cleared(hop, address, $sformatf("%s, clear and read %0d apart", clock, spacing));
+    end
+    set_ring_phase(6.3);
+  endtask
+
+  // Clears of short_bursts and then valid_mismatch of one partition, spacing
+  // ring cycles apart, with a read of each right behind them. An overrun
+  // leaves valid_mismatch as it was. A ring reset ahead of them clears
+  // write_overrun.
+  task automatic double_clear(input int hop, input int spacing, input int count, input string clock,
+                              output bit refused);
+    int first_id;
+    int second_id;
+    int second_read_id;
+    int first_read_id;
+    longint rise;
+    logic [15:0] first_before;
+    logic [15:0] second_before;
+    logic [15:0] first_value;
+    logic [15:0] second_value;
+    logic [15:0] expected;
+    logic [15:0] status;
+    logic [15:0] ignored;
+    string outcome;
+
+    count_events(hop, ADDR_SHORT_BURSTS, count, first_before);
+    count_events(hop, ADDR_VALID_MISMATCH, 3 * count, second_before);
+
+    acquire_ring();
+    ring_reset(30, rise);
+    ring_send(make_packet(1'b1, hop, ADDR_SHORT_BURSTS, 16'($urandom)), 0, first_id);
+    send_at(make_packet(1'b1, hop, ADDR_VALID_MISMATCH, 16'($urandom)), send_entry[first_id] + spacing, second_id);
+    send_at(make_packet(1'b0, hop, ADDR_VALID_MISMATCH, 16'h0000), send_entry[second_id] + 5, second_read_id);
+    send_at(make_packet(1'b0, hop, ADDR_SHORT_BURSTS, 16'h0000), send_entry[second_read_id] + 5, first_read_id);
+    take_reply(first_id, ignored);
+    take_reply(second_id, ignored);
+    take_reply(second_read_id, second_value);
+    take_reply(first_read_id, first_value);
+    release_ring();
+
+    repeat (10) @(posedge ring_clk);
+    reg_read(hop, ADDR_STATUS, status);
+    refused = status[1];
+    expected = 16'h0000;
+    outcome = "taken";
+    if (refused) begin
+      expected = second_before;
+      outcome = "overrun";
+    end
+    if (first_value !== 16'h0000)
+      report_error($sformatf("%s: hop %0d short_bursts read as %0d after its clear and a second clear %0d ring cycles later (%0d before it)",
+                             clock, hop, first_value, spacing, first_before));
+    if (second_value !== expected)
+      report_error($sformatf("%s: hop %0d valid_mismatch read as %0d after a clear %0d ring cycles behind another, expected %0d (%s, %0d before it)",
+                             clock, hop, second_value, spacing, expected, outcome, second_before));
+    repeat (20) @(posedge ring_clk);
+    reg_expect(hop, ADDR_SHORT_BURSTS, 16'h0000, $sformatf("%s, first of two clears %0d apart", clock, spacing));
+    reg_expect(hop, ADDR_VALID_MISMATCH, expected, $sformatf("%s, second of two clears %0d apart", clock, spacing));
+  endtask
+
+  // A clear, then a soft reset offset ring cycles after it and a read five
+  // cycles after that. The soft reset clears the counters too, so every read
+  // must give 0.
+  task automatic clear_soft_reset(input int hop, input logic [7:0] address, input int count, input int offset,
+                                  input string clock);
+    int clear_id;
+    int soft_id;
+    int read_id;
+    logic [15:0] old_count;
+    logic [15:0] value;
+    logic [15:0] ignored;
+
+    count_events(hop, address, count, old_count);
+    unsure = 1'b1;
+    acquire_ring();
+    ring_send(make_packet(1'b1, hop, address, 16'($urandom)), 0, clear_id);
+    pll_control = pll_control | 16'h0002;
+    send_at(make_packet(1'b1, 0, ADDR_PLL_CONTROL, pll_control), send_entry[clear_id] + offset, soft_id);
+    send_at(make_packet(1'b0, hop, address, 16'h0000), send_entry[soft_id] + 5, read_id);
+    take_reply(clear_id, ignored);
+    take_reply(soft_id, ignored);
+    take_reply(read_id, value);
+    release_ring();
+    enter_core_reset();
+    if (value !== 16'h0000)
+      report_error($sformatf("%s: hop %0d %s read as %0d after its clear and a soft reset %0d ring cycles later (%0d before it)",
+                             clock, hop, counter_name(address), value, offset, old_count));
+
+    repeat (20) @(posedge ring_clk);
+    reg_expect(hop, address, 16'h0000, $sformatf("%s, soft reset %0d after a clear, held", clock, offset));
+    leave_core_reset();
+    write_pll_control(pll_control & ~16'h0002);
+    wait_ready(20);
+    check_cleared(hop, address, $sformatf("%s, soft reset %0d after a clear, released", clock, offset));
+  endtask
+
+  // A clear, then a PLL stop offset ring cycles after it and reads five and
+  // ten cycles after the stop, while the clock goes back to the reference.
+  // The PLL restarts with restart_config, and the run goes on once the
+  // partitions are ready again.
+  task automatic clear_pll_stop(input int hop, input logic [7:0] address, input int count, input int offset,
+                                input logic [15:0] restart_config, input string clock);
+    int clear_id;
+    int stop_id;
+    int first_read_id;
+    int second_read_id;
+    logic [15:0] old_count;
+    logic [15:0] first_value;
+    logic [15:0] second_value;
+    logic [15:0] ignored;
+
+    count_events(hop, address, count, old_count);
+    unsure = 1'b1;
+    acquire_ring();
+    ring_send(make_packet(1'b1, hop, address, 16'($urandom)), 0, clear_id);
+    pll_control = 16'h0001;
+    send_at(make_packet(1'b1, 0, ADDR_PLL_CONTROL, 16'h0001), send_entry[clear_id] + offset, stop_id);
+    send_at(make_packet(1'b0, hop, address, 16'h0000), send_entry[stop_id] + 5, first_read_id);
+    send_at(make_packet(1'b0, hop, address, 16'h0000), send_entry[first_read_id] + 5, second_read_id);
+    take_reply(clear_id, ignored);
+    take_reply(stop_id, ignored);
+    take_reply(first_read_id, first_value);
+    take_reply(second_read_id, second_value);
+    release_ring();
+    enter_core_reset();
+    if (first_value !== 16'h0000 || second_value !== 16'h0000)
+      report_error($sformatf("%s: hop %0d %s read as %0d and %0d after its clear and a PLL stop %0d ring cycles later (%0d before it)",
+                             clock, hop, counter_name(address), first_value, second_value, offset, old_count));
+
+    repeat (20) @(posedge ring_clk);
+    reg_expect(hop, address, 16'h0000, $sformatf("%s, PLL stop %0d after a clear, PLL in reset", clock, offset));
+    reg_write(0, ADDR_PLL_CONFIG, restart_config);
+    reg_expect(0, ADDR_PLL_CONFIG, restart_config, "PLL configuration written in reset");
+    write_pll_control(16'h0000);
+    wait_lock(20);
+    leave_core_reset();
+    wait_ready(20);
+    check_cleared(hop, address, $sformatf("%s, PLL stop %0d after a clear, relocked", clock, offset));
+  endtask
+
+  task automatic run_counter_clear();
+    bit refused;
+    int overruns;
+    longint rise;
+
+    start_up(1'b1);
+
+    // Core on the PLL at a multiplier of 10
+    note("counter clears with the core on the PLL at a multiplier of 10");
+    clear_spacing_sweep("multiplier 10", 60, 150, 300);
+    for (int hop = 1; hop <= 4; hop++) begin
+      set_ring_phase(phases[hop]);
+      double_clear(hop, SPACING_PLL, 10 * hop, "multiplier 10", refused);
+      if (refused)
+        report_error($sformatf("clear %0d ring cycles after another refused with the PLL running (hop %0d, phase %0.2f ns)",
+                               SPACING_PLL, hop, phases[hop]));
+    end
+    set_ring_phase(6.3);
+    clear_soft_reset(2, ADDR_SHORT_BURSTS, 40, 5, "multiplier 10");
+    clear_soft_reset(3, ADDR_VALID_MISMATCH, 500, 8, "multiplier 10");
+    clear_pll_stop(4, ADDR_SHORT_BURSTS, 30, 5, PLL_CONFIG_RESET, "multiplier 10");
+    check_clock(PLL_PERIOD_NS, 20, "relocked at a multiplier of 10");
+
+    // The last stop restarts the PLL at a multiplier of 1, which runs the
+    // core at the reference rate. The PLL in reset would hold the core in
+    // reset, where nothing is counted.
+    clear_pll_stop(1, ADDR_VALID_MISMATCH, 900, 7, 16'h0041, "multiplier 10");
+    check_clock(REFERENCE_PERIOD_NS, 20, "PLL at a multiplier of 1");
+    note("counter clears with the core at the reference rate");
+    clear_spacing_sweep("multiplier 1", 2, 10, 20);
+
+    // Two clears the stated spacing apart must both be taken. Five apart is
+    // refused at some phases, and there valid_mismatch keeps its count.
+    overruns = 0;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      set_ring_phase(phases[phase]);
+      double_clear(1 + phase % 4, SPACING_REFERENCE, 4, "multiplier 1", refused);
+      if (refused)
+        report_error($sformatf("clear %0d ring cycles after another refused at a multiplier of 1 (phase %0.2f ns)",
+                               SPACING_REFERENCE, phases[phase]));
+      double_clear(1 + phase % 4, SPACING_PLL, 4, "multiplier 1", refused);
+      if (refused) begin
+        overruns++;
+        note($sformatf("reference edge %0.2f ns after the ring edge: a clear %0d ring cycles after another was an overrun",
+                       phases[phase], SPACING_PLL));
+      end
+    end
+    set_ring_phase(6.3);
+    note($sformatf("at a multiplier of 1, a clear %0d ring cycles after another was an overrun at %0d of %0d phases",
+                   SPACING_PLL, overruns, PHASES));
+    if (overruns == 0)
+      report_error($sformatf("no phase made a clear %0d ring cycles after another an overrun at a multiplier of 1",
+                             SPACING_PLL));
+    ring_reset(30, rise);
+    for (int hop = 1; hop <= 4; hop++) reg_expect(hop, ADDR_STATUS, 16'h0001, "ring reset after the overrun");
+    clear_soft_reset(4, ADDR_VALID_MISMATCH, 60, 6, "multiplier 1");
+    clear_pll_stop(2, ADDR_SHORT_BURSTS, 12, 5, PLL_CONFIG_RESET, "multiplier 1");
+    check_clock(PLL_PERIOD_NS, 20, "back at a multiplier of 10");
+
+    // The streams still pass unchanged
+    random_traffic = 1'b1;
+    wait_core_cycles(1000);
+    wait_streams_drained();
+  endtask
+
   // Run: test mode, with the core on test_clk and random scan shifting
   task automatic run_scan_mode();
     longint rise;
@@ -2297,7 +2594,7 @@ module ec_cluster_tb;
 
     // Reset out of the random state and cancel again
     enter_core_reset();
-    pulse_resets(1'b1, 1'b1, 30, rise);
+    pulse_resets(1'b1, 1'b1, 120, rise);
     for (int channel = 0; channel < 4; channel++) beat_queue[channel].delete();
     outstanding.delete();
     ring_byte_count = 0;
@@ -2448,7 +2745,7 @@ module ec_cluster_tb;
             if (kind == 2) begin
               acquire_ring();
               mark_in_flight();
-              full_reset(30, rise);
+              full_reset(120, rise);
               release_ring();
               wait_ready(100);
             end else begin
@@ -2532,6 +2829,7 @@ module ec_cluster_tb;
       "reset_minimum": run_reset_minimum();
       "config_transfer": run_config_transfer();
       "pll_lock": run_pll_lock();
+      "counter_clear": run_counter_clear();
       "scan_mode": run_scan_mode();
       default: run_vectors(test_name);
     endcase

@@ -315,7 +315,7 @@ module ec_reset_x_tb;
       hold_domain(domain);
     end
     rst_n = 1'b0;
-    #30;
+    #120;
     rst_n = 1'b1;
     if (reset_name == "full") begin
       window = 1'b1;
