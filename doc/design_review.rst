@@ -32,7 +32,7 @@ First review
        shift was three bits short and the first updates diverged.
      - medium
      - Fast attack on the reference level, and the per-bin exponent in the
-       shift, so the effective step is below 1.25 times 2^-mu_shift.
+       shift, so the effective step is below 2^-mu_shift.
      - converge; model convergence study
    * - O3
      - The norm readout met block 127's statistics write on the single port.
@@ -153,8 +153,10 @@ Second review
        mask, and a burst could swap in a half-filled mix.
      - medium
      - The first beat of each selection clears the next mask and its
-       complete flag. The order against a burst start is specified.
-     - late
+       complete flag. A complete selection is swapped in at a burst start
+       or in any cycle without a beat, so none is cleared unused. The order
+       against a burst start is specified.
+     - late, selection
 
 Found during implementation
 ---------------------------

@@ -59,18 +59,23 @@ the cluster, and the chip must not route through them.
 Clocks and stream timing
 ------------------------
 
-==================  =========  =============================================
-clock               frequency  use
-==================  =========  =============================================
-``pll_ref_clk``     100 MHz    PLL reference, and the core clock until lock
-``ring_clk``        100 MHz    register ring
-``test_clk``        100 MHz    core clock in test modes only
-``core_clk_south``  1 GHz      forwarded core clock for ``rx*`` and ``out*``
-``core_clk_north``  1 GHz      forwarded core clock for ``ref*``
-==================  =========  =============================================
+==================  =================  =====================================
+clock               frequency          use
+==================  =================  =====================================
+``pll_ref_clk``     100 MHz within     PLL reference, and the core clock
+                    300 ppm            until lock
+``ring_clk``        100 MHz            register ring
+``test_clk``        100 MHz            core clock in test modes only
+``core_clk_south``  1 GHz              forwarded core clock for ``rx*`` and
+                                       ``out*``
+``core_clk_north``  1 GHz              forwarded core clock for ``ref*``
+==================  =================  =====================================
 
 The three input clocks are asynchronous to each other, and
-``pll_ref_clk`` and ``ring_clk`` must run whenever ``rst_n`` is low.
+``pll_ref_clk`` and ``ring_clk`` must run whenever ``rst_n`` is low. The
+core clock follows the reference's tolerance, and 300 ppm is 0.3 ps of the
+1 ns period. ``ring_clk`` may stop while ``rst_n`` is high. The streams are
+not affected, and the ring continues where it stopped.
 
 The core clock comes from a glitch-free switch. It runs on ``pll_ref_clk``
 until the PLL reports lock and on the PLL output after it, and it goes back
@@ -81,10 +86,18 @@ core clock at the cluster's pins, so a block on them sees the following:
 =========================================  ==========================================
 state                                      forwarded clocks
 =========================================  ==========================================
-``rst_n`` low, PLL in reset or unlocked    100 MHz, from ``pll_ref_clk``
+``rst_n`` low                              100 MHz from ``pll_ref_clk``, after a
+                                           pause of up to 90 ns when ``rst_n`` falls
+                                           with the core on the PLL or at power-up
+PLL in reset or unlocked                   100 MHz, from ``pll_ref_clk``
 PLL locked and passed to the core          1 GHz
-hand-over to the PLL                       no edge for about 12 ns
-hand-over back to the reference            no edge for 60 to 80 ns
+hand-over to the PLL                       low for 10 ns plus one and a half to two
+                                           and a half PLL periods (about 12 ns at
+                                           the default multiplier of 10, up to
+                                           35 ns at 1)
+hand-over back to the reference            low for 65 ns less one to two PLL periods
+                                           (about 63 ns at the default multiplier,
+                                           down to 45 ns at 1)
 falling ``rst_n``                          one PLL pulse may be cut short
 =========================================  ==========================================
 
@@ -148,7 +161,7 @@ Start-up and resets
 ============================  =========  ==========================================
 reset                         minimum    effect
 ============================  =========  ==========================================
-``rst_n``                     30 ns      everything, the PLL control included. The
+``rst_n``                     120 ns     everything, the PLL control included. The
                                          PLL is reset at once and restarts with
                                          its default configuration.
 ``ring_rst_n``                30 ns      the ring domain alone, while the PLL and
@@ -160,21 +173,25 @@ reset                         minimum    effect
                                          on the reference until lock
 ============================  =========  ==========================================
 
-The minimum of 30 ns gives three cycles of ``ring_clk`` and ``pll_ref_clk``,
-so every ring-domain flop sees the reset while its clock runs. Only
+The minimum of 120 ns for ``rst_n`` covers the hand-back to the reference
+after it falls (at most 90 ns, when lock drops only after the stop has
+passed the switch's two reference stages), then three reference and ring
+cycles. The 30 ns of ``ring_rst_n`` are three ring cycles. Every flop that
+a reset must clear therefore sees it while its clock runs. Only
 ``rst_n`` asserts the core reset asynchronously. A soft reset asserts it on
 the fourth core edge after the write. After a lock loss or a PLL stop from
 the ring, the core runs two reference edges before its reset acts. A stop
 reaches the PLL at most about 110 ns after ``pll_reset`` is set.
 
-On the way out of reset the top's core leaves reset about three reference
-cycles and two core edges after the switch passes the PLL output, and each
+On the way out of reset the top's core leaves reset one to three reference
+cycles after the first PLL pulse on the core clock, and two core edges
+after that, and each
 partition two core edges after the top. Each partition then clears both
 its memories in 256 core cycles and sets ``status.ready``.
 
 A normal start takes these steps:
 
-#. Hold ``rst_n`` low for at least 30 ns, with ``pll_ref_clk`` and
+#. Hold ``rst_n`` low for at least 120 ns, with ``pll_ref_clk`` and
    ``ring_clk`` running and ``test_mode`` and ``scan_en`` low. The PLL is
    held in reset, the core and the forwarded clocks run on the reference,
    the core is held in reset and ``out*_valid`` is low.
@@ -186,7 +203,8 @@ A normal start takes these steps:
    gives no lock time, and our model takes 32 reference cycles, so poll
    rather than wait a fixed time.
 #. Once lock is seen, the switch passes the PLL output after a pause of
-   about 12 ns, and the core domains leave reset as above.
+   10 ns plus one and a half to two and a half PLL periods (about 12 ns at
+   the default multiplier), and the core domains leave reset as above.
 #. Read ``status`` of every partition until ``ready`` is 1, and only then
    start the bursts. A burst that starts before ``ready`` is dropped.
 

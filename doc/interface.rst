@@ -135,6 +135,9 @@ selector                            partition served last; after reset partition
 ``sel_valid`` first beat and a      The swap is decided on the masks as they were
 burst start in one cycle            before the cycle, then the beat starts the new
                                     next mask.
+a complete selection and a cycle    The selection is swapped in, so it waits for
+without a beat                      no burst start and the next selection cannot
+                                    clear it unused.
 ring write while the previous       The write is ignored and ``status.write_overrun``
 configuration write is still in     is set until a ring or full reset. Two writes to
 its handshake                       one partition always complete when they start
@@ -143,11 +146,15 @@ its handshake                       one partition always complete when they star
                                     apart while it runs at the reference rate (PLL
                                     in reset or unlocked, or a multiplier of 1), and
                                     eleven apart when a PLL stop may hand the clock
-                                    back to the reference between them.
+                                    back to the reference between them. Writes to
+                                    0x01 to 0x05 and counter clears take the
+                                    handshake. Other writes never overrun.
 ring read of a register being       The read returns the ring node's copy, which
 written                             holds the new value from the write's own
                                     packet on, unless that write was ignored as
-                                    an overrun.
+                                    an overrun. A cleared counter's copy reads 0
+                                    until a count taken after the core has
+                                    applied the clear reaches the ring.
 counter clear and a counted event   The clear wins; the event in that cycle is not
 in one cycle                        counted.
 ==================================  ==============================================

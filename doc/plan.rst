@@ -291,9 +291,10 @@ on the PLL output after it. It goes back to the reference when lock drops,
 when the ring sets ``pll_control.pll_reset``, or when ``rst_n`` or
 ``test_mode`` is asserted, so the core domain is clocked whenever it is
 held in reset. The forwarded clocks are the core clock at the pins, so they
-run at 100 MHz before lock as well. A hand-over pauses the clock for about
-12 ns towards the PLL and for 60 to 80 ns back to the reference (12.5 ns and
-63 to 74 ns in the testbench). A stop from the ring reaches the PLL's reset
+run at 100 MHz before lock as well. Towards the PLL the clock stays low
+for 10 ns plus one and a half to two and a half PLL periods, and back to
+the reference for 65 ns less one to two PLL periods (about 12 ns and 63 ns
+at the default multiplier of 10, up to 35 ns and down to 45 ns at 1). A stop from the ring reaches the PLL's reset
 pin only once the switch is back on the reference, at most about 110 ns
 after the bit is set, so the last PLL pulse is whole. ``rst_n`` and
 ``test_mode`` reset the PLL at once, and a falling ``rst_n`` can cut one

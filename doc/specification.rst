@@ -28,14 +28,14 @@ Data formats
 Every complex value carries I in the upper half and Q in the lower half of
 its word. All values are two's complement.
 
-=====================  ======  ===========================================
-value                  bits    format
-=====================  ======  ===========================================
-receive bin x          16 + 16 integer, ``rx_data[31:16]`` is I
-reference bin r        12 + 12 integer, ``ref_data[23:12]`` is I
-canceled bin e         16 + 16 integer, ``out_data[31:16]`` is I
-coefficient w          16 + 16 Q3.12 (12 fraction bits, range -8 to 8)
-=====================  ======  ===========================================
+=====================  =======  ===========================================
+value                  bits     format
+=====================  =======  ===========================================
+receive bin x          16 + 16  integer, ``rx_data[31:16]`` is I
+reference bin r        12 + 12  integer, ``ref_data[23:12]`` is I
+canceled bin e         16 + 16  integer, ``out_data[31:16]`` is I
+coefficient w          16 + 16  Q3.12 (12 fraction bits, range -8 to 8)
+=====================  =======  ===========================================
 
 The magnitude estimate used everywhere is
 
@@ -103,18 +103,20 @@ Why the step stays below one
 A change of ``d`` in w (in Q3.12 units) changes the prediction by
 ``d * r / 4096``. An update moves w by ``e * conj(r) >> shift``, so the
 prediction moves by ``e * |r|^2 / 2^(shift + 12)``, which is the NLMS step
-with ``mu_eff = |r|^2 / 2^(shift + 12)``. The magnitude estimate is at most
-11.8% below the true magnitude, so ``|r|^2 < 1.25 * mag(r)^2 < 1.25 *
+with ``mu_eff = |r|^2 / 2^(shift + 12)``. The estimate ``max + min/2`` is
+never below the true magnitude but for the rounding of ``min >> 1``, and
+is up to 11.8% above it, so ``|r| < mag(r) + 1 <= 2^k_bin`` and ``|r|^2 <
 2^(2 * k_bin)``. With ``shift = 2k + mu_shift - 12`` this gives ``mu_eff <
-1.25 * 2^-mu_shift``, and where the shift is clamped at zero ``2k <
-12 - mu_shift`` gives the same bound. With the default ``mu_shift = 1`` the
-step is at most 0.62 of the error, for the largest bin of a block as much as
-for the smallest, whatever the stored level says. A ``mu_shift`` of 0 is
-allowed but gives up this guarantee.
+2^-mu_shift``, and where the shift is clamped at zero ``2k <= 12 -
+mu_shift`` gives the same bound. With the default ``mu_shift = 1`` the step
+is below half the error (0.4995 at most over the whole 12-bit reference
+range), for the largest bin of a block as much as for the smallest,
+whatever the stored level says. A ``mu_shift`` of 0 is allowed but gives up
+this guarantee.
 
 The example of a block whose reference rises from ``|r| = 16`` to
 ``|r| = 1024`` in one symbol: the stored level still gives ``k_block = 5``,
-but ``k_bin = 11``, so the shift is 11 and ``mu_eff`` is at most 0.62 in that
+but ``k_bin = 11``, so the shift is 11 and ``mu_eff`` stays below 0.5 in that
 symbol too.
 
 Block statistics
@@ -172,9 +174,10 @@ and ``ref_valid`` low still uses ``ref_data`` as it stands, and each cycle in
 which the two differ increments ``valid_mismatch``.
 
 A burst starts at a beat whose previous cycle had no beat, or at the beat
-after the 2,048th beat of a burst (which also increments ``long_bursts``).
-The bin index of a beat is its count since the burst start. A burst ends
-at the first cycle without a beat. A burst that ends after fewer than 2,048
+after the 2,048th beat of a burst (which also increments ``long_bursts``
+when the burst that ran past 2,048 beats was accepted). The bin index of a
+beat is its count since the burst start. A burst ends at the first cycle
+without a beat. The first 2,048 beats of a longer stream are a full burst. A burst that ends after fewer than 2,048
 beats increments ``short_bursts``. A burst of exactly 2,048 beats is full and
 increments ``symbols``.
 
@@ -256,17 +259,24 @@ adapt. The next mask is filled from the selector.
   is in progress, that is, at the first beat after reset or after a beat
   with ``sel_last``.
 * A ``sel_valid`` beat with ``sel_last`` sets the complete flag.
-* At a burst start, if the complete flag is set, the next mask is copied to
-  the current mask, and the next mask and its flag are cleared. Otherwise
-  the current mask is kept, and if a selection was requested for an
-  earlier burst and has not completed, ``late_selections`` increments.
-* When a burst start and the first beat of a selection fall in one cycle,
-  the swap (or the lack of one) is decided on the state before the beat,
-  and the beat then starts the new next mask.
+* At a burst start, and in any cycle without a beat in the input register,
+  if the complete flag is set, the next mask is copied to the current mask,
+  and the next mask and its flag are cleared (the swap).
+* At a burst start without a swap the current mask is kept, and if a
+  selection was requested for an earlier burst and has not completed,
+  ``late_selections`` increments.
+* The swap (or the lack of one) is decided on the state before the cycle.
+
+A selection that completes after its burst has started is therefore
+swapped in at the first cycle after that burst, and the next burst runs on
+it unless a newer selection completes first. A request rises 14 cycles
+after the last beat of a full burst and is served within about 720 cycles,
+so a complete selection is always swapped in before the first beat of the
+next one, and a partial selection is never used.
 
 The mask bit of a bin is taken in its input-register cycle and carried
-with the bin, so a swap at a burst start never changes the updates of the
-previous burst that are still in the pipeline. After a core reset both
+with the bin, so a swap never changes the updates of a burst whose bins
+are still in the pipeline. After a core reset both
 masks are clear, so the first accepted burst adapts nothing.
 
 Norm readout
@@ -304,9 +314,10 @@ partition are registered, and its outputs are registered.
    sent, modulo 128.
 6. Back to idle in the next cycle.
 
-One service takes about 128 + 1 + K + 8 to K + 8 cycles plus the round
-trips, so four partitions that finish together are all served within about
-630 cycles. K is 16, the value that brings the whole cluster nearest its
+Grants to partitions that finish together leave 159 cycles apart, plus one
+cycle for each block that the rotation skips. The partition served last
+gets its ``sel_last`` in time for a burst when the idle gap is at least 652
+cycles with no skips, and 716 in the worst case. K is 16, the value that brings the whole cluster nearest its
 estimate of 106,000 cells at the first synthesis (see the size record in the
 README). The rotation pointers reset to 0.
 
@@ -346,8 +357,14 @@ configuration registers live in the core domain and are written from the
 ring by a toggle handshake, while the ring node keeps its own copy for
 reads. The core domain copies its status and counters into a held register
 set and hands them to the ring domain by a second toggle handshake, which
-repeats as long as both domains run, so a read returns a value at most
-about 8 ring cycles old.
+repeats as long as both domains run. A count reaches the ring's copy at
+most five core cycles and six ring cycles after the counted beat is in the
+partition's input register, that is 11 ring cycles at the reference rate.
+A counter write zeroes the ring's copy in its own packet, and the copy
+takes no handed-over count until one captured after the core has applied
+the clear. The first counts after a clear can therefore take one more
+round, up to eight core cycles and nine ring cycles after their beat (17
+ring cycles at the reference rate).
 
 ``pll_control`` and ``pll_config`` at the top take ``rst_n`` only, so a ring
 reset leaves the PLL running. The PLL's configuration pins can therefore
@@ -397,8 +414,11 @@ pin has held the PLL output low and cleared the branch, so it never moves
 the gate's enable near a PLL edge. Lock itself
 stays out of that enable. It changes on the reference at any phase of the
 PLL clock, and a lock fall inside the gate's enable setup would shorten a
-pulse (the design review, Lock term of the PLL gate, F1). The core clock pauses for about 12 ns
-on the way to the PLL and for 60 to 80 ns on the way back. Once the switch is back on the
+pulse (the design review, Lock term of the PLL gate, F1). On the way to
+the PLL the core clock stays low for 10 ns plus one and a half to two and a
+half PLL periods, and on the way back for 65 ns less one to two PLL periods
+(about 12 ns and 63 ns at the default multiplier of 10, up to 35 ns and
+down to 45 ns at 1). Once the switch is back on the
 reference after a lock loss, the PLL branch may open again only after the
 reference gate has opened.
 
@@ -445,8 +465,8 @@ hand-over to the PLL (a register on the reference) enters the core reset
 synchronizer (``ec_reset_sync_run``) as a run request on its data input,
 gated by the synchronized soft reset. A soft reset therefore asserts the
 core reset on the fourth core edge after the write. The run request rises
-about three reference cycles after the switch passes the PLL output, and
-the core leaves reset two core edges after that. The top drives each partition's
+one to three reference cycles after the first PLL pulse on the core clock,
+and the core leaves reset two core edges after that. The top drives each partition's
 ``core_rst_n`` from that synchronized reset. A partition synchronizes ``rst_n``, ``ring_rst_n``
 and ``core_rst_n`` into its domains with ``ec_reset_sync``. Its core domain
 resets on ``rst_n`` or ``core_rst_n``, its ring domain on ``rst_n`` or
@@ -455,13 +475,16 @@ resets on ``rst_n`` or ``core_rst_n``, its ring domain on ``rst_n`` or
 
 Each pin reset asserts asynchronously at its synchronizer and every reset
 deasserts two edges of the domain's clock after its input rises. Flops
-take it synchronously, at the next edge.
+take it synchronously, at the next edge. A reset ends when it deasserts,
+at the second edge of its domain's clock after its pin rises.
 
 ==========  =========  ===================================================
 reset       minimum    reason
 ==========  =========  ===================================================
-rst_n       30 ns      three ring and reference cycles, so that every
-                       ring-domain flop sees it while its clock runs
+rst_n       120 ns     the hand-back to the reference after ``rst_n``
+                       falls (at most 90 ns, when lock drops only after
+                       the stop has passed the switch's two reference
+                       stages), then three reference and ring cycles
 ring_rst_n  30 ns      three ring cycles
 soft_reset  one write  the bit holds the core in reset until cleared
 ==========  =========  ===================================================

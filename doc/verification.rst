@@ -98,8 +98,9 @@ run.
   last PLL pulse short, and the bench allows one short high pulse at each
   such fall, up to the next edge at the reference rate. A PLL stop from the
   ring gets no allowance. The clock may pause for at most 30 ns when the PLL
-  takes over and for 60 ns to 80 ns, the specification's figures, when the
-  reference takes over again.
+  takes over and for 60 ns to 80 ns when the reference takes over again.
+  The bench runs these hand-overs at the multiplier of 10 only, where the
+  specification gives about 12 ns and 63 to 64 ns.
   These checks start when the power-up reset is released.
 * The PLL model's own assertion, that its configuration pins change only
   while its reset pin is asserted, is active in every run.
@@ -107,8 +108,8 @@ run.
 Runs
 ----
 
-There are twelve runs. The first seven play the model's cases, and the
-other five are the bench's own.
+There are fourteen runs. The first eight play the model's cases, and the
+other six are the bench's own.
 
 The vector runs start with a full reset, wait for every partition to be
 ready and then 16 more core cycles, and play ``drive.hex`` from cycle 0.
@@ -131,6 +132,13 @@ short             short bursts of 1 to 30 beats each followed by one idle     O1
                   cycle, a long burst, and valid mismatches
 late              idle gap swept across the service time of the partition     O1, O3, E5, R6
                   served last, then one channel alone
+selection         runs of four full bursts at constant idle gaps where each   R6, lost
+                  selection misses its burst: one channel alone at 152, 163   selections
+                  and 174 cycles, and all four ending together at 629, 651
+                  and 716 (channel 3 served last). From the third burst of
+                  each run on, every burst must run on a complete selection
+                  that no burst used before (the case's ``selection``
+                  expectation)
 config            register reset values, writes between symbols, counters,    R4
                   and a block that only rotation selects
 resets            a ring reset in mid-burst, a soft reset and a full reset    O1 after each
@@ -138,11 +146,11 @@ resets            a ring reset in mid-burst, a soft reset and a full reset    O1
 reset_traffic     ring, soft and full reset alone in mid-traffic, with a      R3, resets at the
                   beat, a ring packet and a configuration write in the        ports
                   first cycle after each
-reset_minimum     30 ns power-up, then 30 ns resets alone, together and       resets at their
-                  overlapping at a random phase from a random state, the      minimum length
-                  shortest soft reset alone and with the ring or full
-                  reset, register reset values, burst and mismatch
-                  counters
+reset_minimum     120 ns power-up, then ``rst_n`` at 120 ns and               resets at their
+                  ``ring_rst_n`` at 30 ns alone, together and overlapping     minimum length
+                  at a random phase from a random state, the shortest soft
+                  reset alone and with the ring or full reset, register
+                  reset values, burst and mismatch counters
 config_transfer   ring, soft, full, and full with ring reset at every ring    E4, resets in a
                   cycle of a configuration write and of a status read, and    transfer between
                   reads of a counter while it counts                          clocks
@@ -151,6 +159,10 @@ pll_lock          the forwarded clock before and after lock, PLL reset in     E3
                   write spacing at 15 reference phases, across the            :doc:`interface`
                   hand-over and at a multiplier of 1, relock and sweep,
                   lock drops at 25 phases of the PLL clock
+counter_clear     a counter cleared after a stable count and read 5 to 15     counter reads
+                  ring cycles later, at a multiplier of 10 and of 1, hops 1   after a clear
+                  to 4; two clears in a row, taken and overrun; a clear
+                  before a soft reset and before a PLL stop
 scan_mode         the core on ``test_clk`` with ``test_mode`` high, soft      E3
                   reset and PLL reset written without effect, random scan
                   shifting, then a reset and traffic again
@@ -173,11 +185,11 @@ The bench's own runs in more detail:
   train of 3-beat bursts, so that a burst starts every five cycles while
   the sweep runs. The packet right after the release turns adaptation off
   in partition 3, and a read follows it. Last, ``rst_n`` is pulsed for
-  30 ns with the same pattern on the channels. The forwarded clock must run
+  120 ns with the same pattern on the channels. The forwarded clock must run
   at 10 ns after it and at 1 ns after lock, a read of the top's id in the
   first ring cycle after the reset must pass, and every beat until the
   sweep can be over must be dropped.
-* **reset_minimum** starts with both resets low for only 30 ns from time
+* **reset_minimum** starts with both resets low for only 120 ns from time
   zero, which is the power-up state, and reads every register of every node,
   including an address that no node holds, a write to a read-only register
   and packets for hops 5 to 7. It then checks the counters against a burst
@@ -265,6 +277,18 @@ The bench's own runs in more detail:
   multiplier of 1, where writes six apart must complete at all 15 phases,
   and brought back to its reset configuration. Last, a ring reset must
   clear ``write_overrun``.
+* **counter_clear** lets a partition count short bursts or cycles with
+  ``ref_valid`` alone until the counter reads exactly what was sent, stops
+  that traffic, clears the counter and reads it back with the read entering
+  5 to 15 ring cycles after the clear, one spacing per clear, on hops 1 to 4
+  in turn. Every read must return 0, a read 20 ring cycles later too, and
+  ``status`` must show no overrun. The sweep runs at a multiplier of 10 and
+  again at 1, the reference rate, since a PLL held in reset also holds the
+  core in reset. It then clears two counters of one partition 5 ring cycles
+  apart (at a multiplier of 1 also 6 apart, at 15 reference phases), where
+  an overrun second clear must leave its counter's count, a clear followed
+  5 to 8 ring cycles later by a soft reset, and one followed by a PLL stop.
+  No read after a clear may show the count from before it.
 * **scan_mode** runs with ``test_mode`` high from the start, so the core
   runs on ``test_clk`` at 10 ns. A soft reset and a PLL reset written
   through the ring must not drop a beat. Every scan input is then shifted
@@ -347,8 +371,8 @@ more than one cycle above what the ports reach. The stated figure can
 therefore be neither short nor more than one cycle loose. The steady-state checks fail if a write six cycles
 apart is refused, or if every write five apart is taken at every position.
 
-The hand-over onto the PLL pauses the clock for about 12 ns and was not
-swept. After that pause the core edges come every nanosecond, so a request
+The hand-over onto the PLL pauses the clock for about 12 ns at the
+multiplier of 10 and was not swept. After that pause the core edges come every nanosecond, so a request
 reaches its third core edge sooner than on the reference. Hand-overs at a
 multiplier other than 10 were not swept either. A slower PLL closes its
 branch later, which shortens the gap after the last PLL edge.
@@ -378,8 +402,8 @@ configuration write in the first cycle    reset_traffic,   counter clear after `
 after each reset                          reset_minimum,   adaptation off after ``rst_n``, the soft
                                           pll_lock         reset and the PLL reset, shown in three
                                                            full bursts
-``rst_n`` and ``ring_rst_n`` at 30 ns     reset_minimum    power-up, each alone, together and
-                                                           overlapping, at a random phase
+``rst_n`` at 120 ns, ``ring_rst_n`` at    reset_minimum    power-up, each alone, together and
+30 ns                                                      overlapping, at a random phase
 soft reset of one write                   reset_minimum    alone, with ``ring_rst_n`` and with
                                                            ``rst_n``
 random start state                        reset_minimum    random traffic and configuration before
@@ -393,7 +417,7 @@ read                                                       (-12 to 12), ``rst_n`
 
 The bench cannot force internal state, so a random start state is
 approached three ways: random reset phase, random traffic and
-configuration before each reset, and the 30 ns power-up. Sign-off's
+configuration before each reset, and the 120 ns power-up. Sign-off's
 gate-level runs add random starting values in every flop. Both resets
 start high and fall 1 ps into each run, because a simulator applies an
 asynchronous reset only on its edge. Held low from time zero, they let
@@ -460,7 +484,7 @@ bits     contents
 kind  event
 ====  =======================================================================
 1     ``ring_rst_n`` pulsed low for 30 ns
-2     ``rst_n`` pulsed low for 30 ns. The drive pauses until lock and ready.
+2     ``rst_n`` pulsed low for 120 ns. The drive pauses until lock and ready.
 3     core soft reset through the ring (``pll_control.soft_reset`` written
       1 and then 0). The drive pauses until ready.
 16    resume point. After kind 2 or 3 the drive continues from this cycle.
@@ -586,7 +610,7 @@ starts as X. One reset is under test in each run, chosen with
 ``+reset=NAME``.
 
 In the ``full`` run the whole design is X until ``rst_n`` is pulsed for
-30 ns. In the other runs we want the reset under test to be the only thing
+120 ns. In the other runs we want the reset under test to be the only thing
 that can clear its domain, so the last stage of that domain's reset
 synchronizers (top and all four partitions) is forced inactive through the
 power-on ``rst_n`` pulse. The domain keeps its X while everything else is
@@ -597,7 +621,7 @@ applied alone.
 =====  ====================  ============================================  ===========================
 run    unknown before it     reset under test                              checking starts
 =====  ====================  ============================================  ===========================
-full   everything            ``rst_n`` low for 30 ns                       at the release
+full   everything            ``rst_n`` low for 120 ns                      at the release
 ring   ring domain           ``ring_rst_n`` low for 30 ns                  2 ring cycles after the
                                                                            release (ring cycle R + 2)
 soft   core domain           ``pll_control.soft_reset`` written 1, then 0  20 core cycles after the
@@ -835,7 +859,8 @@ What is not covered
   the cluster's ports, and are checked only through the bit-exact outputs
   of the vector runs.
 * The pause on the way to the PLL is held only to an upper bound of 30 ns,
-  since the specification gives it as about 12 ns.
+  and the pause on the way back only to 60 to 80 ns, looser than the
+  specification's figures for the multiplier of 10.
 * A core-domain write right after a soft or PLL reset is shown to reach the
   core only through ``control.adapt_enable``. The other configuration
   registers are read back from the ring node's copy.
@@ -896,3 +921,13 @@ follows that burst after an idle gap of 4. With the hold gate of bank 1
 forced open in all four partitions, burst 16 leaves bin 2,043 wrong on
 every channel (``out beat 32763 (burst 16, bin 2043) is 0408f9c5, expected
 03ddf9b3`` on channel 3).
+
+The ``counter_clear`` run has two thin spots. At a multiplier of 1 only
+the phase with both edges at one instant makes a second clear five ring
+cycles behind the first an overrun, so the overrun case rests on one of
+the 15 phases. Its sweep reads each spacing once, and on the RTL before
+the clear fix it failed at spacings 5 to 7 only, while the two-clear and
+PLL-stop cases caught the older reads (10 to 11 ring cycles after the
+first clear). The bench checks that reads after a clear return 0, not when
+the first count after the clear appears, so the bound for those counts in
+the specification (17 ring cycles at the reference rate) is not measured.

@@ -126,7 +126,7 @@ scheme = "other"
 modes = ["func"]
 from = ["rst_n"]
 to = ["u_clock_switch.pll_allowed"]
-reason = "rst_n reaches the PLL branch's qualifier through the PLL reset pin (!rst_n || test_mode || pll_hold), whose high level clears it at the next reference edge; a fall of rst_n can land at that edge, but the pin then holds the PLL output low, so the gate's clock stays low, and forces the branch's active term low ahead of the selected synchronizer, so neither takes the qualifier before it settles; rst_n stays low at least 30 ns, three reference edges, each of which clears it again; a rise of rst_n leaves the qualifier low, since it can rise only once the PLL has locked, at least 32 reference cycles later"
+reason = "rst_n reaches the PLL branch's qualifier through the PLL reset pin (!rst_n || test_mode || pll_hold), whose high level clears it at the next reference edge; a fall of rst_n can land at that edge, but the pin then holds the PLL output low, so the gate's clock stays low, and forces the branch's active term low ahead of the selected synchronizer, so neither takes the qualifier before it settles; rst_n stays low at least 120 ns, twelve reference edges, each of which clears it again; a rise of rst_n leaves the qualifier low, since it can rise only once the PLL has locked, at least 32 reference cycles later"
 
 [[crossing]]
 scheme = "synchroniser"
