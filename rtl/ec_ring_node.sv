@@ -3,9 +3,9 @@
 // the core domain by a toggle handshake that carries one held address and
 // value at a time. The core domain keeps the counters and returns them with
 // the ready bit over a second handshake that repeats continuously, and reads
-// are answered from the ring's own copies. A counter write zeroes the ring's
-// copy of that counter at once, and the copy takes no handover value until
-// one captured after the core has applied the clear.
+// are answered from the ring's own copies. A counter write makes the ring's
+// copy of that counter read 0 at once, until a handover value captured after
+// the core has applied the clear has reached it.
 
 module ec_ring_node (
   input  logic        ring_clk,
@@ -75,8 +75,8 @@ module ec_ring_node (
   logic        mirror_ready;
   logic [15:0] mirror_counter [COUNTERS];
   logic [COUNTERS-1:0] clear_strobe;
-  logic [COUNTERS-1:0] stale_ack;
-  logic [COUNTERS-1:0] stale_round;
+  logic [1:0]  clear_state [COUNTERS];
+  logic [COUNTERS-1:0] copy_valid;
   logic        mirror_take;
 
   // Core domain
@@ -133,11 +133,11 @@ module ec_ring_node (
       ADDR_BOUND_FLOOR:     read_value = copy_bound_floor;
       ADDR_BOUND_CEILING:   read_value = copy_bound_ceiling;
       ADDR_STATUS:          read_value = {14'd0, write_overrun, mirror_ready};
-      ADDR_SYMBOLS:         read_value = mirror_counter[0];
-      ADDR_SHORT_BURSTS:    read_value = mirror_counter[1];
-      ADDR_LONG_BURSTS:     read_value = mirror_counter[2];
-      ADDR_VALID_MISMATCH:  read_value = mirror_counter[3];
-      ADDR_LATE_SELECTIONS: read_value = mirror_counter[4];
+      ADDR_SYMBOLS:         read_value = copy_valid[0] ? mirror_counter[0] : 16'd0;
+      ADDR_SHORT_BURSTS:    read_value = copy_valid[1] ? mirror_counter[1] : 16'd0;
+      ADDR_LONG_BURSTS:     read_value = copy_valid[2] ? mirror_counter[2] : 16'd0;
+      ADDR_VALID_MISMATCH:  read_value = copy_valid[3] ? mirror_counter[3] : 16'd0;
+      ADDR_LATE_SELECTIONS: read_value = copy_valid[4] ? mirror_counter[4] : 16'd0;
       default:              read_value = 16'd0;
     endcase
   end
@@ -315,36 +315,41 @@ module ec_ring_node (
   end
 
   // Counter copies after a clear
-  // An accepted counter write zeroes the copy in its own packet. Rounds that
-  // the core captured before it applied the clear are still on their way: the
-  // copy skips every round until the ring has seen the core's acknowledge,
-  // and the round after that, since that one may have been captured before
-  // the acknowledge. The round after it was captured once the core had seen
-  // the ring take a round after the acknowledge, so it holds the cleared count.
+  // An accepted counter write makes the copy read 0 from its own packet on.
+  // Rounds that the core captured before it applied the clear are still on
+  // their way, so the copy waits for the core's acknowledge, skips the next
+  // round, which may have been captured before it, and reads again from the
+  // round after, which holds the count from after the clear.
+  localparam logic [1:0] COPY = 2'd0;
+  localparam logic [1:0] WAIT_ACK = 2'd1;
+  localparam logic [1:0] SKIP_ROUND = 2'd2;
+  localparam logic [1:0] WAIT_COUNT = 2'd3;
+
   for (genvar number = 0; number < COUNTERS; number++) begin : g_mirror
 
     assign clear_strobe[number] = write_strobe && !handshake_busy
                                && (packet_address == ADDR_SYMBOLS + 8'(number));
+    assign copy_valid[number] = clear_state[number] == COPY;
 
     always_ff @(posedge ring_clk) begin
       if (!ring_config_rst_n) begin
-        stale_ack[number] <= 1'b0;
-        stale_round[number] <= 1'b0;
-        mirror_counter[number] <= 16'd0;
+        clear_state[number] <= COPY;
       end else if (clear_strobe[number]) begin
-        stale_ack[number] <= 1'b1;
-        stale_round[number] <= 1'b0;
+        clear_state[number] <= WAIT_ACK;
+      end else begin
+        case (clear_state[number])
+          WAIT_ACK:   if (!handshake_busy) clear_state[number] <= SKIP_ROUND;
+          SKIP_ROUND: if (mirror_take) clear_state[number] <= WAIT_COUNT;
+          WAIT_COUNT: if (mirror_take) clear_state[number] <= COPY;
+          default: ;
+        endcase
+      end
+    end
+
+    always_ff @(posedge ring_clk) begin
+      if (!ring_config_rst_n) begin
         mirror_counter[number] <= 16'd0;
-      end else if (stale_ack[number]) begin
-        if (!handshake_busy) begin
-          stale_ack[number] <= 1'b0;
-          stale_round[number] <= 1'b1;
-        end
-      end else if (stale_round[number]) begin
-        if (mirror_take) begin
-          stale_round[number] <= 1'b0;
-        end
-      end else if (mirror_take) begin
+      end else if (mirror_take && ((clear_state[number] == COPY) || (clear_state[number] == WAIT_COUNT))) begin
         mirror_counter[number] <= held_counter[number];
       end
     end
