@@ -68,15 +68,17 @@ FORCE:
 # because the top's levels check reads its verdict. Our own scripts follow
 # on the final databases.
 SIGNOFF_THREADS ?= 8
+# Extra options for both runs, --record for example
+SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-ec_partition signoff-ec_cluster own-checks
 
 signoff: signoff-ec_partition signoff-ec_cluster own-checks
 
 signoff-ec_partition: vectors views-ec_partition
-	signoff run signoff/ec_partition.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/ec_partition.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff-ec_cluster: vectors views-ec_cluster signoff-ec_partition
-	signoff run signoff/ec_cluster.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/ec_cluster.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 # Our own checks on the final databases, each also run on its bad input
 own-checks: views-ec_cluster

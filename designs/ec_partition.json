@@ -67,10 +67,8 @@
     "plusargs": [
       "+test=workload",
       "+test=converge",
-      "+test=gaps",
       "+test=short",
       "+test=late",
-      "+test=selection",
       "+test=config",
       "+test=resets",
       "+test=reset_traffic",

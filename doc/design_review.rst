@@ -45,7 +45,7 @@ First review
        port with the norm readout.
      - high
      - As O3. The readout skips the burst's cycles with ``norm_valid`` low.
-     - gaps
+     - short
    * - E2
      - A short burst followed at once by another gave stale reads and lost
        updates on word 0 and block 0.
@@ -147,7 +147,7 @@ Second review
      - high
      - A one-word holding register on the statistics memory. The read takes
        the cycle and the write follows.
-     - gaps (every gap from 1 to 32)
+     - short (every gap from 1 to 32)
    * - R6
      - After a late selection, the next selection merged into the old next
        mask, and a burst could swap in a half-filled mix.
@@ -156,7 +156,7 @@ Second review
        complete flag. A complete selection is swapped in at a burst start
        or in any cycle without a beat, so none is cleared unused. The order
        against a burst start is specified.
-     - late, selection
+     - late
 
 Found during implementation
 ---------------------------

@@ -360,10 +360,10 @@ set and hands them to the ring domain by a second toggle handshake, which
 repeats as long as both domains run. A count reaches the ring's copy at
 most five core cycles and six ring cycles after the counted beat is in the
 partition's input register, that is 11 ring cycles at the reference rate.
-A counter write zeroes the ring's copy in its own packet, and the copy
-takes no handed-over count until one captured after the core has applied
-the clear. The first counts after a clear can therefore take one more
-round, up to eight core cycles and nine ring cycles after their beat (17
+After a counter write, a read of that counter returns 0 from the write's
+own packet on, until a count captured after the core has applied the clear
+has reached the ring's copy. The first counts after a clear can therefore
+take one more round, up to eight core cycles and nine ring cycles after their beat (17
 ring cycles at the reference rate).
 
 ``pll_control`` and ``pll_config`` at the top take ``rst_n`` only, so a ring

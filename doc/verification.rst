@@ -108,8 +108,8 @@ run.
 Runs
 ----
 
-There are fourteen runs. The first eight play the model's cases, and the
-other six are the bench's own.
+There are twelve runs, the most that sign-off takes. The first six play
+the model's cases, and the other six are the bench's own.
 
 The vector runs start with a full reset, wait for every partition to be
 ready and then 16 more core cycles, and play ``drive.hex`` from cycle 0.
@@ -126,14 +126,14 @@ workload          sustained staggered full bursts on all four channels,       O1
 converge          convergence from cleared memories, and a reference step     O1, O2, R1,
                   from ``|r| = 16`` to 1024 in two blocks and in a channel,   coefficient
                   then block 127 adapted ahead of an idle gap of 4            holding register
-gaps              back-to-back full bursts with one idle cycle, then every    O1, E1, R5
+short             short bursts of 1 to 30 beats each followed by one idle     O1, E1, E2, R5
+                  cycle, a long burst, and valid mismatches, then
+                  back-to-back full bursts with one idle cycle and every
                   gap from 1 to 32 cycles, including 4 and 12
-short             short bursts of 1 to 30 beats each followed by one idle     O1, E2
-                  cycle, a long burst, and valid mismatches
-late              idle gap swept across the service time of the partition     O1, O3, E5, R6
-                  served last, then one channel alone
-selection         runs of four full bursts at constant idle gaps where each   R6, lost
-                  selection misses its burst: one channel alone at 152, 163   selections
+late              idle gap swept across the service time of the partition     O1, O3, E5, R6,
+                  served last, then one channel alone. After a soft reset,    lost selections
+                  runs of four full bursts at constant idle gaps where each
+                  selection misses its burst: one channel alone at 152, 163
                   and 174 cycles, and all four ending together at 629, 651
                   and 716 (channel 3 served last). From the third burst of
                   each run on, every burst must run on a complete selection

@@ -195,9 +195,13 @@ def check_margins(drives, ring, events):
         raise CaseError("; ".join(problems))
 
 
-def run_model(cycles, drives, ring, events):
+def run_model(cycles, drives, ring, events, counter_checks=()):
     cluster = Cluster(drives)
     actions = []
+    for item in counter_checks:
+        def snapshot(c, item=item):
+            item["value_at"] = c.partitions[item["channel"]].counters[item["name"]]
+        actions.append((item["at"], snapshot))
     for event in events:
         if event["kind"] in ("reset", "soft_reset"):
             full = event["kind"] == "reset"
@@ -306,7 +310,11 @@ def check_expectations(case, cluster, traces):
         for channel in channels:
             problems.extend(selection_problems(cluster, channel, item))
     for item in expect.get("counter", []):
-        value = cluster.partitions[item["channel"]].counters[item["name"]]
+        # A count at a drive cycle, or at the end of the case
+        if "at" in item and "value_at" not in item:
+            problems.append(f"channel {item['channel']} {item['name']} was not taken at {item['at']}")
+            continue
+        value = item["value_at"] if "at" in item else cluster.partitions[item["channel"]].counters[item["name"]]
         if not item.get("min", 0) <= value <= item.get("max", 0xFFFF):
             problems.append(f"channel {item['channel']} {item['name']} is {value}, "
                             f"outside {item.get('min', 0)}..{item.get('max', 0xFFFF)}")
@@ -365,7 +373,8 @@ def build_case(path, out, verbose):
     title = f"tests/cases/{path.name}"
     cycles, drives, traces, ring, events = build_drive(case)
     check_margins(drives, ring, events)
-    cluster = run_model(cycles, drives, ring, events)
+    counter_checks = [item for item in case.get("expect", {}).get("counter", []) if "at" in item]
+    cluster = run_model(cycles, drives, ring, events, counter_checks)
 
     # Every driven beat is accepted in these cases
     for channel, (rx_valid, *_rest) in enumerate(drives):
