@@ -183,11 +183,11 @@ the fourth core edge after the write. After a lock loss or a PLL stop from
 the ring, the core runs two reference edges before its reset acts. A stop
 reaches the PLL at most about 110 ns after ``pll_reset`` is set.
 
-On the way out of reset the top's core leaves reset one to three reference
-cycles after the first PLL pulse on the core clock, and two core edges
-after that, and each
-partition two core edges after the top. Each partition then clears both
-its memories in 256 core cycles and sets ``status.ready``.
+On the way out of reset the top's core leaves reset two core edges after
+a run request that rises one to three reference cycles after the first PLL
+pulse on the core clock, and each partition two core edges after the top.
+Each partition then clears both its memories in 256 core cycles and sets
+``status.ready``.
 
 A normal start takes these steps:
 
