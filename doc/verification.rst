@@ -503,31 +503,34 @@ datapath.
 Results
 -------
 
-On commit bbca3c7, whose RTL is that of aad7e25, ``signoff run
-signoff/ec_cluster.toml --only design,bench,coverage,mutants -j 4`` passes
-every check it runs. All twelve runs pass, ``config_transfer`` and ``pll_lock``
-included. Together the runs take 28.8 s in Verilator on a loaded machine,
-between 0.5 s (scan_mode) and 7.5 s (config_transfer) each, and the build
-takes about 2 minutes. The workload run prints ``FIGURE latency_cycles 8``
-and ``FIGURE burst_cycles 2048``, against limits of 10 and 2,048.
+On commit ``31fdf1a``, whose RTL is that of ``5ae4982``, ``signoff run
+signoff/ec_cluster.toml --only lock,design,bench,coverage,mutants -j 3``
+passes every check it runs (``lock`` is not applicable outside the
+project's workspace). All twelve runs pass. Together they take 55 s in
+Verilator, on a machine that was routing two partitions at the same time,
+and the workload run prints ``FIGURE latency_cycles 8`` and ``FIGURE
+burst_cycles 2048``, against limits of 10 and 2,048.
 
 =====================  ========================  ==========
 figure                 result                    needed
 =====================  ========================  ==========
 runs                   12 of 12 pass
-lines                  99.7 % (744 of 746)       90 %
-branches               99.4 % (314 of 316)       90 %
-mutants, all           30 of 30                  26 of 30
-mutants, control       19 of 20                  14 of 20
+lines                  99.7 % (762 of 764)       90 %
+branches               98.8 % (341 of 345)       90 %
+mutants, all           30 of 30                  85 %
+mutants, control       19 of 20                  70 %
 =====================  ========================  ==========
 
-The lines not reached are ``rtl/ec_block_stats.sv`` 283 and 284, and the
-branch not taken besides those is the ``else`` of line 70 of
+The lines not reached are ``rtl/ec_block_stats.sv`` 283 and 284. The
+branches not taken besides those are the ``else`` of line 72 of
 ``rtl/ec_clock_switch.sv`` (the lowering count is done but the PLL branch
-is still seen open). The one survivor is mutant 90,
-``norm_read_p2`` stuck at 1 as the load condition of ``norm_data``
-(``rtl/ec_block_stats.sv`` line 314, in ``u_part3``), which is the first
-entry under Known weaknesses.
+is still seen open), and the reads of ``long_bursts`` and
+``late_selections`` while their copies wait after a clear
+(``rtl/ec_ring_node.sv`` lines 138 and 140), since ``counter_clear``
+clears only ``short_bursts`` and ``valid_mismatch``. The one survivor is
+mutant 90, ``norm_read_p2`` stuck at 1 as the load condition of
+``norm_data`` (``rtl/ec_block_stats.sv`` line 314, in ``u_part3``), which
+is the first entry under Known weaknesses.
 
 The torn counter read that failed ``config_transfer`` on cea76e6 is gone
 with fd743d8. The checks that it tripped are errors, as they were there:
