@@ -81,7 +81,9 @@ export CTS_FORWARD_BUFFER = BUFx6f_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER = 40
+# Leaf clusters 40 um across left leaf delays from 21 to 50 ps, and the
+# late end held the statistics write registers, which are port registers.
+export CTS_CLUSTER_DIAMETER = 20
 export CTS_SETUP_MARGIN = 10
 # Flat timing reads hold inside a block a few picoseconds worse than the
 # block alone, so the block keeps 10 ps beyond the 8 ps uncertainty.
