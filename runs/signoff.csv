@@ -16,16 +16,16 @@ ec_cluster,timed_endpoints,10109
 ec_cluster,wire_length_um,101383
 ec_partition,bench_burst_cycles,2048
 ec_partition,bench_latency_cycles,8
-ec_partition,cell_area_um2,3474.92
+ec_partition,cell_area_um2,3507.45
 ec_partition,core_area_um2,9446.44
 ec_partition,die_area_um2,9874.28
-ec_partition,excepted_endpoints,4030
+ec_partition,excepted_endpoints,4070
 ec_partition,exceptions,14
-ec_partition,hold_slack_ns,0.009729
+ec_partition,hold_slack_ns,0.004518
 ec_partition,max_delays_ns,1
 ec_partition,period_ns,10
-ec_partition,power_mw,26.8358
-ec_partition,setup_slack_ns,0.018952
-ec_partition,synth_cells,24906
-ec_partition,timed_endpoints,19798
-ec_partition,wire_length_um,121531
+ec_partition,power_mw,26.6296
+ec_partition,setup_slack_ns,0.018191
+ec_partition,synth_cells,25369
+ec_partition,timed_endpoints,19906
+ec_partition,wire_length_um,121475
