@@ -1,19 +1,19 @@
 name,figure,value
 ec_cluster,bench_burst_cycles,2048
 ec_cluster,bench_latency_cycles,8
-ec_cluster,cell_area_um2,1309.94
+ec_cluster,cell_area_um2,1315.38
 ec_cluster,core_area_um2,60049.5
 ec_cluster,die_area_um2,61112.8
 ec_cluster,excepted_endpoints,740
 ec_cluster,exceptions,23
-ec_cluster,hold_slack_ns,0.002545
+ec_cluster,hold_slack_ns,0.003312
 ec_cluster,max_delays_ns,1
 ec_cluster,period_ns,10
-ec_cluster,power_mw,112.211
-ec_cluster,setup_slack_ns,0.074682
+ec_cluster,power_mw,112.215
+ec_cluster,setup_slack_ns,0.064877
 ec_cluster,synth_cells,7818
 ec_cluster,timed_endpoints,10109
-ec_cluster,wire_length_um,101383
+ec_cluster,wire_length_um,101901
 ec_partition,bench_burst_cycles,2048
 ec_partition,bench_latency_cycles,8
 ec_partition,cell_area_um2,3507.45
