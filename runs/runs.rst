@@ -46,6 +46,9 @@ R7    20 um leaf clusters          partition s-off   +17.8     0.0       +5.4   
 R8    R7, bench fixed, util miss   sign-off          +17.8     0.0       +5.4   0         0      3459.8 / 1310.8
 H1    head on R6's databases       sign-off, flat    +16.9     0.0       +2.6   .         0      3469.3 / 1311.8
 P30t  30 um leaf clusters, trial   partition views   +13.1     0.0       +4.4   .         .      .
+R9a   fixes 017b6c6, 40 um         partition views   +14.4     0.0       +3.9   .         .      .
+R9b   fixes 017b6c6, 20 um         partition views   +14.6     0.0       +3.2   .         .      .
+R10   fixes 5ae4982, 20 um         sign-off, flat    +18.2     0.0       +3.3   0         0      3507.5 / 1315.4
 ====  ===========================  ================  ========  ========  =====  ========  =====  ==========
 
 Areas are standard-cell area, partition / top where both are given.
@@ -86,3 +89,10 @@ placement to its views in a scratch clone after the revert, with the
 flow's figures; its routed utilization was 56.03% and its worst port
 register 25.4 ps off the mean. All five are recorded in
 ``runs/r8_clean_run.rst``.
+R9a and R9b built the partition alone at ``017b6c6`` with leaf clusters
+of 40 and 20 um, with the flow's figures after routing; both missed our
+utilization window (57.50% and 57.40%). R10 is the build of the kept RTL
+with 20 um clusters, signed off at both levels (release 1.4). All three
+are recorded in ``runs/r9_clean_run.rst``, R10's flat excerpt is
+``runs/r10_worst_paths.rst``, and release 1.4 is recorded in
+``runs/release_1_4.rst``.
