@@ -1,10 +1,17 @@
 # Crocodileclip-EC build
 
-THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
-export THREADS FLOW_HOME
+export FLOW_HOME
 
-LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk THREADS=$(THREADS)
+# Threads of each level's build. OpenROAD's placement and routing give the
+# same database again only at the same thread count, so each level has its
+# count pinned: those of run R10, on whose databases release 1.4 was signed
+# off. THREADS=<n> on the command line sets both levels to n.
+THREADS ?=
+THREADS.ec_partition ?= 6
+THREADS.ec_cluster ?= 12
+
+level_make = $(MAKE) --no-print-directory -f flow/level.mk LEVEL=$(1) THREADS=$(or $(THREADS),$(THREADS.$(1)))
 
 PARTITION_VIEWS ?= views
 export PARTITION_VIEWS
@@ -23,10 +30,10 @@ vectors:
 # The top floorplan reads the partition's views, so each top stage first
 # brings those up to date.
 $(foreach stage,synth global place cts groute route eco final views,$(addprefix $(stage)-,$(LEVELS))):
-	$(LEVEL_MAKE) LEVEL=$(lastword $(subst -, ,$@)) $(firstword $(subst -, ,$@))
+	$(call level_make,$(lastword $(subst -, ,$@))) $(firstword $(subst -, ,$@))
 
 abstract-ec_partition:
-	$(LEVEL_MAKE) LEVEL=ec_partition abstract
+	$(call level_make,ec_partition) abstract
 
 $(foreach stage,global place cts groute route eco final views,$(stage)-ec_cluster): $(PARTITION_VIEWS)-ec_partition
 final-ec_cluster views-ec_cluster: views-ec_partition
@@ -80,15 +87,21 @@ signoff-ec_partition: vectors views-ec_partition
 signoff-ec_cluster: vectors views-ec_cluster signoff-ec_partition
 	signoff run signoff/ec_cluster.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
-# Our own checks on the final databases, each also run on its bad input
+# Our own checks on the final databases, each also run on its bad input.
+# A bad input's run prints FAIL lines of its own; the lines marked
+# 'bad input' tell where each one starts and that it failed as it must.
+# The checks run one after another (-j1, which make reports by resetting
+# its job server for them), so under 'make -j2 signoff' they hold one job
+# slot and the top's sign-off gets the other once the partition's is done.
 own-checks: views-ec_cluster
-	$(MAKE) --no-print-directory CHECK_STAGE=final check-targets check-targets-fault check-targets-fault-top
-	$(MAKE) --no-print-directory SCANSIM_STAGE=final scan-sim-ec_partition scan-sim-fault \
+	$(MAKE) --no-print-directory -j1 CHECK_STAGE=final check-targets check-targets-fault check-targets-fault-top
+	$(MAKE) --no-print-directory -j1 SCANSIM_STAGE=final scan-sim-ec_partition scan-sim-fault \
 	  scan-sim-ec_cluster scan-sim-fault-top scan-capture-ec_partition scan-capture-fault \
 	  scan-capture-ec_cluster scan-capture-fault-top
-	$(MAKE) --no-print-directory xsim xsim-fault
-	$(MAKE) --no-print-directory flat flat-fault
-	$(MAKE) --no-print-directory port-slack port-slack-fault
+	$(MAKE) --no-print-directory -j1 xsim xsim-fault
+	$(MAKE) --no-print-directory -j1 flat flat-fault
+	$(MAKE) --no-print-directory -j1 port-slack port-slack-fault
+	@echo "own checks PASS"
 
 # Own checks and CI
 include flow/check.mk

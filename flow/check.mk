@@ -38,11 +38,13 @@ $(CHECK_OUT)/fault_source.log: $(FAULT_SOURCE) flow/scripts/check_targets.tcl
 	-CHECK_DATABASE=$(FAULT_SOURCE) $(call check_level,ec_partition) > $@ 2>&1
 
 $(addprefix check-targets-fault-,$(FAULTS)): check-targets-fault-%: $(CHECK_OUT)/fault_source.log
+	@echo "bad input $@: a copy of the partition made to miss '$(fault_target.$*)'; it must fail"
 	grep -E '^$(fault_target.$*) .*PASS$$' $(CHECK_OUT)/fault_source.log
 	FAULT_INPUT=$(FAULT_SOURCE) FAULT_OUTPUT=$(CHECK_OUT)/fault_$*.odb FAULT_KIND=$* \
 	  $(CHECK_OPENROAD) flow/scripts/check_fault.tcl > $(CHECK_OUT)/fault_$*.log 2>&1
 	! CHECK_DATABASE=$(CHECK_OUT)/fault_$*.odb $(call check_level,ec_partition) > $(CHECK_OUT)/fault_$*.check.log 2>&1
 	grep -E '^$(fault_target.$*) .*FAIL$$' $(CHECK_OUT)/fault_$*.check.log
+	@echo "bad input $@: failed as it must"
 
 # Bad copies of the top
 # The feed points of these runs are written from the database's own M7
@@ -67,6 +69,7 @@ $(CHECK_OUT)/fault_top_base.log: $(FAULT_SOURCE_TOP) flow/scripts/check_targets.
 	-CHECK_DATABASE=$(FAULT_SOURCE_TOP) $(call check_level,ec_cluster,$(CHECK_OUT)/fault_top_base.toml) > $@ 2>&1
 
 $(addprefix check-targets-fault-top-,$(TOP_FAULTS)): check-targets-fault-top-%: $(CHECK_OUT)/fault_top_base.log
+	@echo "bad input $@: a copy of the top made to miss '$(top_fault_target.$*)'; it must fail"
 	grep -E '^$(top_fault_target.$*) .*PASS$$' $(CHECK_OUT)/fault_top_base.log
 	FAULT_INPUT=$(FAULT_SOURCE_TOP) FAULT_OUTPUT=$(CHECK_OUT)/fault_top_$*.odb FAULT_KIND=$* \
 	  FAULT_POWER_CONFIG=$(CHECK_OUT)/fault_top_$*.toml \
@@ -74,6 +77,7 @@ $(addprefix check-targets-fault-top-,$(TOP_FAULTS)): check-targets-fault-top-%: 
 	! CHECK_DATABASE=$(CHECK_OUT)/fault_top_$*.odb $(call check_level,ec_cluster,$(CHECK_OUT)/fault_top_$*.toml) \
 	  > $(CHECK_OUT)/fault_top_$*.check.log 2>&1
 	grep -E '^$(top_fault_target.$*) .*FAIL$$' $(CHECK_OUT)/fault_top_$*.check.log
+	@echo "bad input $@: failed as it must"
 
 # Placement gate on the placed levels, and its failing copy
 .PHONY: gate-ec_partition gate-ec_cluster gate-fault
@@ -84,8 +88,10 @@ gate-ec_partition gate-ec_cluster: gate-%:
 	  status=$$?; grep -E '^(FAIL|gate|macros|supply)' build/check/gate_$*.log; exit $$status
 
 gate-fault:
+	@echo "bad input $@: a placed partition with one cell's VDD pin left open; the gate must fail"
 	@mkdir -p build/check
 	FAULT_INPUT=build/ec_partition/$(CHECK_STAGE).odb FAULT_OUTPUT=build/check/gate_fault.odb \
 	  $(CHECK_OPENROAD) flow/scripts/gate_fault.tcl > build/check/gate_fault_make.log 2>&1
 	! GATE_DATABASE=build/check/gate_fault.odb $(CHECK_OPENROAD) flow/scripts/gate.tcl > build/check/gate_fault.log 2>&1
 	grep -E '^FAIL .*has no supply net' build/check/gate_fault.log
+	@echo "bad input $@: failed as it must"

@@ -88,9 +88,11 @@ FLAT_FAULT_DIR := $(FLAT_DIR)/fault
 flat-fault: flat-fault-spef flat-fault-period flat-fault-clock-gates
 
 flat-fault-spef:
+	@echo "bad input $@: flat timing without the SPEF of u_part3; the session must fail"
 	! $(MAKE) --no-print-directory -f flow/flat.mk $(FLAT_FAULT_DIR)/spef_func_SS
 	grep -E '^annotation .*FAIL$$' $(FLAT_FAULT_DIR)/spef_func_SS/results.txt
 	grep -c -E '^ +u_part3/' $(FLAT_FAULT_DIR)/spef_func_SS/annotation.rpt
+	@echo "bad input $@: failed as it must, on annotation"
 
 $(FLAT_FAULT_DIR)/constraints/ec_cluster.sdc: $(FLAT_SDC) constraints/ec_cluster_func.sdc
 	@mkdir -p $(@D)
@@ -101,6 +103,7 @@ $(FLAT_FAULT_DIR)/constraints/ec_cluster.sdc: $(FLAT_SDC) constraints/ec_cluster
 	grep -q -- '-name core_clk -period 900 ' $(@D)/ec_cluster_func.sdc
 
 flat-fault-period: $(FLAT_FAULT_DIR)/constraints/ec_cluster.sdc
+	@echo "bad input $@: the core clock at 900 ps; its session must fail on setup"
 	$(MAKE) --no-print-directory -f flow/flat.mk $(FLAT_FAULT_DIR)/reference_func_SS
 	! $(MAKE) --no-print-directory -f flow/flat.mk $(FLAT_FAULT_DIR)/period_func_SS \
 	  FLAT_SDC=$(FLAT_FAULT_DIR)/constraints/ec_cluster.sdc
@@ -110,6 +113,7 @@ flat-fault-period: $(FLAT_FAULT_DIR)/constraints/ec_cluster.sdc
 	  bad=$$(grep -E '^setup worst slack ' $(FLAT_FAULT_DIR)/period_func_SS/results.txt | awk '{print $$4}'); \
 	  echo "setup worst slack, func at SS: $$good ps at 1000 ps, $$bad ps at 900 ps"; \
 	  awk -v good="$$good" -v bad="$$bad" 'BEGIN { exit !(good != "" && bad != "" && good - bad >= 90) }'
+	@echo "bad input $@: failed as it must, on setup"
 
 .PHONY: $(addprefix $(FLAT_FAULT_DIR)/,spef_func_SS reference_func_SS period_func_SS)
 $(FLAT_FAULT_DIR)/spef_func_SS:
@@ -125,10 +129,12 @@ $(FLAT_FAULT_DIR)/constraints/ec_cluster_flat.sdc: $(FLAT_PARTITION_SDC)
 	grep -q '^# SRAM derates' $@
 
 flat-fault-clock-gates: $(FLAT_FAULT_DIR)/constraints/ec_cluster_flat.sdc
+	@echo "bad input $@: the flat constraints without their clock gate section; shift must fail"
 	! $(MAKE) --no-print-directory -f flow/flat.mk $(FLAT_FAULT_DIR)/gates_shift_SS \
 	  FLAT_PARTITION_SDC=$(FLAT_FAULT_DIR)/constraints/ec_cluster_flat.sdc
 	grep -E '^registers without clock arrival +[1-9][0-9]* of [0-9]+ .*FAIL$$' $(FLAT_FAULT_DIR)/gates_shift_SS/results.txt
 	grep -c 'no arrival on test_clk' $(FLAT_FAULT_DIR)/gates_shift_SS/clock_arrival.rpt
+	@echo "bad input $@: failed as it must, on registers without clock arrival"
 
 .PHONY: $(FLAT_FAULT_DIR)/gates_shift_SS
 $(FLAT_FAULT_DIR)/gates_shift_SS:
@@ -167,8 +173,10 @@ $(addprefix $(PORT_SLACK_DIR)/,$(PORT_SLACK_SESSIONS)): $(PORT_SLACK_DIR)/%:
 
 # Bad inputs of the table: a session left out, and a group's line left
 # out of another. Each must stop the generator.
+# They are copies of the sessions of port-slack, which therefore comes first.
 PORT_SLACK_FAULT_DIR := $(PORT_SLACK_DIR)/fault
-port-slack-fault:
+port-slack-fault: port-slack
+	@echo "bad input $@: a session left out, then a group's line left out; the table must stop on each"
 	rm -rf $(PORT_SLACK_FAULT_DIR)
 	mkdir -p $(PORT_SLACK_FAULT_DIR)/missing $(PORT_SLACK_FAULT_DIR)/short
 	cp -r $(addprefix $(PORT_SLACK_DIR)/,func_SS capture_SS func_FF) $(PORT_SLACK_FAULT_DIR)/missing/
@@ -181,3 +189,4 @@ port-slack-fault:
 	  --out $(PORT_SLACK_FAULT_DIR)/short.rst 2> $(PORT_SLACK_FAULT_DIR)/short.log
 	grep -q 'no line for u_part2 rx' $(PORT_SLACK_FAULT_DIR)/short.log
 	cat $(PORT_SLACK_FAULT_DIR)/missing.log $(PORT_SLACK_FAULT_DIR)/short.log
+	@echo "bad input $@: failed as it must, on each"

@@ -50,6 +50,7 @@ scan-sim-ec_partition: $(SCANSIM_DIR)/cells.v
 # Chain 0 cut at its hundredth flop. The simulation must see the break on
 # chain 0 alone, with the other chains still passing.
 scan-sim-fault: scan-sim-ec_partition
+	@echo "bad input $@: chain 0 cut at its hundredth flop; its shift must fail"
 	FAULT_INPUT=$(SCANSIM_PARTITION_DB) FAULT_OUTPUT=$(SCANSIM_DIR)/fault_chain.odb FAULT_KIND=chain \
 	  $(SCANSIM_OPENROAD) flow/scripts/check_fault.tcl > $(SCANSIM_DIR)/fault_chain.log 2>&1
 	$(call scan_sim_build,$(SCANSIM_DIR)/fault_chain.odb,$(SCANSIM_DIR)/fault_chain)
@@ -58,6 +59,7 @@ scan-sim-fault: scan-sim-ec_partition
 	grep -qE '^chain 0 .*mismatches [1-9][0-9]* .*FAIL$$' $(SCANSIM_DIR)/fault_chain/sim.log
 	test $$(grep -cE '^chain [12] .*PASS$$' $(SCANSIM_DIR)/fault_chain/sim.log) -eq 2
 	grep -q '^scan shift FAIL' $(SCANSIM_DIR)/fault_chain/sim.log
+	@echo "bad input $@: failed as it must, on chain 0 alone"
 
 # Top
 # The top netlist instantiates ec_partition, whose netlist is written from
@@ -106,6 +108,7 @@ scan-sim-ec_cluster: $(SCANSIM_TOP_DIR)/cells.v
 SCANSIM_TOP_FAULT := $(SCANSIM_TOP_DIR)/fault_chain
 
 scan-sim-fault-top: scan-sim-ec_cluster
+	@echo "bad input $@: the top's chain 12 cut at its hundredth flop; its shift must fail"
 	@mkdir -p $(SCANSIM_TOP_FAULT)
 	FAULT_INPUT=$(SCANSIM_CLUSTER_DB) FAULT_OUTPUT=$(SCANSIM_TOP_FAULT)/fault.odb FAULT_CHAIN=12 FAULT_FLOP=100 \
 	  $(SCANSIM_OPENROAD) tests/scan_shift/break_chain.tcl > $(SCANSIM_TOP_FAULT)/fault.log 2>&1 \
@@ -117,7 +120,7 @@ scan-sim-fault-top: scan-sim-ec_cluster
 	test $$(cat $(SCANSIM_TOP_FAULT)/group?.log | grep -c '^scan shift FAIL') -eq 4
 	test "$(call failing_chains,$(SCANSIM_TOP_FAULT))" = 12
 	test "$(call passing_chains,$(SCANSIM_TOP_FAULT))" = "$$(seq -s' ' 0 11) 13"
-	@echo "scan shift fault seen on chain 12 alone"
+	@echo "bad input $@: failed as it must, on chain 12 alone"
 
 # Capture
 # One capture edge in test mode right after a reset pulse, with the chains
@@ -161,6 +164,7 @@ scan-capture-ec_partition: $(SCANSIM_TOP_DIR)/cells.v
 SCANSIM_CAPTURE_FAULT := $(SCANSIM_TOP_DIR)/capture_partition_fault
 
 scan-capture-fault: scan-capture-ec_partition
+	@echo "bad input $@: test_mode tied low inside the partition; its reset registers must fail to capture"
 	@mkdir -p $(SCANSIM_CAPTURE_FAULT)
 	FAULT_INPUT=$(SCANSIM_PARTITION_DB) FAULT_OUTPUT=$(SCANSIM_CAPTURE_FAULT)/fault.odb \
 	  $(SCANSIM_OPENROAD) tests/scan_capture/tie_test_mode.tcl > $(SCANSIM_CAPTURE_FAULT)/fault.log 2>&1 \
@@ -168,7 +172,7 @@ scan-capture-fault: scan-capture-ec_partition
 	grep '^test_mode tied low' $(SCANSIM_CAPTURE_FAULT)/fault.log
 	$(call scan_capture_partition,$(SCANSIM_CAPTURE_FAULT)/fault.odb,$(SCANSIM_CAPTURE_FAULT))
 	$(call capture_held_in_reset,$(SCANSIM_CAPTURE_FAULT))
-	@echo "scan capture fault seen: the partition stays in reset"
+	@echo "bad input $@: failed as it must, the partition stays in reset"
 
 # The top's capture takes about six minutes, nearly all of it in the
 # unload of the captured state, so it is kept apart from the short runs.
@@ -186,6 +190,7 @@ scan-capture-ec_cluster: $(SCANSIM_TOP_DIR)/cells.v
 SCANSIM_CAPTURE_TOP_FAULT := $(SCANSIM_TOP_DIR)/capture_cluster_fault
 
 scan-capture-fault-top: $(SCANSIM_TOP_DIR)/cells.v
+	@echo "bad input $@: test_mode tied low at the four partitions' pins; their reset registers must fail to capture"
 	@mkdir -p $(SCANSIM_CAPTURE_TOP_FAULT)
 	FAULT_INPUT=$(SCANSIM_CLUSTER_DB) FAULT_OUTPUT=$(SCANSIM_CAPTURE_TOP_FAULT)/fault.odb \
 	  FAULT_INSTANCES="$(SCANSIM_PARTITIONS)" \
@@ -199,4 +204,4 @@ scan-capture-fault-top: $(SCANSIM_TOP_DIR)/cells.v
 	! grep -E '^g_channel.*FAIL$$' $(SCANSIM_CAPTURE_TOP_FAULT)/sim.log
 	test $$(grep -cE '^u_part[0-3]/.*reset value 0 .*FAIL$$' $(SCANSIM_CAPTURE_TOP_FAULT)/sim.log) -eq 28
 	! grep -E '^u_part[0-3]/.*no reset .*FAIL$$' $(SCANSIM_CAPTURE_TOP_FAULT)/sim.log
-	@echo "scan capture fault seen: the partitions stay in reset, the top's stations capture"
+	@echo "bad input $@: failed as it must, the partitions stay in reset and the top's stations capture"

@@ -94,16 +94,20 @@ define xsim_failed
 endef
 
 define xsim_fault_run
+	@echo "bad input xsim-fault $(1): $(XSIM_FAULT_FILE.$(1)) edited so that the $(1) reset misses its domain; the run must fail"
 	$(call xsim_fault_copy,$(XSIM_FAULT_FILE.$(1)),$(XSIM_MORE_DIR)/fault_$(1),$(XSIM_FAULT_EDIT.$(1)))
 	$(call xsim_compile,$(XSIM_MORE_DIR)/fault_$(1)/rtl,$(XSIM_MORE_DIR)/fault_$(1))
 	$(call xsim_sim,$(XSIM_MORE_DIR)/fault_$(1),$(XSIM_MORE_DIR)/fault_$(1),$(1))
 	$(call xsim_failed,$(XSIM_MORE_DIR)/fault_$(1),$(XSIM_FAULT_GROUP.$(1)))
+	@echo "bad input xsim-fault $(1): failed as it must, on $(XSIM_FAULT_GROUP.$(1))"
 
 endef
 
 xsim-fault: $(XSIM_DIR)/fakeram_256x64.v
+	@echo "bad input xsim-fault sweep: the framer's sweep flag without reset; the run must fail"
 	$(call xsim_fault_copy,ec_framer.sv,$(XSIM_FAULT_DIR),/sweep_active <= 1.b1;/d)
 	$(call xsim_compile,$(XSIM_FAULT_DIR)/rtl,$(XSIM_FAULT_DIR))
 	$(call xsim_sim,$(XSIM_FAULT_DIR),$(XSIM_FAULT_DIR),full)
 	$(call xsim_failed,$(XSIM_FAULT_DIR),out0..3_valid)
+	@echo "bad input xsim-fault sweep: failed as it must, on out0..3_valid"
 	$(foreach reset,$(XSIM_RESETS),$(call xsim_fault_run,$(reset)))

@@ -120,7 +120,17 @@ levels.
 | `make vectors` | testbench vectors from the model, in `build/vectors` |
 
 `build/` is a scratch folder; every result is rebuilt from the committed
-files, and a stage reruns when the content of its inputs changes. A full
+files, and a stage reruns when the content of its inputs changes. Each
+level builds at a pinned thread count, 6 for the partition and 12 for the
+top, those of run R10, since the placer and router give the same database
+again only at the same count; `THREADS=<n>` sets both levels to n and
+builds databases that were not signed off. Under `make -j2 signoff` the own
+checks run one after another in one of make's two job slots (make prints
+that it resets its job server for them), and the top's sign-off takes the
+other slot once the partition's is done. The bad inputs of the own checks
+print FAIL lines of their own; a line `bad input <check>: ...` opens each
+and `bad input <check>: failed as it must` closes it, and `own checks PASS`
+ends the whole. A full
 build took about 80 minutes at 12 threads in run R1 (partition 32, top 45), most of it in detailed routing; a whole `make -j2 signoff THREADS=12 SIGNOFF_THREADS=3`, sign-off and own checks included, took 1 h 56 min in R5 and 2 h 20 min in R6, which had the release runs beside it for its last hour.
 
 ## Documents
