@@ -49,6 +49,7 @@ P30t  30 um leaf clusters, trial   partition views   +13.1     0.0       +4.4   
 R9a   fixes 017b6c6, 40 um         partition views   +14.4     0.0       +3.9   .         .      .
 R9b   fixes 017b6c6, 20 um         partition views   +14.6     0.0       +3.2   .         .      .
 R10   fixes 5ae4982, 20 um         sign-off, flat    +18.2     0.0       +3.3   0         0      3507.5 / 1315.4
+R11   make -j2 signoff, = R10      sign-off, flat    +18.2     0.0       +3.3   0         0      3507.5 / 1315.4
 ====  ===========================  ================  ========  ========  =====  ========  =====  ==========
 
 Areas are standard-cell area, partition / top where both are given.
@@ -96,3 +97,8 @@ with 20 um clusters, signed off at both levels (release 1.4). All three
 are recorded in ``runs/r9_clean_run.rst``, R10's flat excerpt is
 ``runs/r10_worst_paths.rst``, and release 1.4 is recorded in
 ``runs/release_1_4.rst``.
+R11 is ``make -j2 signoff`` from a clean clone at ``2a9aa4e``, after the
+own checks were put in order under ``-j`` and the build threads pinned per
+level; it rebuilt both levels, passed both sign-offs and the own checks,
+and every sign-off figure and flat-timing line equals R10's
+(``runs/r11_clean_run.rst``).

@@ -131,7 +131,7 @@ other slot once the partition's is done. The bad inputs of the own checks
 print FAIL lines of their own; a line `bad input <check>: ...` opens each
 and `bad input <check>: failed as it must` closes it, and `own checks PASS`
 ends the whole. A full
-build took about 80 minutes at 12 threads in run R1 (partition 32, top 45), most of it in detailed routing; a whole `make -j2 signoff THREADS=12 SIGNOFF_THREADS=3`, sign-off and own checks included, took 1 h 56 min in R5 and 2 h 20 min in R6, which had the release runs beside it for its last hour.
+build took about 80 minutes at 12 threads in run R1 (partition 32, top 45), most of it in detailed routing; a whole `make -j2 signoff THREADS=12 SIGNOFF_THREADS=3`, sign-off and own checks included, took 1 h 56 min in R5 and 2 h 20 min in R6, which had the release runs beside it for its last hour. A plain `make -j2 signoff` from a clean clone, at the pinned thread counts, took 2 h 34 min in R11 and exited 0.
 
 ## Documents
 
@@ -156,9 +156,11 @@ build took about 80 minutes at 12 threads in run R1 (partition 32, top 45), most
 - The partition's worst hold at FF is +4.5 ps at its own sign-off and
   +7.2 ps in flat timing; the block keeps 10 ps of hold margin in its
   flow, and sign-off reads less.
-- R10 is one build. Whether it repeats byte for byte, as R4 to R6 did, was
-  not checked, and the build with 40 um clusters on the same RTL was
-  stopped before its views (`runs/r9_clean_run.rst`).
+- R10's databases were not kept, so whether R11 (`make -j2 signoff` from a
+  clean clone at `2a9aa4e`, at R10's thread counts) repeats them byte for
+  byte was not checked; every sign-off figure and flat-timing line of R11
+  equals R10's (`runs/r11_clean_run.rst`). The build with 40 um clusters
+  on the same RTL was stopped before its views (`runs/r9_clean_run.rst`).
 - The tree stage's mirroring runs in a session of its own, where it chose
   the same in 16 of 16 sessions and the builds R5 and R6 repeated R4; why
   it chose differently inside the stage's own session was not found, and
