@@ -3,10 +3,12 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-# Threads of each level's build. OpenROAD's placement and routing give the
-# same database again only at the same thread count, so each level has its
-# count pinned: those of run R10, on whose databases release 1.4 was signed
-# off. THREADS=<n> on the command line sets both levels to n.
+# Threads of each level's build. Builds at the same thread count have
+# repeated (R4 to R6 byte for byte, R11 in every sign-off figure), and a
+# parallel placer or router need not choose the same at another count, so
+# each level has its count pinned: those of run R10, on whose databases
+# release 1.4 was signed off. THREADS=<n> on the command line sets both
+# levels to n, and gives databases that were not signed off.
 THREADS ?=
 THREADS.ec_partition ?= 6
 THREADS.ec_cluster ?= 12

@@ -122,9 +122,11 @@ levels.
 `build/` is a scratch folder; every result is rebuilt from the committed
 files, and a stage reruns when the content of its inputs changes. Each
 level builds at a pinned thread count, 6 for the partition and 12 for the
-top, those of run R10, since the placer and router give the same database
-again only at the same count; `THREADS=<n>` sets both levels to n and
-builds databases that were not signed off. Under `make -j2 signoff` the own
+top, those of run R10: builds at the same count have repeated (R4 to R6
+byte for byte, R11 in every sign-off figure), and a parallel placer or
+router need not choose the same at another count, which was not tried.
+`THREADS=<n>` sets both levels to n and builds databases that were not
+signed off. Under `make -j2 signoff` the own
 checks run one after another in one of make's two job slots (make prints
 that it resets its job server for them), and the top's sign-off takes the
 other slot once the partition's is done. The bad inputs of the own checks
