@@ -94,7 +94,7 @@ CI runs `.ci/run`, which runs this command from a clean checkout:
 
     make ci
 
-On a clean checkout it takes about 10 minutes on this machine (10 min 30 s
+On a clean checkout it takes 10 to 19 minutes (10 min 30 s
 in a clean clone at `5c4e847`, release 1.1, 10 min 17 s at `742f0c0`, the commit that records release 1.2, 10 min 32 s at `dcfa8a2`, the commit that records release 1.3, 13 min 7 s at `5065c58` on a machine shared with other runs, 18 min 45 s at `1077163`, beside a partition sign-off and the top's routing, where it passed, and 17 min 16 s at `15b18d2`, alone on a later machine). It writes the vectors, runs `signoff` on the function
 checks (lock, design, bench, coverage, mutants), takes both levels through
 detailed placement (the top on the placed partition's abstract), runs the
